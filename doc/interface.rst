@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and transfer rules
+.. ===========================================================================
+
+==========================
+Idabel-BTB interface
+==========================
+
+1 Conventions
+=============
+
+Every port is synchronous to ``clk`` unless its table names ``ring_clk``. A
+transfer on a valid and ready pair happens in each cycle in which both are high
+at the rising edge. A PC is a byte address of 46 bits whose bits 1:0 are zero,
+so every PC port is ``[45:2]``. A cycle number *t* names the clock period that
+ends at rising edge *t*. Resets are active high inside the block and active low
+at the top's pins.
+
+2 Top ports (btb_top)
+=====================
+
+2.1 Fetch and lookup stream
+---------------------------
+
+The lookup stream leaves the block from a register, one cycle after the lookup
+is issued. The taken bits for that lookup are expected in the following cycle.
+
+================== ===== ====== =================================================
+port               dir   width  meaning
+================== ===== ====== =================================================
+fetch_valid        out   1      a lookup was issued in the previous cycle
+fetch_pc           out   44     its PC (first block, with the fetch offset)
+fetch_taken        in    32     per-slot taken bits, in the cycle after fetch_valid;
+                                15:0 for the first block, 31:16 for the second
+================== ===== ====== =================================================
+
+2.2 Redirect
+------------
+
+================== ===== ====== =================================================
+port               dir   width  meaning
+================== ===== ====== =================================================
+redirect_valid     in    1      flush and restart at redirect_pc
+redirect_pc        in    44     restart PC
+redirect_ready     out   1      registered; high once redirects are captured
+================== ===== ====== =================================================
+
+2.3 Prediction record
+---------------------
+
+One record leaves for every lookup that is not squashed. Fields other than
+pred_pc are zero when pred_taken is low. Every pred field is undefined while
+pred_valid is low, and fetch_pc is undefined while fetch_valid is low.
+
+================== ===== ====== =================================================
+port               dir   width  meaning
+================== ===== ====== =================================================
+pred_valid         out   1      a record is offered
+pred_ready         in    1      the fetch queue takes it
+pred_pc            out   44     PC of the lookup (as on fetch_pc)
+pred_taken         out   1      a taken branch was found in one of the two blocks
+pred_block         out   1      block of that branch (0 first, 1 second)
+pred_slot          out   4      slot of that branch in its block
+pred_type          out   2      0 conditional, 1 jump, 2 call, 3 indirect
+pred_class         out   2      0 near, 1 mid, 2 far
+pred_target        out   44     predicted target PC
+================== ===== ====== =================================================
+
+2.4 Resolution
+--------------
+
+================== ===== ====== =================================================
+port               dir   width  meaning
+================== ===== ====== =================================================
+resolve_valid      in    1      a resolved branch is offered
+resolve_ready      out   1      registered; the block takes it
+resolve_pc         in    44     PC of the branch
+resolve_target     in    44     its target (taken or not)
+resolve_type       in    2      0 conditional, 1 jump, 2 call, 3 indirect
+resolve_taken      in    1      the branch was taken
+================== ===== ====== =================================================
+
+2.5 Control ring
+----------------
+
+================== ===== ====== =================================================
+port               dir   width  meaning
+================== ===== ====== =================================================
+ring_in_data       in    8      ring byte, on ring_clk
+ring_in_frame      in    1      first byte of a packet, on ring_clk
+ring_out_data      out   8      ring byte, on ring_clk
+ring_out_frame     out   1      first byte of a packet, on ring_clk
+================== ===== ====== =================================================
+
+2.6 Clocks, resets and test
+---------------------------
+
+================== ===== ====== =================================================
+port               dir   width  meaning
+================== ===== ====== =================================================
+clk                in    1      core clock
+ring_clk           in    1      ring clock, asynchronous to clk
+rst_n              in    1      core reset, low active, synchronized inside
+ring_rst_n         in    1      ring reset, low active, synchronized inside
+test_mode          in    1      0 in functional mode, 1 in scan shift
+scan_en            in    1      0 in functional mode, 1 in scan shift
+scan_in            in    54     one per scan chain
+scan_out           out   54     one per scan chain
+================== ===== ====== =================================================
+
+3 Bank ports (btb_bank)
+=======================
+
+The bank is one design, placed eight times. The top ties bank_id. Ports named
+``lkp_`` and ``fetch_taken`` are broadcast to every bank, except lkp_sel,
+which is driven for each bank.
+
+================== ===== ====== =================================================
+port               dir   width  meaning
+================== ===== ====== =================================================
+clk                in    1      core clock (ungated at the pin)
+ring_clk           in    1      ring clock
+rst                in    1      core reset, synchronous, high active
+ring_rst           in    1      ring reset, synchronous, high active
+bank_id            in    3      bank number, tied at the top
+test_mode          in    1      scan test mode
+scan_en            in    1      scan shift enable
+scan_in            in    6      chains 0 to 4 on clk, chain 5 on ring_clk
+scan_out           out   6      the same chains
+lkp_wake           in    1      a lookup may arrive in this cycle
+lkp_sel            in    2      0 none, 1 this bank reads block 0, 2 block 1;
+                                3 is never driven
+lkp_pc             in    44     lookup PC (block 0, with its fetch offset)
+lkp_set0           in    8      set of block 0
+lkp_set1           in    8      set of block 1
+lkp_tag0           in    16     partial tag of block 0
+lkp_tag1           in    16     partial tag of block 1
+fetch_taken        in    32     taken bits, one cycle after the lookup register
+prd_taken          out   1      registered; high only in the L0' cycle of a lookup
+                                that this bank served and found taken
+prd_block          out   1      the block that this bank served
+prd_slot           out   4      slot of the branch
+prd_type           out   2      type of the branch
+prd_class          out   2      class of the target
+prd_target         out   44     near and mid: target PC; far: pointer in 33:28,
+                                PC bits 27:2 in 27:2, zero above
+prd_set1           out   8      set of the block after the target
+upd_valid          in    1      an update is offered to this bank
+upd_ready          out   1      registered; the update engine is free
+upd_urgent         out   1      registered; a waiting SRAM access needs a free cycle
+upd_set            in    8      set of the branch
+upd_tag            in    16     partial tag
+upd_slot           in    4      slot
+upd_type           in    2      type
+upd_class          in    2      target class
+upd_field          in    32     target field as stored
+upd_taken          in    1      the branch was taken
+ring_in_data       in    8      ring byte from the previous node
+ring_in_frame      in    1      its frame bit
+ring_out_data      out   8      ring byte to the next node
+ring_out_frame     out   1      its frame bit
+================== ===== ====== =================================================

@@ -1,0 +1,501 @@
+.. ===========================================================================
+.. spec.rst : Idabel-BTB specification
+.. ===========================================================================
+
+=========================================
+Idabel-BTB main branch target buffer
+=========================================
+
+1 Design
+========
+
+Idabel-BTB is the main branch target buffer of one core's front end. In each
+cycle it looks up two consecutive 64-byte fetch blocks of 16 instruction slots
+and predicts the first taken branch after the fetch offset, with its target.
+It learns from one branch resolution per cycle and hands one prediction record
+per lookup to the fetch queue. The clock is 900 MHz at the slow corner (SS,
+0.63 V, 100 C).
+
+The block is built at two levels. The bank is hardened once and placed eight
+times around a spine that holds the top logic.
+
+The next table lists the levels.
+
+=========== ========== ===========================================================
+level       module     contents
+=========== ========== ===========================================================
+top         btb_top    issue and credits, next-lookup mux, bank steering,
+                       cross-block select, region table, resolution queue and
+                       dispatch, record queue, ring node, reset synchronizers
+bank        btb_bank   four SRAMs, lookup and read registers, tag, parity and slot
+                       compare, offset adders, first-taken and way select, output
+                       register, pseudo-LRU, update engine, sweep, ring node,
+                       root clock gate
+=========== ========== ===========================================================
+
+The banks are instantiated as u_bank0 to u_bank7 with no parameter override.
+Each learns its number from the bank_id strap. The ports of both levels are
+given in the interface document.
+
+2 Addresses and entries
+=======================
+
+2.1 Address split
+-----------------
+
+A PC has 46 bits with bits 1:0 zero. The next table gives the use of its bits.
+
+======== ==================================================================
+bits     use
+======== ==================================================================
+5:2      slot (16 slots of 4 bytes)
+8:6      bank
+16:9     set (256 sets)
+45:17    folded into the 16-bit partial tag
+======== ==================================================================
+
+The partial tag is ``pc[32:17] ^ {3'b000, pc[45:33]}``. Block A+1 is the block
+at A's base address plus 64 bytes, so its bank is one higher, modulo 8, and it
+never shares a bank with A. Its set and tag are computed from the incremented
+address, which wraps at 2^46.
+
+2.2 Sizing parameter
+--------------------
+
+WAYS gives the ways per set, 8 by default and legal from 6 to 8. Metadata SRAM
+0 holds ways 0 to 3 and metadata SRAM 1 holds ways 4 and up. The two target
+SRAMs are split the same way. Way *w* occupies bits ``32*(w%4)+31 : 32*(w%4)``
+of its row. With fewer than 8 ways the unused bits are written as zero.
+
+2.3 Metadata word
+-----------------
+
+Each way has a 32-bit metadata word, laid out as the next table shows.
+
+============ ====== ===================================================================
+field        bits   meaning
+============ ====== ===================================================================
+valid        31     entry holds a branch
+tag          30:15  partial tag
+slot         14:11  slot of the branch in its block
+type         10:9   0 conditional, 1 jump, 2 call, 3 indirect
+class        8:7    0 near, 1 mid, 2 far (3 is never written)
+hysteresis   6:5    saturating confidence, 1 to 3 in a valid entry
+parity       4      even parity: the XOR of all 32 bits is zero
+spare        3:0    written as zero at allocation, kept on every other write
+============ ====== ===================================================================
+
+An entry whose parity is wrong is treated as invalid by lookups and updates.
+
+2.4 Target field
+----------------
+
+The 32-bit target field depends on the class. The base of a branch is the
+address of its 64-byte block, ``{pc[45:6], 4'b0000}`` in 4-byte units. The
+offset is the target minus the base, in 4-byte units.
+
+======== ================================================== ========================
+class    field                                              target
+======== ================================================== ========================
+near     offset in bits 12:0 (signed), zero above           base + offset
+mid      offset in bits 24:0 (signed), zero above           base + offset
+far      region pointer in 31:26, target bits 27:2 in 25:0  {region[ptr], field[25:0]}
+======== ================================================== ========================
+
+A resolution's class is the smallest that holds its offset: near for offsets
+from -4096 to 4095, mid from -2^24 to 2^24-1, and far otherwise. The offset and
+the target sum are computed modulo 2^44 in 4-byte units, so addresses wrap at
+2^46.
+
+2.5 Region table
+----------------
+
+The top holds a region table of 64 entries, each a valid bit and PC bits
+45:28. A far target refers to an entry by its 6-bit pointer. Entries are
+allocated round-robin from a 6-bit allocation pointer that starts at zero.
+
+3 Lookup pipeline
+=================
+
+3.1 Stages
+----------
+
+A lookup issues in stage L0, when the SRAMs capture its address, and its
+prediction is ready three cycles later. The next table lists the stages of a
+lookup issued in cycle *t*.
+
+====== ======= ================ ===================================================
+cycle  stage   where            work
+====== ======= ================ ===================================================
+t      L0      top, then bank   next-lookup mux, bank steering, bank address mux,
+                                SRAM address and lookup registers
+t+1    L1      bank             SRAM read, per-way tag, parity and slot compare,
+                                read register; fetch_valid and fetch_pc shown
+t+2    L2      bank             per-way offset add, taken bits, first-taken select,
+                                way select, output register
+t+3    L0'     top              cross-block select, region read, next-lookup mux,
+                                record register; pseudo-LRU write in the bank
+t+4            top              record offered on pred_valid if the queue is empty
+====== ======= ================ ===================================================
+
+3.2 Issue
+---------
+
+The top decides in every cycle which lookup, if any, issues. The rules are
+taken in this order.
+
+1. Before the first redirect after a core reset, and until the post-reset sweep
+   has ended, no lookup issues.
+2. In the cycle after a redirect transfer, the redirect's lookup issues.
+3. Otherwise, while any bank raises upd_urgent, no lookup issues.
+4. Otherwise, with no free credit (Section 3.5), no lookup issues.
+5. Otherwise, a taken prediction found in L0' of this cycle issues its target.
+6. Otherwise, a target that was found earlier and could not issue issues now.
+7. Otherwise, the sequential lookup issues: two blocks after the last issued
+   lookup, with fetch offset zero.
+
+A lookup reads block A (the block of its PC) and block A+1. For block A only the
+slots at or above the fetch offset (PC bits 5:2) count. For block A+1 every slot
+counts.
+
+3.3 Loop and squash
+-------------------
+
+A taken prediction found by the lookup issued in cycle *t* issues its target
+as the lookup of cycle *t+3* when rules 2 to 4 leave the cycle free. Every
+lookup issued after *t* and before the target is squashed. A squashed lookup
+leaves no record, and its prediction is ignored. It was already shown on
+fetch_valid.
+
+3.4 Flush
+---------
+
+A redirect transfers in cycle *f* when redirect_valid and redirect_ready are
+both high. The block registers it, and in cycle *f+1* the redirect's lookup
+issues, every older lookup is squashed and the record queue is emptied. A
+flush wins over a taken prediction in cycle *f+1*. pred_valid is low in cycle
+*f+1*. A record that transfers in cycle *f* or earlier belongs to the old path,
+and every record offered from cycle *f+1* on belongs to the new path. The first
+new record is offered in cycle *f+5*.
+
+After a core reset redirect_ready is low until the internal reset has ended. A
+redirect offered while redirect_ready is low is not taken. The sender must hold
+its first redirect until redirect_ready is high, and may then send it in that
+first cycle. While the post-reset sweep runs, redirect_ready is high and the
+newest redirect is held. It issues in the first cycle after the sweep. Once
+high, redirect_ready stays high until the next core reset.
+
+3.5 Record queue and credits
+----------------------------
+
+Each lookup that is not squashed writes one record into the record queue at
+the end of its L0' cycle. A record is offered on pred_valid in the next cycle,
+or once the records ahead of it have transferred. pred_ready is taken into a
+register at the port, and the registered transfer returns the record's credit
+one cycle later.
+
+A lookup takes a credit when it issues. A credit is held for six issue cycles:
+the issue cycle *t*, L1, L2, L0' (the record is written), *t+4* (the record is
+offered and transfers), and *t+5* (the registered transfer). It can be taken
+again in cycle *t+6*. A squashed lookup returns its credit one cycle after it
+is squashed. Six credits therefore allow one lookup in every cycle with
+pred_ready held high, and fewer than six would not. The queue has exactly six
+entries, one for each credit, so it never overflows. A flush returns every
+credit, and the redirect's lookup takes one of them.
+
+The lookup stream is shown on fetch_valid and fetch_pc in the cycle after each
+issue. The direction predictor returns the taken bits of that lookup on
+fetch_taken in the cycle after that, the lookup's L2 cycle. Bits 15:0 belong to
+block A and bits 31:16 to block A+1.
+
+3.6 Throughput and latency
+--------------------------
+
+With pred_ready high and no taken prediction, one lookup issues in every cycle,
+which is two blocks a cycle. A taken prediction costs two squashed lookups.
+When the queue is empty at the time, a lookup's record is offered four cycles
+after its issue, for every target class. The fetch queue's limits are five
+cycles for near and mid targets and six for far targets.
+
+4 Prediction
+============
+
+4.1 Hits
+--------
+
+In L1 a bank compares every way of its set. A way hits when it is valid, its
+parity is right, its tag equals the block's partial tag, and, for block A, its
+slot is at or above the fetch offset.
+
+4.2 Taken select
+----------------
+
+In L2 a hit way is taken when its type is jump, call or indirect, or when it
+is conditional and the block's taken bit for its slot is high. The bank's
+prediction is the taken way with the lowest slot, and among equal slots the
+lowest way. A near or mid target is formed by adding the sign-extended offset to
+the block's base. A far target leaves the bank as its pointer and low bits.
+
+4.3 Cross-block select
+----------------------
+
+In L0' the top takes block A's prediction if it is taken, else block A+1's, else
+none. The taken block's far pointer is read from the region table. A record
+with no taken branch predicts the sequential path.
+
+A bank whose CTRL bit 0 is clear reports no taken prediction. With the top's
+CTRL bit 0 clear every record is not taken.
+
+5 Update path
+=============
+
+5.1 Resolution queue
+--------------------
+
+Resolutions enter a queue of four entries at the south edge. resolve_ready is
+low during a core reset and the sweep, and while the queue is full. The head
+is prepared in two stages: its bank, set, tag, slot and offset are computed, and
+a taken far target is matched against the region table, which allocates the
+next entry on a miss. The update is then offered to its bank, which takes it
+when its upd_ready is high. Updates leave the queue in order.
+
+5.2 Update rules
+----------------
+
+A bank performs one read-modify-write at a time. It reads all four SRAMs of the
+set, finds the way whose valid entry matches the tag and slot, and applies the
+first rule that fits.
+
+========================================== ====================================================
+case                                       action
+========================================== ====================================================
+taken, miss                                allocate a victim: valid, hysteresis 1, spare zero
+taken, hit, type, class or field differs   rewrite type, class and field, hysteresis 1
+taken, hit, all equal                      hysteresis +1, saturating at 3
+not taken, resolution conditional, hit     hysteresis -1; the entry is invalidated at zero
+any other case                             no change
+========================================== ====================================================
+
+The victim is the lowest invalid way, else the way that the pseudo-LRU tree
+names. A resolution that changes nothing causes no write. A write carries both
+rows that hold the way and recomputes its parity. Spare bits are kept on every
+write except an allocation.
+
+A region entry is allocated only for a taken resolution with a far target.
+When it replaces an entry that other far entries still point at, those entries
+predict the new region's upper bits until a taken resolution rewrites them
+(their field then differs).
+
+5.3 SRAM port
+-------------
+
+Lookups win a bank's SRAM port. An update engine uses the port in cycles in
+which its bank is not selected by a lookup. When one of its accesses has waited
+eight cycles it raises upd_urgent, and the top issues no lookup in that cycle,
+so the access takes place. A flush lookup still issues, so redirects in
+consecutive cycles can hold the access longer. A bank with CTRL bit 1 clear takes updates and
+drops them. A top with CTRL bit 1 clear takes resolutions and drops them as they
+enter the queue. Resolutions already queued are still sent.
+
+5.4 Order
+---------
+
+The next table gives the outcome wherever requests meet on one resource.
+
+=============================================== ==============================================================
+requests                                        outcome
+=============================================== ==============================================================
+lookup and update on a bank's SRAM port         the lookup wins; the update waits, at most eight cycles
+two updates to one set                          applied in resolution order, each reading the other's result
+lookup between an update's read and its write   the lookup sees the row before the write
+pseudo-LRU from a lookup and an allocation      both are applied, the allocation last
+flush and taken prediction in one cycle         the flush wins
+redirect during a core reset                    not taken (redirect_ready is low)
+redirect during the sweep                       the newest is held and issues after the sweep
+region entry replaced while entries point at it those entries predict the new region until rewritten
+ring access to a core register in core reset    the ring side completes; the core copy is written after reset
+=============================================== ==============================================================
+
+A resolution's update is written within 32 cycles of its transfer when the
+queue ahead of it is empty and its bank has no other update waiting. The bank
+alone can take 19 of them: eight blocked cycles for the read, eight for the
+write, and three for the engine. A lookup
+issued after that sees it.
+
+6 Pseudo-LRU
+============
+
+Each set has a tree of WAYS-1 bits in flops. With eight ways, bit 0 is the
+root, bits 1 and 2 choose within ways 0 to 3 and 4 to 7, and bits 3 to 6 choose
+within the pairs. A bit of 0 points to its lower half. The victim is found by
+following the bits from the root. An access to way *w* sets every bit on its
+path to point away from *w*. With six or seven ways the tree is the eight-way
+tree without the missing leaves, and a node left with one child has no bit.
+
+The winning way of each bank's lookup, the way that gave its taken
+prediction, updates its set in L0'. A lookup without a taken way changes
+nothing. This includes
+lookups that the top later squashes, since the bank does not see the squash.
+Each allocation updates its set when it writes.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+rst_n is taken through a two-flop synchronizer on clk and distributed to the
+top's logic and the banks through one register stage in the top, so it acts
+at the third rising edge of clk after it falls and ends three edges after it
+rises. A transfer taken by a port in the cycles before the reset acts is lost
+with it. A core reset clears every valid bit, pointer, counter and state
+register, the region table's valid bits and the pseudo-LRU state, stops the
+ring handshakes on the core side, and then starts the sweep. Data registers
+(queue entries, PCs, region bits, update fields) are not reset. An output
+field is therefore undefined while its valid is low, and pred_* and fetch_pc
+are judged only with pred_valid or fetch_valid high. During the sweep
+every bank writes zero to all 256 rows of its four SRAMs, one row per cycle.
+The ring domain is not touched. After the reset the core copy of each CTRL
+register holds its reset value until the ring node sends it again (Section 8.4).
+
+7.2 Ring reset
+--------------
+
+ring_rst_n is taken through a two-flop synchronizer on ring_clk and
+distributed through one register stage. A ring reset clears the ring data
+registers (a packet in flight is lost), SCRATCH, CTRL and the ring side of
+both handshakes. Lookups and updates go on. After the reset each node sends
+CTRL to the core domain again, which returns the core copy to its reset value.
+
+7.3 Minimum lengths
+-------------------
+
+The next table gives each reset's minimum length at its pin. A reset must be
+low at two rising edges of its clock so that the synchronizer sees it even when
+the first edge is metastable. Every register behind the distribution stage
+resets at one enabled edge, and the bank's clock gate is opened by rst itself.
+Two more cycles of margin give four. Neither reset needs the other clock,
+since every handshake is restarted from the domain that stays up.
+
+=========== ====================== =================================
+reset       minimum low time       in the other clock
+=========== ====================== =================================
+rst_n       4 clk cycles (4.44 ns)  1 ring_clk cycle
+ring_rst_n  4 ring_clk cycles (20 ns) 18 clk cycles
+=========== ====================== =================================
+
+While a reset is held, no port of its domain accepts a transfer
+(redirect_ready and resolve_ready are low, pred_valid is low, and ring bytes
+entering a node in ring reset are lost).
+
+8 Control ring
+==============
+
+8.1 Topology
+------------
+
+The ring carries 8-bit data and a frame bit on ring_clk. It enters the top's
+node, passes banks 0 to 7 and leaves through one output register of the top.
+Each node forwards every byte after one register, so a byte takes ten ring_clk
+cycles from ring_in to ring_out.
+
+8.2 Packet format
+-----------------
+
+A packet has two bytes. The first carries the frame bit. The next table gives
+the header byte.
+
+====== ============================================================
+bits   meaning
+====== ============================================================
+7      1 write, 0 read
+6      done: set by the node that served the packet
+5:2    node: 0 top, 1 to 8 banks 0 to 7
+1:0    register
+====== ============================================================
+
+The second byte follows the header in the next ring_clk cycle and carries
+write data, or read data on the way back. Every byte with the frame bit is a
+header. A node serves a packet whose node field is its own and whose done bit
+is clear. It sets done, and for a read it replaces the data byte with the
+register's value. A write to ID or STATUS is served and changes nothing. A byte
+without frame that does not follow a header is forwarded unchanged.
+
+8.3 Register map
+----------------
+
+Every node has the four registers of the next table.
+
+====== ========= ====== ========== ===================================================
+reg    name      access reset      meaning
+====== ========= ====== ========== ===================================================
+0      ID        RO     see text   0xC0 in the top, 0xA0 + bank number in a bank
+1      SCRATCH   RW     0x00       no function
+2      CTRL      RW     0x03       bit 0 predict enable, bit 1 update enable; 7:2 read 0
+3      STATUS    RO     0x00       top: region allocations, bank: taken predictions,
+                                   each counted modulo 256
+====== ========= ====== ========== ===================================================
+
+8.4 Crossing to the core domain
+-------------------------------
+
+CTRL and STATUS live in the ring domain. Each node has two four-phase request
+and acknowledge handshakes with two-flop synchronizers. The first carries CTRL
+to its core copy. It starts after each CTRL write, after a ring reset, and when
+the core asks for it. The second carries the core's counter to STATUS. It
+starts when the counter changes and after a core reset, and then asks the ring
+side for CTRL. The data of a handshake is held in a register from the request
+until the acknowledge.
+
+A CTRL write is in the core copy within 6 ring_clk and 6 clk cycles after its
+data byte enters the node. STATUS follows the counter within the same time,
+once the counter stops changing.
+
+9 Clocks, modes and scan
+========================
+
+9.1 Clocks and modes
+--------------------
+
+The next table gives the clocks in each mode. The clocks are asynchronous.
+
+========== ================= ================ ==================================
+clock      func              shift            domain
+========== ================= ================ ==================================
+clk        1.111 ns, 900 MHz 10 ns, 100 MHz   everything but the ring nodes
+ring_clk   5 ns, 200 MHz     10 ns, 100 MHz   ring nodes, CTRL, SCRATCH, STATUS
+========== ================= ================ ==================================
+
+In functional mode test_mode and scan_en are 0. In shift mode both are 1.
+Every flop is a scan flop and every reset is synchronous. Crossings are
+bounded by a maximum delay of one period of the receiving clock with the hold
+check cut.
+
+9.2 Bank clock gate
+-------------------
+
+Each bank gates clk at its root with one integrated clock gate. Its enable is
+the OR of these terms: rst, lkp_wake, upd_valid, the L1 and L2 valid bits, a
+pending pseudo-LRU write, the update engine's busy state, the sweep, the
+synchronized CTRL request, the core-side CTRL acknowledge, a pending STATUS
+send, the STATUS request and the synchronized STATUS acknowledge. The two synchronizers that feed the
+enable are the only registers on the ungated clock. The top sets lkp_wake for
+every cycle in which it may issue. The register also takes redirect_valid
+from the pin, so in the cycle after a redirect, when the flush lookup issues,
+lkp_wake is high and a stalled bank finds its clock running.
+
+9.3 Scan
+--------
+
+Each chain stays in one clock domain and one partition and holds at most 600
+flops. A bank has five chains on clk and one on ring_clk. The top has its own
+five and one. The top's scan_in and scan_out bits 5:0 are its own chains, and
+bits 6b+11:6b+6 are those of bank b.
+
+10 Late change
+==============
+
+After sign-off, indirect entries will replace their target only after two
+consecutive wrong-target resolutions. Spare bit 0 will mark the first miss.
+The change touches only the merge of one way and the target write enable, and
+is made on the routed bank with spare gates.

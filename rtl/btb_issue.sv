@@ -1,0 +1,313 @@
+// ===========================================================================
+// btb_issue.sv : lookup issue, credits and next-lookup mux
+// ===========================================================================
+
+module btb_issue
+  import btb_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  // Redirect port
+  input  logic                       redirect_valid,
+  input  logic [45:2]                redirect_pc,
+  output logic                       redirect_ready,
+
+  // Sweep
+  output logic                       sweeping,
+  output logic                       sweep_last,
+
+  // Prediction found in L0'
+  input  logic                       taken,
+  input  logic [45:2]                taken_target,
+  input  logic [SET_W-1:0]           taken_set1,
+
+  // Bank status and credit return
+  input  logic [BANKS-1:0]           urgent,
+  input  logic                       transfer,
+
+  // Lookup to the banks
+  output logic                       lkp_wake,
+  output logic [BANKS-1:0][1:0]      lkp_sel,
+  output logic [45:2]                lkp_pc,
+  output logic [SET_W-1:0]           lkp_set0,
+  output logic [SET_W-1:0]           lkp_set1,
+  output logic [TAG_W-1:0]           lkp_tag0,
+  output logic [TAG_W-1:0]           lkp_tag1,
+
+  // Lookup stream
+  output logic                       fetch_valid,
+  output logic [45:2]                fetch_pc,
+
+  // Record queue
+  output logic                       record_push,
+  output logic [45:2]                record_pc,
+  output logic                       flush
+);
+
+  // -------------------------------------------------------------------------
+  // Address helpers
+  // -------------------------------------------------------------------------
+
+  function automatic logic [SET_W-1:0] next_set(input logic [16:6] base);
+    next_set = base[16:9] + {7'd0, &base[8:6]};
+  endfunction
+
+  function automatic logic [TAG_W-1:0] next_tag(input logic [45:6] base);
+    logic [45:17] upper;
+    upper    = base[45:17] + {28'd0, &base[16:6]};
+    next_tag = fold_tag(upper);
+  endfunction
+
+  function automatic logic [BANKS-1:0][1:0] steer(input logic [2:0] bank);
+    steer              = '0;
+    steer[bank]        = 2'b01;
+    steer[bank + 3'd1] = 2'b10;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Sweep counter
+  // -------------------------------------------------------------------------
+
+  logic [SET_W-1:0] sweep_count;
+
+  // Runs in step with the banks' sweep, which starts on the same reset edge
+  assign sweep_last = sweeping & (sweep_count == SWEEP_LAST);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping    <= 1'b1;
+      sweep_count <= '0;
+    end else if (sweeping) begin
+      sweeping    <= ~sweep_last;
+      sweep_count <= sweep_count + 1'b1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Redirect and held target
+  // -------------------------------------------------------------------------
+
+  logic        redirect_transfer;
+  logic        started;
+  logic        held;
+  logic [45:2] pending_pc;
+  logic        flush_go;
+  logic        taken_found;
+  logic        taken_go;
+  logic        held_go;
+  logic        sequential_go;
+  logic        issue;
+  logic        hold_target;
+
+  assign redirect_transfer = redirect_valid & redirect_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      redirect_ready <= 1'b0;
+    end else begin
+      redirect_ready <= 1'b1;
+    end
+  end
+
+  // The redirect and a blocked taken target share one PC register. A
+  // redirect always overwrites a held target.
+  always_ff @(posedge clk) begin
+    if (redirect_transfer) begin
+      pending_pc <= redirect_pc;
+    end else if (hold_target) begin
+      pending_pc <= taken_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush <= 1'b0;
+    end else if (redirect_transfer) begin
+      flush <= 1'b1;
+    end else if (flush_go) begin
+      flush <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | redirect_transfer | flush_go) begin
+      held <= 1'b0;
+    end else if (hold_target) begin
+      held <= 1'b1;
+    end else if (held_go) begin
+      held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started <= 1'b0;
+    end else if (flush_go) begin
+      started <= 1'b1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Issue rules
+  // -------------------------------------------------------------------------
+
+  logic [2:0] credits;
+  logic       valid1;
+  logic       valid2;
+  logic       valid3;
+  logic       free;
+
+  assign flush_go      = flush & ~sweeping;
+  assign taken_found   = taken & valid3;
+  assign free          = ~flush_go & ~(|urgent) & (credits != 3'd0);
+  assign taken_go      = taken_found & free;
+  assign held_go       = held & free;
+  assign sequential_go = started & ~held & ~taken_found & free;
+  assign issue         = flush_go | taken_go | held_go | sequential_go;
+  assign hold_target   = taken_found & ~taken_go;
+
+  // -------------------------------------------------------------------------
+  // Candidates
+  // -------------------------------------------------------------------------
+
+  logic [45:6]                 sequential_base;
+  logic [BANKS-1:0][1:0]       pending_sel;
+  logic [BANKS-1:0][1:0]       taken_sel;
+  logic [BANKS-1:0][1:0]       sequential_sel;
+  logic [SET_W-1:0]            pending_set1;
+  logic [SET_W-1:0]            sequential_set1;
+  logic [TAG_W-1:0]            pending_tag1;
+  logic [TAG_W-1:0]            taken_tag1;
+  logic [TAG_W-1:0]            sequential_tag1;
+  logic                        pending_go;
+
+  assign pending_go = flush_go | held_go;
+
+  assign pending_sel     = steer(pending_pc[8:6]);
+  assign taken_sel       = steer(taken_target[8:6]);
+  assign sequential_sel  = steer(sequential_base[8:6]);
+
+  assign pending_set1    = next_set(pending_pc[16:6]);
+  assign sequential_set1 = next_set(sequential_base[16:6]);
+
+  assign pending_tag1    = next_tag(pending_pc[45:6]);
+  assign taken_tag1      = next_tag(taken_target[45:6]);
+  assign sequential_tag1 = next_tag(sequential_base);
+
+  // -------------------------------------------------------------------------
+  // Next-lookup mux
+  // -------------------------------------------------------------------------
+
+  // The go terms are exclusive, so the mux is a plain AND-OR
+  assign lkp_sel  = ({2*BANKS{pending_go}}    & pending_sel)
+                  | ({2*BANKS{taken_go}}      & taken_sel)
+                  | ({2*BANKS{sequential_go}} & sequential_sel);
+
+  assign lkp_pc   = ({44{pending_go}}    & pending_pc)
+                  | ({44{taken_go}}      & taken_target)
+                  | ({44{sequential_go}} & {sequential_base, 4'b0000});
+
+  assign lkp_set0 = ({SET_W{pending_go}}    & pending_pc[16:9])
+                  | ({SET_W{taken_go}}      & taken_target[16:9])
+                  | ({SET_W{sequential_go}} & sequential_base[16:9]);
+
+  assign lkp_set1 = ({SET_W{pending_go}}    & pending_set1)
+                  | ({SET_W{taken_go}}      & taken_set1)
+                  | ({SET_W{sequential_go}} & sequential_set1);
+
+  assign lkp_tag0 = ({TAG_W{pending_go}}    & fold_tag(pending_pc[45:17]))
+                  | ({TAG_W{taken_go}}      & fold_tag(taken_target[45:17]))
+                  | ({TAG_W{sequential_go}} & fold_tag(sequential_base[45:17]));
+
+  assign lkp_tag1 = ({TAG_W{pending_go}}    & pending_tag1)
+                  | ({TAG_W{taken_go}}      & taken_tag1)
+                  | ({TAG_W{sequential_go}} & sequential_tag1);
+
+  // Next sequential lookup, two blocks on
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      sequential_base <= {lkp_pc[45:7] + 1'b1, lkp_pc[6]};
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Lookup pipeline and squash
+  // -------------------------------------------------------------------------
+
+  logic [45:2] pc2;
+  logic        squash;
+  logic [1:0]  squash_credits;
+
+  // A taken prediction squashes the two younger lookups, a flush all three
+  assign squash = taken_found | flush_go;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid1   <= 1'b0;
+      valid2   <= 1'b0;
+      valid3   <= 1'b0;
+      squash_credits <= 2'd0;
+    end else begin
+      valid1   <= issue;
+      valid2   <= valid1 & ~squash;
+      valid3   <= valid2 & ~squash;
+      squash_credits <= (taken_found & ~flush_go) ? {1'b0, valid1} + {1'b0, valid2} : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_pc  <= lkp_pc;
+    pc2       <= fetch_pc;
+    record_pc <= pc2;
+  end
+
+  assign fetch_valid = valid1;
+  assign record_push = valid3 & ~flush_go;
+
+  // -------------------------------------------------------------------------
+  // Credits
+  // -------------------------------------------------------------------------
+
+  logic [2:0] credits_next;
+  logic       started_next;
+  logic       wake;
+
+  // A flush frees every credit but the one of its own lookup
+  assign credits_next = flush_go ? 3'(RECORD_DEPTH - 1)
+                                 : credits - {2'd0, issue} + {2'd0, transfer} + {1'b0, squash_credits};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= 3'(RECORD_DEPTH);
+    end else begin
+      credits <= credits_next;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Bank wake
+  // -------------------------------------------------------------------------
+
+  assign started_next = started | flush_go;
+
+  // The pin term opens the bank clocks for the edge that takes the flush
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wake <= 1'b0;
+    end else begin
+      wake <= redirect_valid | flush | (started_next & (credits_next != 3'd0));
+    end
+  end
+
+  assign lkp_wake = wake;
+
+  // -------------------------------------------------------------------------
+  // Assertions
+  // -------------------------------------------------------------------------
+
+  credits_in_range : assert property (@(posedge clk) disable iff (rst) credits <= 3'(RECORD_DEPTH));
+  wake_on_issue    : assert property (@(posedge clk) disable iff (rst) !(issue & ~lkp_wake));
+  no_taken_in_hold : assert property (@(posedge clk) disable iff (rst) !(held & taken_found));
+
+endmodule

@@ -1,0 +1,98 @@
+// ===========================================================================
+// btb_ring_core.sv : core side of the ring handshakes
+// ===========================================================================
+
+module btb_ring_core (
+  input  logic       clk_free,
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       ctrl_req,
+  input  logic [2:0] ctrl_data,
+  output logic       ctrl_ack,
+  output logic [1:0] ctrl_value,
+  input  logic [7:0] count,
+  output logic       stat_req,
+  output logic [8:0] stat_data,
+  input  logic       stat_ack,
+  output logic       wake
+);
+
+  // -------------------------------------------------------------------------
+  // Synchronizers
+  // -------------------------------------------------------------------------
+
+  logic ctrl_req_sync;
+  logic stat_ack_sync;
+
+  // These two run on the free clock because they feed the clock gate
+  btb_sync #(.WIDTH(1)) u_ctrl_req_sync (
+    .clk (clk_free),
+    .d   (ctrl_req),
+    .q   (ctrl_req_sync)
+  );
+
+  btb_sync #(.WIDTH(1)) u_stat_ack_sync (
+    .clk (clk_free),
+    .d   (stat_ack),
+    .q   (stat_ack_sync)
+  );
+
+  // -------------------------------------------------------------------------
+  // CTRL handshake, core side
+  // -------------------------------------------------------------------------
+
+  logic ctrl_accept;
+
+  assign ctrl_accept = ctrl_req_sync & ~ctrl_ack;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_ack <= 1'b0;
+    end else begin
+      ctrl_ack <= ctrl_req_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_value <= 2'b11;
+    end else if (ctrl_accept) begin
+      ctrl_value <= ctrl_data[1:0];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // STATUS handshake, core side
+  // -------------------------------------------------------------------------
+
+  logic status_asked;
+  logic refresh_pending;
+  logic count_changed;
+  logic stat_start;
+
+  assign count_changed = count != stat_data[7:0];
+  assign stat_start    = ~stat_req & ~stat_ack_sync & (status_asked | refresh_pending | count_changed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_req        <= 1'b0;
+      stat_data       <= 9'h000;
+      status_asked    <= 1'b0;
+      refresh_pending <= 1'b1;
+    end else begin
+      stat_req        <= stat_start | (stat_req & ~stat_ack_sync);
+      status_asked    <= (ctrl_accept & ctrl_data[2]) | (status_asked & ~stat_start);
+      refresh_pending <= refresh_pending & ~stat_start;
+      if (stat_start) begin
+        stat_data <= {refresh_pending, count};
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Clock gate term
+  // -------------------------------------------------------------------------
+
+  assign wake = ctrl_req_sync | ctrl_ack | stat_req | stat_ack_sync | status_asked | refresh_pending | count_changed;
+
+endmodule

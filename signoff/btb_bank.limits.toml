@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 1.45
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
