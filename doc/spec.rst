@@ -62,8 +62,10 @@ address, which wraps at 2^46.
 2.2 Sizing parameter
 --------------------
 
-WAYS gives the ways per set, 8 by default and legal from 6 to 8. Metadata SRAM
-0 holds ways 0 to 3 and metadata SRAM 1 holds ways 4 and up. The two target
+WAYS gives the ways per set, legal from 6 to 8. It is 7 in this design, for
+14,336 entries, because that count comes nearest the planned 21,000 cells a
+bank (Section 11). Metadata SRAM 0 holds ways 0 to 3 and metadata SRAM 1 holds
+ways 4 and up. The two target
 SRAMs are split the same way. Way *w* occupies bits ``32*(w%4)+31 : 32*(w%4)``
 of its row. With fewer than 8 ways the unused bits are written as zero.
 
@@ -331,6 +333,8 @@ within the pairs. A bit of 0 points to its lower half. The victim is found by
 following the bits from the root. An access to way *w* sets every bit on its
 path to point away from *w*. With six or seven ways the tree is the eight-way
 tree without the missing leaves, and a node left with one child has no bit.
+With seven ways bit 6 is absent, so bit 2 chooses between the pair of ways 4
+and 5 and way 6 alone.
 
 The winning way of each bank's lookup, the way that gave its taken
 prediction, updates its set in L0'. A lookup without a taken way changes

@@ -5,7 +5,7 @@
 module btb_bank
   import btb_pkg::*;
 #(
-  parameter int WAYS = 8
+  parameter int WAYS = 7
 ) (
   input  logic                     clk,
   input  logic                     ring_clk,

@@ -1,0 +1,267 @@
+.. ===========================================================================
+.. verification.rst : testbench, reference model and test plan
+.. ===========================================================================
+
+==============================
+Idabel-BTB verification
+==============================
+
+1 Testbench
+===========
+
+The testbench btb_tb instantiates btb_top as dut and checks it against a
+cycle-level reference model. Both are written from the specification and the
+interface document alone. The bench drives every input from its own registers,
+holds test_mode, scan_en and scan_in at zero, and never reaches inside the
+design.
+
+The next table lists the files.
+
+====================== ==========================================================
+file                   contents
+====================== ==========================================================
+tb/btb_tb.sv           clocks, stimulus, port sampling, runs, port assertions
+tb/btb_model.sv        package btb_model_pkg: contents model, lookup and record
+                       scoreboard, ring model
+====================== ==========================================================
+
+clk runs at the period given by +period_ns (1.111 ns). ring_clk runs at 5 ns
+with its first edge at 0.37 ns, so its edges never meet those of clk. The bench
+samples every output 0.1 ns before a rising edge and changes its inputs 0.1 ns
+after it, in both domains. The scoreboard is idle until the first core reset
+has acted, and the ring checks until the first ring reset has ended, so the
+bench makes no judgement of a design state that a reset has not yet set.
+
+The taken bits for a lookup are driven in the cycle after its fetch_valid, from
+a direction predictor chosen per run or per phase: all zero, all one or random.
+In cycles without a lookup the bits are random.
+
+A run is selected by +test=NAME. The optional +seed=N (1 by default) seeds
+every random choice of the run, so any run can be repeated with other traffic.
+A run ends
+with BENCH PASS, or with one BENCH FAIL line per failed check (at most 25)
+and a closing BENCH FAIL line. Every run has a cycle watchdog. Every run prints
+FIGURE cycles, and the workload run also prints FIGURE blocks_per_cycle.
+
+2 Reference model
+=================
+
+2.1 Contents
+------------
+
+The model keeps, for each bank and set, the branches it must hold and the
+resolutions whose update may not have been written yet. It applies the update
+rules of the specification (Section 5.2) in resolution order, and computes for
+each lookup the bank prediction of each block (first taken slot at or above the
+fetch offset, near and mid targets from the block base, far targets from the
+region table), the cross-block choice and the CTRL enables.
+
+Where the specification leaves the result open, the model keeps every allowed
+state of the set and accepts any record that one of them explains. Each record
+then narrows the states to those it agrees with, and a later lookup may not see
+an older state. The open cases are listed next.
+
+============================================== ===========================================
+open case                                      states kept
+============================================== ===========================================
+lookup racing an update of its set             the set before and after each pending update
+victim in a full set                           one state per valid way
+update while an update enable is switching     the update applied or dropped
+region entry allocated while read              the old and the new upper bits
+CTRL switching (ring write, either reset)      both enable values
+============================================== ===========================================
+
+The victim in a full set is left open in general traffic. The updates run
+checks it against the tree of Section 6 in a set whose access order it
+controls.
+
+An update is certain from the lookup issued 25 cycles after its transfer when
+the path ahead of it is idle (Section 5.4). Behind other updates it is certain
+24 cycles after the one ahead of it, and at worst 13 x 24 cycles after its
+transfer, which covers the four queue entries and one update in each bank. A
+lookup issued in or before the transfer cycle may not see it. Lookups issued by
+redirects on the update's bank delay this bound by one cycle each, since rule 2
+of Section 3.2 precedes the urgent hold.
+
+In the runs of Section 3 about 87% of all records had a single allowed
+outcome. The rest fell in the windows above.
+
+2.2 Lookup stream and records
+-----------------------------
+
+The scoreboard follows every lookup shown on fetch_valid and decides from the
+records which lookups survive. After a not-taken record the next lookup must
+be two blocks on with offset zero. After a taken record the lookups of the next
+two cycles are squashed and must be sequential, and the next lookup must be the
+target. A redirect transferred in cycle *f* squashes every lookup issued up to
+*f*, and the lookup of cycle *f+1* must be the redirect PC.
+
+Credits are counted from the lookups and the record transfers (Section 3.5). A
+squashed lookup is taken to return its credit one or two cycles after the
+squash, since the specification allows either reading.
+
+2.3 Control ring
+----------------
+
+The ring model passes every byte through the nine nodes and expects it on
+ring_out ten ring_clk cycles after it entered. It serves packets as Section 8.2
+describes, keeps SCRATCH and CTRL per node, and reads STATUS from the model's
+region allocations and per-bank taken-prediction counts. A bank counts every
+lookup in which it finds a taken branch, squashed ones included.
+
+3 Runs
+======
+
+Each run is one plusargs entry. The next table lists them with the
+sections of the specification they exercise.
+
+========================== ===================================================== ==================
+run                        stimulus                                              sections
+========================== ===================================================== ==================
++test=workload             taken traffic over a program of 40 branches, then      3.2, 3.6, 4, 5
+                           2,200 cycles of sequential lookups with pred_ready
+                           high and resolutions at full rate in blocks the
+                           lookups never read, then taken traffic again
++test=stall                short traffic, then pred_ready low for 3,000 cycles   3.5
++test=resets               random inputs before the first resets; both resets    3.4, 5.1, 7
+                           at minimum length; redirect offered in every cycle
+                           of reset and sweep; core reset alone, ring reset
+                           alone and both together in traffic; redirect,
+                           resolution and ring packet held or sent in the first
+                           cycle after each reset; no redirect for 450 cycles
++test=handshake            a CTRL write with a 4-cycle core reset landing in     7.1, 7.3, 8.4
+                           each clk cycle from 3 before to 38 after its data
+                           byte enters the node; a ring reset in each ring_clk
+                           cycle of a CTRL write
++test=flush                second redirect in each cycle after a taken lookup;   3.3, 3.4
+                           redirects in consecutive cycles; redirect at each
+                           offset from the end of a 40-cycle stall; random
+                           redirects with backpressure
++test=backpressure         pred_ready in six patterns and six random densities   3.5
++test=updates              visibility of single updates of each class;           2, 4, 5, 6
+                           one-bank storm with lookups on the bank and a
+                           redirect storm; one-set storm with hysteresis and
+                           allocations into the full set; pseudo-LRU victims;
+                           hysteresis up and down; rewrite of target, type and
+                           class; partial-tag alias; 70 far regions; block A+1
+                           across the top of the address space; resolutions at
+                           full rate in a small program
++test=ring                 every register of every node, missing nodes 9 to      4.3, 5.3, 8
+                           15, packets already done; bank and top predict
+                           enables under a self-loop and under redirects every
+                           five cycles; bank and top update enables; STATUS
+                           after a core reset and known traffic
++test=random +seed=1       twelve phases of random traffic, backpressure,        all
++test=random +seed=2       direction predictor, redirects, ring reads and
+                           occasional resets
+========================== ===================================================== ==================
+
+The figure blocks_per_cycle is twice the records transferred over the cycles
+of the sequential stretch in the workload run. The specification requires 2.0.
+
+4 Checks
+========
+
+The scoreboard checks run in every cycle of every run. The next table lists
+them, with sections of the specification, or of the interface document where
+marked I.
+
+=============================================== ====================================== ==========
+check                                           rule                                   section
+=============================================== ====================================== ==========
+record contents                                 one of the outcomes the model allows   4, 5
+not-taken record fields                         all zero, class never 3                I 2.3
+lookup PC                                       sequential, target or redirect PC      3.2
+three-cycle loop                                target issued at *t+3* unless a        3.3
+                                                credit stall or possible urgent hold
+lookup in a free cycle                          a lookup issues when a credit is       3.2, 3.5
+                                                free and no bank may be urgent
+credits                                         no lookup with six credits held        3.5
+record offer                                    pred_valid high exactly from           3.5, 3.6
+                                                max(*t+4*, previous transfer + 1)
+record latency                                  offered within 5 cycles of its         3.6
+                                                lookup, 6 for far, with queue empty
+old path                                        no record after a redirect that        3.4
+                                                belongs to a squashed lookup;
+                                                pred_valid low in *f+1* to *f+4*
+redirect lookup                                 issued in *f+1*; the newest held       3.4
+                                                redirect first after the sweep
+no lookup before the first redirect             after a core reset                     3.2
+sweep                                           no lookup and resolve_ready low for    5.1, 7.1
+                                                256 cycles after a core reset
+resolve_ready                                   high once every accepted update is     5.1
+                                                written, outside reset and sweep
+redirect_ready                                  low in reset, high within 10 cycles    3.4
+                                                after it, then high until the next
+ports in reset                                  no ready or pred_valid from the 5th    7.3
+                                                cycle of rst_n low to the 2nd cycle
+                                                after it rises
+update visibility                               seen by lookups 25 cycles after an     5.4
+                                                idle transfer, never by earlier ones
+pseudo-LRU victim                               the tree's way after a known order     6
+ring latency and contents                       every byte after 10 ring_clk cycles,   8.1, 8.2
+                                                registers as written
+ring reset                                      no framed byte out of a node in        7.2, 7.3
+                                                reset, bytes entering it lost
+CTRL crossing                                   core copy within 6 ring_clk and 6 clk  8.4
+                                                cycles of the data byte
+STATUS                                          counters after traffic, modulo 256     8.3
+=============================================== ====================================== ==========
+
+The bench module also holds four concurrent assertions on the ports:
+a_quiet_fields (not-taken records carry zero fields), a_class (no class 3),
+a_reset_quiet (no ready and no pred_valid after five sampled cycles of rst_n
+low) and a_ready_holds (redirect_ready falls only after a core reset).
+
+5 Bench bounds
+==============
+
+A few checks need a number that the specification does not state. The next
+table gives the value used and its reason.
+
+======================================== ======== =================================================
+bound                                    value    reason
+======================================== ======== =================================================
+ports may still transfer after rst_n      4 cycles two synchronizer flops, the distribution
+falls                                             register and the registered ready
+last cycle surely in core reset after     2 cycles the same path on release
+rst_n rises
+redirect_ready high after rst_n rises     10       synchronizer, distribution, bank stage and the
+                                                   registered output, with margin
+held redirect issued after rst_n rises    300      256 sweep rows with margin
+possible urgent hold                      6        a bank selected in 6 consecutive cycles ending
+                                                   within the 3 before, since an access waits 8
+ring bytes unchecked around a ring reset  14       ten nodes and the synchronizer
+CTRL after a ring or core reset settles   150, 250 ns, no stated bound
+======================================== ======== =================================================
+
+6 Open points of the specification
+==================================
+
+The bench takes the readings below where the specification is not explicit.
+
+* "not taken, conditional, hit" is read as a conditional resolution. The runs
+  never send a not-taken conditional for an entry of another type.
+* With the top's update enable clear, it is not stated whether far resolutions
+  still allocate region entries. The runs send no far resolution then.
+* After a ring reset, STATUS may read zero or the current count until the
+  counter next changes. With a bank's predict enable clear, its counter may or
+  may not count. Both are accepted.
+* A redirect in every cycle on one bank keeps its update engine from the SRAM
+  longer than eight cycles, since rule 2 precedes the urgent hold.
+* Whether near and mid offsets wrap at 2^46 is not stated. No target in the
+  runs crosses the top of the address space.
+* The bank may update its pseudo-LRU tree on a lookup without a taken hit. The
+  pseudo-LRU check touches every way after any such lookup.
+
+7 Running
+=========
+
+The bench is built with Verilator from the project root::
+
+    verilator --binary --timing -Wno-fatal --top-module btb_tb -Irtl \
+        rtl/btb_pkg.sv rtl/*.sv tb/models/fakeram_256x128.sv ICG_MODEL \
+        tb/btb_model.sv tb/btb_tb.sv
+
+ICG_MODEL is a model of ICGx1_ASAP7_75t_R, which sign-off supplies from the
+kit. Each run appends +period_ns=1.111 to its plusargs entry.

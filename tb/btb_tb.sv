@@ -1,0 +1,1399 @@
+// ===========================================================================
+// btb_tb.sv : self-checking testbench of btb_top
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module btb_tb;
+  import btb_pkg::*;
+  import btb_model_pkg::*;
+
+  // =========================================================================
+  // Ports
+  // =========================================================================
+  logic                  clk            = 1'b0;
+  logic                  ring_clk       = 1'b0;
+  logic                  rst_n          = 1'b0;
+  logic                  ring_rst_n     = 1'b0;
+  logic                  test_mode      = 1'b0;
+  logic                  scan_en        = 1'b0;
+  logic [ALL_CHAINS-1:0] scan_in        = '0;
+  logic [ALL_CHAINS-1:0] scan_out;
+
+  logic                  fetch_valid;
+  logic [45:2]           fetch_pc;
+  logic [31:0]           fetch_taken    = '0;
+
+  logic                  redirect_valid = 1'b0;
+  logic [45:2]           redirect_pc    = '0;
+  logic                  redirect_ready;
+
+  logic                  pred_valid;
+  logic                  pred_ready     = 1'b0;
+  logic [45:2]           pred_pc;
+  logic                  pred_taken;
+  logic                  pred_block;
+  logic [3:0]            pred_slot;
+  logic [1:0]            pred_type;
+  logic [1:0]            pred_class;
+  logic [45:2]           pred_target;
+
+  logic                  resolve_valid  = 1'b0;
+  logic                  resolve_ready;
+  logic [45:2]           resolve_pc     = '0;
+  logic [45:2]           resolve_target = '0;
+  logic [1:0]            resolve_type   = '0;
+  logic                  resolve_taken  = 1'b0;
+
+  logic [7:0]            ring_in_data   = '0;
+  logic                  ring_in_frame  = 1'b0;
+  logic [7:0]            ring_out_data;
+  logic                  ring_out_frame;
+
+  btb_top dut (.*);
+
+  // =========================================================================
+  // Bench state
+  // =========================================================================
+  localparam logic [1:0] JUMP     = 2'd1;
+  localparam logic [1:0] CALL     = 2'd2;
+  localparam logic [1:0] INDIRECT = 2'd3;
+
+  localparam int PR_ALWAYS  = 0;
+  localparam int PR_NEVER   = 1;
+  localparam int PR_RANDOM  = 2;
+  localparam int PR_PATTERN = 3;
+
+  localparam int DIR_ZERO   = 0;
+  localparam int DIR_ONE    = 1;
+  localparam int DIR_RANDOM = 2;
+
+  typedef struct {
+    pc_t        pc;
+    pc_t        target;
+    logic [1:0] kind;
+    logic       taken;
+  } res_t;
+
+  typedef struct {
+    pc_t        pc;
+    pc_t        target;
+    pc_t        alt;
+    logic [1:0] kind;
+  } branch_t;
+
+  typedef struct {
+    logic [7:0] data;
+    logic       frame;
+  } ring_byte_t;
+
+  btb_ref      m;
+  btb_sb       sb;
+  ring_sb      rsb;
+
+  string       test       = "";
+  int          seed       = 1;
+  real         period_ns  = 1.111;
+  real         half_ns    = 0.556;
+  longint      cyc        = 0;
+  longint      rcyc       = 0;
+  longint      cycle_limit = 50000;
+  longint      trace_from = -1;
+  longint      trace_to   = -1;
+  event        stepped;
+  event        rstepped;
+  core_sample_t smp;
+  logic [7:0]  smp_ring_data  = '0;
+  logic        smp_ring_frame = 1'b0;
+  logic        prev_ring_rst_n = 1'b1;
+
+  // stimulus knobs
+  bit          wild       = 0;
+  bit          ring_wild  = 0;
+  bit          rd_pend    = 0;
+  pc_t         rd_pc_next = '0;
+  bit          rd_storm   = 0;
+  pc_t         storm_pcs[$];
+  longint      rd_at_cycle[$];
+  pc_t         rd_at_pc[$];
+  res_t        res_q[$];
+  int          res_rate   = 0;
+  int          rd_rate    = 0;
+  int          pr_mode    = PR_NEVER;
+  int          pr_percent = 100;
+  int          pr_on      = 1;
+  int          pr_off     = 1;
+  longint      pr_at_cycle = -1;
+  int          pr_at_mode = PR_ALWAYS;
+  int          dir_mode   = DIR_ZERO;
+  ring_byte_t  ring_q[$];
+  int          ring_rate  = 0;
+
+  // traffic sources
+  branch_t     prog[$];
+  pc_t         prog_entry[$];
+  branch_t     far_pool[$];
+  bit          res_from_far = 0;
+  longint      n_redirects  = 0;
+
+  // =========================================================================
+  // Port properties
+  // =========================================================================
+  bit checks_on = 0;
+
+  a_quiet_fields: assert property (@(posedge clk) disable iff (!checks_on)
+      pred_valid && !pred_taken |->
+        !pred_block && pred_slot == '0 && pred_type == '0 && pred_class == '0 && pred_target == '0)
+    else fail("not-taken record with nonzero fields");
+
+  a_class: assert property (@(posedge clk) disable iff (!checks_on) pred_valid |-> pred_class != 2'd3)
+    else fail("record with class 3");
+
+  a_reset_quiet: assert property (@(posedge clk) disable iff (!checks_on)
+      !rst_n && $past(!rst_n, 1) && $past(!rst_n, 2) && $past(!rst_n, 3) && $past(!rst_n, 4) |->
+        !redirect_ready && !resolve_ready && !pred_valid)
+    else fail("a port offers a transfer in a held core reset");
+
+  a_ready_holds: assert property (@(posedge clk) disable iff (!checks_on)
+      $fell(redirect_ready) |->
+        !rst_n || $past(!rst_n, 1) || $past(!rst_n, 2) || $past(!rst_n, 3) || $past(!rst_n, 4))
+    else fail("redirect_ready fell with no core reset");
+
+  // =========================================================================
+  // Addresses and traffic sources
+  // =========================================================================
+  function automatic pc_t rand_pc();
+    return {4'b0001, 8'($urandom()), 32'($urandom())};
+  endfunction
+
+  function automatic pc_t make_pc(logic [28:0] upper, int bank, int set, int slot);
+    return {upper, 8'(set), 3'(bank), 4'(slot)};
+  endfunction
+
+  function automatic pc_t block_of(pc_t p, longint blocks);
+    return {p[43:4] + 40'(blocks), 4'b0000};
+  endfunction
+
+  function automatic logic [31:0] direction(pc_t pc);
+    case (dir_mode)
+      DIR_ZERO: return '0;
+      DIR_ONE:  return '1;
+      default:  return $urandom();
+    endcase
+  endfunction
+
+  function automatic res_t prog_resolution();
+    branch_t b = prog[$urandom_range(prog.size() - 1)];
+    res_t    r;
+    r.pc     = b.pc;
+    r.kind   = b.kind;
+    r.target = (b.kind == INDIRECT && $urandom_range(3) == 0) ? b.alt : b.target;
+    r.taken  = (b.kind == COND) ? ($urandom_range(99) < 60) : 1'b1;
+    return r;
+  endfunction
+
+  function automatic res_t far_resolution();
+    branch_t b = far_pool[$urandom_range(far_pool.size() - 1)];
+    res_t    r;
+    r.pc     = b.pc;
+    r.kind   = b.kind;
+    r.target = (b.kind == INDIRECT && $urandom_range(1) == 0) ? b.alt : b.target;
+    r.taken  = (b.kind == COND) ? ($urandom_range(99) < 50) : 1'b1;
+    return r;
+  endfunction
+
+  // A code area of nblocks blocks with branches inside it, some leaving for
+  // a mid-range area or a far region and coming back.
+  task automatic build_program(pc_t base, int nblocks, int nbranch);
+    pc_t mid_area = block_of(base, 64'd1 << 18);
+    prog.delete();
+    prog_entry.delete();
+    for (int i = 0; i < nbranch; i++) begin
+      branch_t b;
+      int      pick = $urandom_range(99);
+      bit      dup;
+      b.pc   = block_of(base, $urandom_range(nblocks - 1)) | 44'($urandom_range(15));
+      pick   = $urandom_range(99);
+      b.kind = (pick < 45) ? COND : (pick < 70) ? JUMP : (pick < 85) ? CALL : INDIRECT;
+      pick   = $urandom_range(99);
+      if (pick < 70) begin
+        b.target = block_of(base, $urandom_range(nblocks - 1)) | 44'($urandom_range(15));
+      end else begin
+        branch_t back;
+        pc_t     land;
+        if (pick < 85) land = block_of(mid_area, $urandom_range(255)) | 44'($urandom_range(7));
+        else land = {4'b0001, 2'($urandom_range(3)), 6'($urandom()), 32'($urandom())} & ~44'hF;
+        b.target    = land;
+        back.pc     = land | 44'd12;
+        back.kind   = JUMP;
+        back.target = block_of(base, $urandom_range(nblocks - 1));
+        back.alt    = back.target;
+        prog.push_back(back);
+      end
+      b.alt = block_of(base, $urandom_range(nblocks - 1)) | 44'($urandom_range(15));
+      dup = 0;
+      foreach (prog[j]) if (prog[j].pc == b.pc) dup = 1;
+      if (!dup) prog.push_back(b);
+      prog_entry.push_back(pc_base(b.pc));
+    end
+    prog_entry.push_back(base);
+  endtask
+
+  function automatic pc_t prog_pc();
+    return prog_entry[$urandom_range(prog_entry.size() - 1)];
+  endfunction
+
+  // Pseudo-LRU tree of eight ways, bit 0 the root, 0 pointing low
+  function automatic int plru_victim(logic [6:0] tr);
+    if (!tr[0]) return !tr[1] ? (tr[3] ? 1 : 0) : (tr[4] ? 3 : 2);
+    return !tr[2] ? (tr[5] ? 5 : 4) : (tr[6] ? 7 : 6);
+  endfunction
+
+  function automatic logic [6:0] plru_touch(logic [6:0] tr, int w);
+    tr[0] = (w < 4);
+    if (w < 4) tr[1] = (w < 2);
+    else       tr[2] = (w < 6);
+    tr[3 + w / 2] = (w % 2 == 0);
+    return tr;
+  endfunction
+
+  // =========================================================================
+  // Core engine: sample just before each edge, act just after it
+  // =========================================================================
+  task automatic sample_core();
+    smp.fetch_valid    = fetch_valid;
+    smp.fetch_pc       = fetch_pc;
+    smp.redirect_ready = redirect_ready;
+    smp.pred_valid     = pred_valid;
+    smp.rec.pc         = pred_pc;
+    smp.rec.taken      = pred_taken;
+    smp.rec.block      = pred_block;
+    smp.rec.slot       = pred_slot;
+    smp.rec.kind       = pred_type;
+    smp.rec.cls        = pred_class;
+    smp.rec.target     = pred_target;
+    smp.resolve_ready  = resolve_ready;
+  endtask
+
+  function automatic bit ready_next();
+    case (pr_mode)
+      PR_ALWAYS:  return 1'b1;
+      PR_NEVER:   return 1'b0;
+      PR_RANDOM:  return $urandom_range(99) < pr_percent;
+      default:    return ((cyc + 1) % (pr_on + pr_off)) < pr_on;
+    endcase
+  endfunction
+
+  task automatic core_step();
+    core_sample_t s = smp;
+    logic [31:0]  bits;
+
+    cyc++;
+    s.rst_n          = rst_n;
+    s.redirect_valid = redirect_valid;
+    s.redirect_pc    = redirect_pc;
+    s.pred_ready     = pred_ready;
+    s.resolve_valid  = resolve_valid;
+    s.resolve_pc     = resolve_pc;
+    s.resolve_target = resolve_target;
+    s.resolve_type   = resolve_type;
+    s.resolve_taken  = resolve_taken;
+    s.ns             = $realtime;
+    bits             = s.fetch_valid ? direction(s.fetch_pc) : $urandom();
+    s.taken_bits     = bits;
+
+    if (cyc >= trace_from && cyc <= trace_to)
+      $display("trace %0d rst %0d fv %0d %s | rd %0d/%0d %s | pv %0d/%0d %s | rs %0d/%0d %s t%0d k%0d",
+               cyc, rst_n, s.fetch_valid, pc_str(s.fetch_pc), s.redirect_valid, s.redirect_ready,
+               pc_str(s.redirect_pc), s.pred_valid, s.pred_ready, rec_str(s.rec), s.resolve_valid,
+               s.resolve_ready, pc_str(s.resolve_pc), s.resolve_taken, s.resolve_type);
+    sb.step(cyc, s);
+    checks_on = sb.active;
+
+    // transfers of this cycle
+    if (redirect_valid && s.redirect_ready) begin
+      n_redirects++;
+      if (rd_pend && redirect_pc == rd_pc_next) rd_pend = 0;
+    end
+    if (resolve_valid && s.resolve_ready && !wild && res_q.size() > 0) void'(res_q.pop_front());
+
+    // inputs of the next cycle
+    fetch_taken = bits;
+    if (wild) begin
+      redirect_valid = $urandom_range(3) == 0;
+      redirect_pc    = {$urandom(), $urandom()};
+      pred_ready     = $urandom_range(1);
+      resolve_valid  = $urandom_range(1);
+      resolve_pc     = {$urandom(), $urandom()};
+      resolve_target = {$urandom(), $urandom()};
+      resolve_type   = $urandom();
+      resolve_taken  = $urandom();
+      return;
+    end
+
+    redirect_valid = 1'b0;
+    redirect_pc    = {$urandom(), $urandom()};
+    if (rd_at_cycle.size() > 0 && rd_at_cycle[0] <= cyc + 1) begin
+      if (rd_at_cycle[0] == cyc + 1) begin
+        redirect_valid = 1'b1;
+        redirect_pc    = rd_at_pc[0];
+      end
+      void'(rd_at_cycle.pop_front());
+      void'(rd_at_pc.pop_front());
+    end else if (rd_storm) begin
+      redirect_valid = 1'b1;
+      redirect_pc    = storm_pcs[$urandom_range(storm_pcs.size() - 1)];
+    end else if (rd_pend) begin
+      redirect_valid = 1'b1;
+      redirect_pc    = rd_pc_next;
+    end else if (rd_rate > 0 && prog_entry.size() > 0 && $urandom_range(999) < rd_rate) begin
+      redirect_valid = 1'b1;
+      redirect_pc    = prog_pc() | 44'($urandom_range(3));
+    end
+
+    if (res_q.size() == 0 && res_rate > 0 && $urandom_range(99) < res_rate)
+      res_q.push_back(res_from_far ? far_resolution() : prog_resolution());
+    if (res_q.size() > 0) begin
+      resolve_valid  = 1'b1;
+      resolve_pc     = res_q[0].pc;
+      resolve_target = res_q[0].target;
+      resolve_type   = res_q[0].kind;
+      resolve_taken  = res_q[0].taken;
+    end else begin
+      resolve_valid  = 1'b0;
+      resolve_pc     = {$urandom(), $urandom()};
+      resolve_target = {$urandom(), $urandom()};
+      resolve_type   = $urandom();
+      resolve_taken  = $urandom();
+    end
+
+    if (pr_at_cycle == cyc + 1) pr_mode = pr_at_mode;
+    pred_ready = ready_next();
+  endtask
+
+  // =========================================================================
+  // Ring engine
+  // =========================================================================
+  task automatic ring_step();
+    ring_byte_t b;
+    rcyc++;
+    if (!ring_rst_n && prev_ring_rst_n) rsb.reset_assert(rcyc, $realtime);
+    if (ring_rst_n && !prev_ring_rst_n) rsb.reset_release(rcyc, $realtime);
+    prev_ring_rst_n = ring_rst_n;
+    if (cyc >= trace_from && cyc <= trace_to)
+      $display("ring %0d core %0d rst %0d out %02h/%0d", rcyc, cyc, ring_rst_n, smp_ring_data, smp_ring_frame);
+    rsb.sample(rcyc, smp_ring_data, smp_ring_frame);
+
+    if (ring_wild) begin
+      b.data  = $urandom();
+      b.frame = $urandom_range(3) == 0;
+    end else if (ring_q.size() > 0) begin
+      b = ring_q.pop_front();
+    end else begin
+      b.data  = (ring_rate > 0) ? 8'($urandom()) : 8'h00;
+      b.frame = 1'b0;
+    end
+    ring_in_data  = b.data;
+    ring_in_frame = b.frame;
+    rsb.drive(rcyc + 1, b.data, b.frame, $realtime);
+  endtask
+
+  // =========================================================================
+  // Test tasks
+  // =========================================================================
+  task automatic cycles(int n);
+    repeat (n) @(stepped);
+  endtask
+
+  task automatic ring_cycles(int n);
+    repeat (n) @(rstepped);
+  endtask
+
+  task automatic core_reset(int len, bit align = 1);
+    if (align) @(stepped);
+    rst_n = 1'b0;
+    cycles(len);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int len);
+    @(rstepped);
+    ring_rst_n = 1'b0;
+    ring_cycles(len);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets(int core_len, int ring_len);
+    @(rstepped);
+    @(stepped);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin cycles(core_len); rst_n = 1'b1; end
+      begin ring_cycles(ring_len); ring_rst_n = 1'b1; end
+    join
+  endtask
+
+  task automatic redirect_to(pc_t pc);
+    int n = 0;
+    rd_pc_next = pc;
+    rd_pend    = 1;
+    while (rd_pend) begin
+      @(stepped);
+      if (++n > 2000) begin
+        fail($sformatf("redirect to %s never accepted", pc_str(pc)));
+        rd_pend = 0;
+      end
+    end
+  endtask
+
+  task automatic redirect_at(longint c, pc_t pc);
+    rd_at_cycle.push_back(c);
+    rd_at_pc.push_back(pc);
+  endtask
+
+  task automatic resolve(pc_t pc, pc_t target, logic [1:0] kind, logic taken);
+    res_t r;
+    r.pc     = pc;
+    r.target = target;
+    r.kind   = kind;
+    r.taken  = taken;
+    res_q.push_back(r);
+  endtask
+
+  task automatic drain_resolutions();
+    int n = 0;
+    while (res_q.size() > 0) begin
+      @(stepped);
+      if (++n > 5000) begin
+        fail("resolutions never accepted");
+        res_q.delete();
+      end
+    end
+  endtask
+
+  // Wait until every accepted update is visible to new lookups
+  task automatic settle();
+    int n = 0;
+    drain_resolutions();
+    while (!m.updates_settled(cyc - 1)) begin
+      @(stepped);
+      if (++n > 20000) begin
+        fail("updates never settled");
+        break;
+      end
+    end
+    cycles(2);
+  endtask
+
+  task automatic probe(pc_t pc, int gap = 7);
+    redirect_to(pc);
+    cycles(gap);
+  endtask
+
+  task automatic traffic(int n, int res_pct, int rd_pm);
+    res_rate = res_pct;
+    rd_rate  = rd_pm;
+    cycles(n);
+    res_rate = 0;
+    rd_rate  = 0;
+  endtask
+
+  task automatic ring_packet(int node, int regno, bit wr, logic [7:0] data);
+    ring_byte_t h;
+    ring_byte_t d;
+    h.data  = {wr, 1'b0, 4'(node), 2'(regno)};
+    h.frame = 1'b1;
+    d.data  = data;
+    d.frame = 1'b0;
+    ring_q.push_back(h);
+    ring_q.push_back(d);
+  endtask
+
+  task automatic ring_raw(logic [7:0] hdr, logic [7:0] data);
+    ring_byte_t h;
+    ring_byte_t d;
+    h.data  = hdr;
+    h.frame = 1'b1;
+    d.data  = data;
+    d.frame = 1'b0;
+    ring_q.push_back(h);
+    ring_q.push_back(d);
+  endtask
+
+  // Header in the very next ring cycle, ahead of anything queued
+  task automatic ring_inject_now(logic [7:0] hdr, logic [7:0] data);
+    ring_byte_t d;
+    ring_q.delete();
+    ring_in_data  = hdr;
+    ring_in_frame = 1'b1;
+    rsb.drive(rcyc + 1, hdr, 1'b1, $realtime);
+    d.data  = data;
+    d.frame = 1'b0;
+    ring_q.push_front(d);
+  endtask
+
+  task automatic ring_drain();
+    while (ring_q.size() > 0) @(rstepped);
+    ring_cycles(RING_HOPS + 3);
+  endtask
+
+  task automatic ctrl_write(int node, logic [7:0] v);
+    ring_packet(node, 2, 1'b1, v);
+    ring_packet(node, 2, 1'b0, 8'h00);
+    ring_drain();
+  endtask
+
+  // Stop lookups, then give every counter 6 ring_clk and 6 clk cycles to
+  // reach STATUS
+  task automatic quiesce();
+    int quiet = 0;
+    res_rate = 0;
+    rd_rate  = 0;
+    settle();
+    pr_mode = PR_NEVER;
+    while (quiet < 10) begin
+      @(stepped);
+      quiet = smp.fetch_valid ? 0 : quiet + 1;
+    end
+    ring_cycles(7);
+  endtask
+
+  task automatic read_all_status();
+    for (int n = 0; n <= 8; n++) ring_packet(n, 3, 1'b0, 8'h5A);
+    ring_drain();
+  endtask
+
+  // Common start: both resets, then the first redirect after the sweep
+  task automatic start(pc_t first);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    cycles(6);
+    rst_n = 1'b1;
+    ring_cycles(4);
+    ring_rst_n = 1'b1;
+    pr_mode = PR_ALWAYS;
+    redirect_to(first);
+    ring_cycles(6);
+  endtask
+
+  task automatic finish_run();
+    cycles(20);
+    $display("summary: %0d cycles, %0d lookups, %0d records (%0d taken), %0d redirects, %0d resolutions, %0d core resets",
+             cyc, sb.n_lookups, sb.n_records, sb.n_taken, n_redirects, sb.n_updates, sb.n_resets);
+    $display("summary: %0d ring packets, %0d ring bytes checked, %0d set trackings relaxed",
+             rsb.n_packets, rsb.n_checked, m.lost_worlds);
+    $display("summary: %0d records with one allowed outcome, %0d with several",
+             m.n_exact, m.n_loose);
+    $display("FIGURE cycles %0d", cyc);
+    if (fail_count > 0) $display("BENCH FAIL: %0d checks failed", fail_count);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // =========================================================================
+  // Runs
+  // =========================================================================
+
+  // Power workload and throughput
+  task automatic run_workload();
+    pc_t    base  = rand_pc() & ~44'hFFFF;
+    pc_t    fresh = rand_pc() & ~44'hFFFF;
+    longint c0;
+    longint n0;
+    longint t0;
+    real    bpc;
+
+    build_program(base, 48, 40);
+    dir_mode    = DIR_RANDOM;
+    cycle_limit = 20000;
+    start(base);
+    traffic(2000, 35, 12);
+
+    // sequential stretch with resolutions at full rate, all in blocks it never reads
+    settle();
+    far_pool.delete();
+    for (int i = 0; i < 256; i++) begin
+      branch_t b;
+      b.pc     = block_of(fresh, $urandom_range(4095)) ^ (44'd1 << 40) | 44'($urandom_range(15));
+      b.kind   = 2'($urandom_range(3));
+      b.target = (i % 4 == 3) ? {4'b0010, 8'($urandom()), 32'($urandom())}
+                              : block_of(b.pc, $urandom_range(200)) | 44'($urandom_range(15));
+      b.alt    = block_of(b.pc, $urandom_range(200));
+      far_pool.push_back(b);
+    end
+    redirect_to(fresh);
+    res_from_far = 1;
+    res_rate     = 100;
+    cycles(30);
+    c0 = cyc;
+    n0 = sb.n_records;
+    t0 = sb.n_taken;
+    cycles(2200);
+    bpc = 2.0 * real'(sb.n_records - n0) / real'(cyc - c0);
+    $display("FIGURE blocks_per_cycle %0.3f", bpc);
+    if (sb.n_taken != t0) note("taken record inside the sequential stretch");
+    res_rate     = 0;
+    res_from_far = 0;
+
+    // taken traffic again
+    settle();
+    redirect_to(base);
+    pr_mode    = PR_RANDOM;
+    pr_percent = 90;
+    traffic(1500, 30, 10);
+    pr_mode = PR_ALWAYS;
+    traffic(500, 20, 8);
+  endtask
+
+  // Idle: a short start, then pred_ready held low
+  task automatic run_stall();
+    pc_t base = rand_pc() & ~44'hFFFF;
+    build_program(base, 16, 12);
+    dir_mode    = DIR_ONE;
+    cycle_limit = 8000;
+    start(base);
+    traffic(300, 30, 10);
+    settle();
+    redirect_to(base);
+    cycles(10);
+    pr_mode = PR_NEVER;
+    cycles(3000);
+    pr_mode = PR_ALWAYS;
+    cycles(40);
+  endtask
+
+  // Resets from a random start, in traffic, at minimum length
+  task automatic run_resets();
+    pc_t base = rand_pc() & ~44'hFFFF;
+    pc_t held_pc;
+    res_t r;
+    build_program(base, 32, 30);
+    dir_mode    = DIR_RANDOM;
+    cycle_limit = 16000;
+
+    // random start, both resets at minimum length from it
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    wild       = 1;
+    ring_wild  = 1;
+    cycles(150);
+    storm_pcs.delete();
+    for (int i = 0; i < 16; i++) storm_pcs.push_back(prog_pc() | 44'($urandom_range(15)));
+    @(rstepped);
+    @(stepped);
+    wild       = 0;
+    ring_wild  = 0;
+    pr_mode    = PR_ALWAYS;
+    rd_storm   = 1;
+    resolve(prog[0].pc, prog[0].target, prog[0].kind, 1'b1);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin cycles(4); rst_n = 1'b1; end
+      begin ring_cycles(4); ring_rst_n = 1'b1; ring_inject_now({2'b00, 4'd4, 2'd0}, 8'h00); end
+    join
+    // redirect in every cycle of the sweep, stopping inside it
+    cycles(150);
+    rd_storm = 0;
+    cycles(200);
+    traffic(500, 30, 10);
+
+    // core reset alone, random length, redirect held from its release
+    for (int i = 0; i < 3; i++) begin
+      ring_rate = 1;
+      for (int n = 0; n < 6; n++) ring_packet($urandom_range(8), 1, 1'b0, 8'h00);
+      core_reset(4 + i * 3);
+      r = prog_resolution();
+      r.taken = 1'b1;
+      res_q.push_back(r);
+      held_pc = prog_pc();
+      rd_pc_next = held_pc;
+      rd_pend    = 1;
+      cycles(330);
+      traffic(300, 30, 10);
+    end
+
+    // ring reset alone in traffic, packet in its first cycle after
+    res_rate = 30;
+    rd_rate  = 10;
+    for (int i = 0; i < 3; i++) begin
+      for (int n = 0; n < 8; n++) ring_packet($urandom_range(8), $urandom_range(2), 1'b0, 8'h00);
+      ring_cycles(3 + i);
+      @(rstepped);
+      ring_rst_n = 1'b0;
+      ring_cycles(4 + i);
+      ring_rst_n = 1'b1;
+      ring_inject_now({2'b00, 4'(1 + i), 2'd0}, 8'h00);
+      ring_cycles(40);
+      for (int n = 0; n <= 8; n++) begin
+        ring_packet(n, 2, 1'b0, 8'h00);
+        ring_packet(n, 1, 1'b0, 8'h00);
+      end
+      ring_drain();
+      cycles(100);
+    end
+    res_rate = 0;
+    rd_rate  = 0;
+
+    // both together at minimum length, accesses held from the release
+    for (int i = 0; i < 2; i++) begin
+      ring_rate = 1;
+      for (int n = 0; n < 6; n++) ring_packet($urandom_range(8), 0, 1'b0, 8'h00);
+      res_rate = 30;
+      rd_rate  = 10;
+      cycles(100);
+      res_rate = 0;
+      rd_rate  = 0;
+      both_resets(4, 4);
+      ring_packet(0, 0, 1'b0, 8'h00);
+      ring_packet(5, 1, 1'b0, 8'h00);
+      r = prog_resolution();
+      r.taken = 1'b1;
+      res_q.push_back(r);
+      if (i == 0) begin
+        rd_pc_next = prog_pc();
+        rd_pend    = 1;
+        cycles(330);
+      end else begin
+        // no redirect: nothing may issue
+        cycles(450);
+        redirect_to(prog_pc());
+      end
+      traffic(300, 30, 10);
+    end
+
+    // redirect in every cycle of a long reset and past the end of the sweep
+    rd_storm = 1;
+    core_reset(20);
+    cycles(320);
+    rd_storm = 0;
+    traffic(400, 30, 10);
+  endtask
+
+  // Core reset landing in each clk cycle of a CTRL handshake, ring reset in
+  // each ring cycle of one
+  task automatic run_handshake();
+    pc_t        base = rand_pc() & ~44'hFFFF;
+    pc_t        br;
+    logic [1:0] val[9];
+    dir_mode    = DIR_ONE;
+    cycle_limit = 30000;
+    build_program(base, 16, 8);
+    start(base);
+    foreach (val[i]) val[i] = 2'b11;
+
+    for (int d = -3; d <= 38; d++) begin
+      int         node = (d % 3 == 0) ? 0 : 1 + ((d + 3) % 8);
+      int         bank = (node == 0) ? (d + 3) % 8 : node - 1;
+      realtime    t_in;
+      logic [1:0] nv;
+      nv        = {1'b1, ~val[node][0]};
+      val[node] = nv;
+
+      // header in ring cycle k+2, data in k+3, captured by node n edges later
+      @(rstepped);
+      ring_packet(node, 2, 1'b1, {6'h2A, nv});
+      @(rstepped);
+      @(rstepped);
+      t_in = $realtime - 0.1 + 5.0 * real'(1 + node);
+
+      // first low edge of a minimum core reset d clk cycles from there
+      @(stepped);
+      while ($realtime - 0.1 + 2.0 * half_ns < t_in + 2.0 * half_ns * real'(d)) @(stepped);
+      core_reset(4, 0);
+
+      // CTRL and STATUS through the ring during the sweep
+      ring_cycles(10);
+      ring_packet(node, 2, 1'b0, 8'h00);
+      ring_packet(node, 3, 1'b0, 8'h00);
+      cycles(262);
+
+      // a jump in the bank and a lookup of it
+      br = make_pc(29'($urandom()) | 29'h1000_0000, bank, $urandom_range(255), $urandom_range(12));
+      resolve(br, block_of(br, 3), JUMP, 1'b1);
+      settle();
+      probe(br, 6);
+    end
+
+    // ring reset in each ring cycle of a CTRL write and its handshake
+    redirect_to(base);
+    for (int d = 0; d < 17; d++) begin
+      int node = 1 + (d % 8);
+      ring_packet(node, 2, 1'b1, 8'h02);
+      ring_cycles(d + 1);
+      ring_rst_n = 1'b0;
+      ring_cycles(4);
+      ring_rst_n = 1'b1;
+      ring_cycles(20);
+      for (int n = 0; n <= 8; n++) ring_packet(n, 2, 1'b0, 8'h00);
+      ring_drain();
+      rd_rate  = 20;
+      res_rate = 20;
+      cycles(60);
+      rd_rate  = 0;
+      res_rate = 0;
+    end
+  endtask
+
+  // Flush against every pipeline stage, taken predictions and stalls
+  task automatic run_flush();
+    pc_t    base = rand_pc() & ~44'hFFFF;
+    pc_t    x;
+    pc_t    z;
+    longint f;
+    build_program(base, 32, 28);
+    dir_mode    = DIR_ONE;
+    cycle_limit = 16000;
+    start(base);
+    traffic(400, 40, 10);
+
+    // a taken jump at x, a second redirect at each cycle after its lookup
+    x = block_of(base, 100) | 44'd2;
+    resolve(x | 44'd5, block_of(base, 140) | 44'd1, JUMP, 1'b1);
+    settle();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int o = 0; o <= 8; o++) begin
+        z = (o % 2) ? x : block_of(base, 200 + o);
+        f = cyc + 3;
+        redirect_at(f, x);
+        redirect_at(f + 1 + o, z);
+        cycles(o + 16);
+      end
+      pr_mode    = PR_RANDOM;
+      pr_percent = 60;
+    end
+    pr_mode = PR_ALWAYS;
+
+    // back-to-back redirects, and one per cycle for a while
+    for (int n = 1; n <= 6; n++) begin
+      f = cyc + 3;
+      for (int i = 0; i < n; i++) redirect_at(f + i, (i % 2) ? x : block_of(base, 300 + i));
+      cycles(n + 14);
+    end
+
+    // a long stall, then a redirect at each offset from pred_ready rising
+    for (int o = -3; o <= 9; o++) begin
+      redirect_to(base);
+      pr_mode = PR_NEVER;
+      cycles(40);
+      f = cyc + 6;
+      pr_at_cycle = f;
+      pr_at_mode  = PR_ALWAYS;
+      redirect_at(f + o, (o % 2) ? x : block_of(base, 400 + o));
+      cycles(o + 20);
+    end
+
+    // random flushes with backpressure and learning
+    pr_mode    = PR_RANDOM;
+    pr_percent = 75;
+    dir_mode   = DIR_RANDOM;
+    traffic(2500, 40, 60);
+    pr_mode = PR_ALWAYS;
+    traffic(300, 20, 5);
+  endtask
+
+  // pred_ready patterns
+  task automatic run_backpressure();
+    pc_t base = rand_pc() & ~44'hFFFF;
+    int  pat_on[6]  = '{1, 2, 1, 3, 8, 5};
+    int  pat_off[6] = '{1, 1, 3, 5, 8, 1};
+    build_program(base, 40, 36);
+    dir_mode    = DIR_RANDOM;
+    cycle_limit = 14000;
+    start(base);
+    traffic(500, 40, 10);
+    for (int p = 0; p < 6; p++) begin
+      pr_mode = PR_PATTERN;
+      pr_on   = pat_on[p];
+      pr_off  = pat_off[p];
+      traffic(500, 30, 8);
+    end
+    foreach (pat_on[p]) begin
+      pr_mode    = PR_RANDOM;
+      pr_percent = (p == 0) ? 50 : (p == 1) ? 90 : (p == 2) ? 10 : 30 + p * 10;
+      traffic(400, 30, 8);
+    end
+    pr_mode = PR_NEVER;
+    cycles(80);
+    pr_mode = PR_ALWAYS;
+    traffic(300, 20, 5);
+  endtask
+
+  // Update path
+  task automatic run_updates();
+    pc_t        base = rand_pc() & ~44'hFFFF;
+    pc_t        loop0;
+    pc_t        pcs[$];
+    pc_t        p;
+    pc_t        q;
+    int         bank;
+    int         set;
+    dir_mode    = DIR_ONE;
+    cycle_limit = 30000;
+    build_program(base, 16, 8);
+    start(base);
+
+    // visibility of one update with its bank otherwise idle, each class
+    for (int i = 0; i < 6; i++) begin
+      loop0 = block_of(base, 1000 + 64 * i);
+      resolve(block_of(loop0, 2) | 44'd15, loop0, JUMP, 1'b1);
+      settle();
+      redirect_to(loop0);
+      cycles(20);
+      case (i % 3)
+        0: q = block_of(loop0, 40) | 44'd3;
+        1: q = block_of(loop0, 1 << 20) | 44'd7;
+        default: q = {4'b0011, 8'($urandom()), 32'($urandom())};
+      endcase
+      resolve(loop0 | 44'(i + 1), q, 2'(1 + i % 3), 1'b1);
+      cycles(60);
+    end
+
+    // one-bank storm at full rate while the same bank is looked up
+    bank  = $urandom_range(7);
+    loop0 = make_pc(29'h0ABC_0000, bank, 5, 0);
+    resolve(block_of(loop0, 2) | 44'd15, loop0, JUMP, 1'b1);
+    settle();
+    redirect_to(loop0);
+    pcs.delete();
+    for (int i = 0; i < 80; i++) begin
+      p = make_pc(29'($urandom()) | 29'h1000_0000, bank, $urandom_range(255), $urandom_range(15));
+      pcs.push_back(p);
+      resolve(p, block_of(p, $urandom_range(300)) | 44'($urandom_range(15)), 2'($urandom_range(1, 3)), 1'b1);
+    end
+    cycles(60);
+    // redirects in every cycle onto the bank, so its updates wait
+    storm_pcs.delete();
+    for (int i = 0; i < 4; i++) storm_pcs.push_back(make_pc(29'($urandom()), bank, $urandom_range(255), 0));
+    rd_storm = 1;
+    cycles(14);
+    rd_storm = 0;
+    settle();
+    for (int i = 0; i < 30; i++) probe(pcs[$urandom_range(pcs.size() - 1)], 6);
+
+    // one-set storm: fill, hysteresis, then allocations into the full set
+    bank = $urandom_range(7);
+    set  = $urandom_range(255);
+    pcs.delete();
+    for (int i = 0; i < 12; i++) pcs.push_back(make_pc(29'h0200_0000 + 29'(i * 7919), bank, set, $urandom_range(15)));
+    for (int i = 0; i < 8; i++) resolve(pcs[i], block_of(pcs[i], 5 + i), (i < 3) ? COND : JUMP, 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      resolve(pcs[i], block_of(pcs[i], 5 + i), COND, 1'b1);
+      resolve(pcs[i], block_of(pcs[i], 5 + i), COND, 1'b0);
+    end
+    resolve(pcs[1], block_of(pcs[1], 6), COND, 1'b0);
+    resolve(pcs[8], block_of(pcs[8], 13), JUMP, 1'b1);
+    settle();
+    for (int i = 0; i < 9; i++) probe(pcs[i]);
+    for (int k = 9; k < 12; k++) begin
+      resolve(pcs[k], block_of(pcs[k], 5 + k), JUMP, 1'b1);
+      settle();
+      for (int i = 0; i <= k; i++) probe(pcs[i]);
+    end
+    for (int i = 0; i < 4; i++) resolve(pcs[i], block_of(pcs[i], 30 + i), CALL, 1'b1);
+    settle();
+    for (int i = 0; i < 12; i++) probe(pcs[i]);
+
+    // victim choice in a full set, from a known access order
+    plru_check();
+
+    // hysteresis up and down on one conditional
+    p = make_pc(29'h0333_0000, 2, 77, 9);
+    resolve(p, block_of(p, 2), COND, 1'b1);
+    settle();
+    probe(p);
+    for (int i = 0; i < 3; i++) resolve(p, block_of(p, 2), COND, 1'b1);
+    resolve(p, block_of(p, 2), COND, 1'b0);
+    resolve(p, block_of(p, 2), COND, 1'b0);
+    settle();
+    probe(p);
+    resolve(p, block_of(p, 2), COND, 1'b0);
+    settle();
+    probe(p);
+    resolve(p, block_of(p, 2), COND, 1'b1);
+    resolve(p, block_of(p, 2), COND, 1'b0);
+    resolve(p, block_of(p, 2), COND, 1'b0);
+    settle();
+    probe(p);
+
+    // rewrite of a taken hit: target, type, class
+    p = make_pc(29'h0444_0000, 6, 12, 4);
+    resolve(p, block_of(p, 3), JUMP, 1'b1);
+    settle();
+    probe(p);
+    resolve(p, block_of(p, 9) | 44'd2, JUMP, 1'b1);
+    settle();
+    probe(p);
+    resolve(p, block_of(p, 9) | 44'd2, CALL, 1'b1);
+    settle();
+    probe(p);
+    resolve(p, block_of(p, 1 << 19), INDIRECT, 1'b1);
+    settle();
+    probe(p);
+    resolve(p, {4'b0101, 40'h12_3456_789A}, INDIRECT, 1'b1);
+    settle();
+    probe(p);
+    resolve(p, block_of(p, 1), COND, 1'b1);
+    settle();
+    probe(p);
+
+    // partial-tag alias: same bank, set and tag, other upper bits
+    p = make_pc(29'h0555_1234, 3, 200, 6);
+    q = p ^ (44'd1 << 31) ^ (44'd1 << 15);
+    resolve(p, block_of(p, 7) | 44'd1, JUMP, 1'b1);
+    settle();
+    probe(q);
+    probe(p);
+    resolve(q, block_of(q, 11), JUMP, 1'b1);
+    settle();
+    probe(p);
+    probe(q);
+    resolve(q, {4'b0110, 40'h00_0000_4440}, CALL, 1'b1);
+    settle();
+    probe(p);
+
+    // region table wraparound: 70 far regions
+    pcs.delete();
+    for (int i = 0; i < 70; i++) begin
+      p = make_pc(29'($urandom()) | 29'h1000_0000, i % 8, $urandom_range(255), $urandom_range(15));
+      pcs.push_back(p);
+      resolve(p, {4'b0100, 6'(i), 2'b01, 32'($urandom())} & ~44'h3, JUMP, 1'b1);
+    end
+    settle();
+    for (int i = 0; i < 70; i++) probe(pcs[i], 5);
+    for (int i = 0; i < 4; i++) resolve(pcs[i], {4'b0100, 6'(i), 2'b01, 32'h0000_1000}, JUMP, 1'b1);
+    settle();
+    for (int i = 0; i < 12; i++) probe(pcs[i], 5);
+    ring_packet(0, 3, 1'b0, 8'h00);
+    ring_drain();
+
+    // block A+1 across the top of the address space
+    p = 44'h000_0000_0003;
+    resolve(p, 44'h000_0000_0040, JUMP, 1'b1);
+    resolve(44'hFFF_FFFF_FFFE, 44'hFFF_FFFF_FF00, CALL, 1'b1);
+    settle();
+    probe(44'hFFF_FFFF_FFF0);
+    probe(44'hFFF_FFFF_FFFF);
+    probe(44'hFFF_FFFF_FFE0);
+
+    // lookups racing updates of their own sets
+    build_program(block_of(base, 5000), 24, 30);
+    redirect_to(prog_entry[0]);
+    dir_mode = DIR_RANDOM;
+    traffic(1500, 100, 30);
+  endtask
+
+  // Fill a fresh set, touch every way in a random order, allocate once more
+  // and find the evicted entry by probing every branch of the set.
+  task automatic plru_check();
+    int          bank = $urandom_range(7);
+    int          set  = $urandom_range(255);
+    int          key  = bank * 256 + set;
+    pc_t         e[$];
+    int          ways[8];
+    int          order[$];
+    logic [6:0]  tr = '0;
+    int          victim;
+    int          gone;
+    world_c      wd;
+    for (int i = 0; i < 8; i++) begin
+      e.push_back(make_pc(29'h0900_0000 + 29'(i * 104729), bank, set, $urandom_range(14)));
+      resolve(e[i], block_of(e[i], 301 + i), JUMP, 1'b1);
+      ways[i] = i;
+      tr = plru_touch(tr, i);
+    end
+    settle();
+
+    for (int round = 0; round < 5; round++) begin
+      // every way touched, in random order
+      order.delete();
+      for (int w = 0; w < 8; w++) order.push_back(w);
+      order.shuffle();
+      foreach (order[i]) begin
+        probe(e[ways[order[i]]], 6);
+        tr = plru_touch(tr, order[i]);
+      end
+
+      // one more entry, or a way freed first in the odd rounds
+      if (round % 2) begin
+        int  w = $urandom_range(7);
+        pc_t c = e[ways[w]];
+        resolve(c, block_of(c, 301), COND, 1'b1);
+        resolve(c, block_of(c, 301), COND, 1'b0);
+        resolve(c, block_of(c, 301), COND, 1'b0);
+        victim = w;
+      end else begin
+        victim = plru_victim(tr);
+      end
+      gone = ways[victim];
+      e.push_back(make_pc(29'h0900_0000 + 29'(e.size() * 104729), bank, set, $urandom_range(14)));
+      resolve(e[e.size() - 1], block_of(e[e.size() - 1], 301), JUMP, 1'b1);
+      ways[victim] = e.size() - 1;
+      tr = plru_touch(tr, victim);
+      settle();
+
+      // the evicted branch probed first, so the next round's order covers
+      // anything its lookup may touch
+      probe(e[gone], 6);
+      wd = m.get(key);
+      if (wd.c.size() != 1 || wd.lost) begin
+        fail($sformatf("pseudo-LRU: branch %s in way %0d should be the victim (tree %07b) but is still present",
+                       pc_str(e[gone]), victim, tr));
+        return;
+      end
+      for (int i = 0; i < e.size(); i++) begin
+        bit expect_in = 0;
+        bit is_in     = (wd.c[0].find(pc_tag(e[i]), e[i][3:0]) >= 0);
+        foreach (ways[w]) if (ways[w] == i) expect_in = 1;
+        if (is_in != expect_in)
+          fail($sformatf("pseudo-LRU: branch %s %s, tree %07b expected way %0d as victim",
+                         pc_str(e[i]), is_in ? "still present" : "evicted", tr, victim));
+      end
+    end
+  endtask
+
+  // Ring registers and CTRL effects
+  task automatic run_ring();
+    pc_t        base = rand_pc() & ~44'hFFFF;
+    pc_t        xk[8];
+    pc_t        yk[8];
+    logic [7:0] v;
+    dir_mode    = DIR_ONE;
+    cycle_limit = 20000;
+    build_program(base, 16, 8);
+    start(base);
+    ring_rate = 1;
+
+    // every register of every node, plus nodes that do not exist
+    for (int n = 0; n <= 8; n++) begin
+      v = $urandom();
+      ring_packet(n, 0, 1'b0, 8'h00);
+      ring_packet(n, 1, 1'b0, 8'hFF);
+      ring_packet(n, 1, 1'b1, v);
+      ring_packet(n, 1, 1'b0, 8'h00);
+      ring_packet(n, 2, 1'b0, 8'h00);
+      ring_packet(n, 2, 1'b1, 8'hFF);
+      ring_packet(n, 2, 1'b0, 8'h00);
+      ring_packet(n, 0, 1'b1, 8'h55);
+      ring_packet(n, 0, 1'b0, 8'h00);
+      ring_packet(n, 3, 1'b1, 8'h77);
+      ring_packet(n, 3, 1'b0, 8'h00);
+      ring_packet(n, 1, 1'b1, ~v);
+      ring_packet(n, 1, 1'b0, 8'h00);
+    end
+    for (int n = 9; n <= 15; n++) begin
+      ring_packet(n, $urandom_range(3), 1'b0, 8'h3C);
+      ring_packet(n, 1, 1'b1, 8'hC3);
+    end
+    for (int n = 0; n <= 8; n++) ring_raw({1'b0, 1'b1, 4'(n), 2'd0}, 8'h99);
+    ring_drain();
+
+    // a loop through all eight banks
+    for (int k = 0; k < 8; k++) xk[k] = block_of(base, 2000 + 65 * k);
+    for (int k = 0; k < 8; k++) yk[k] = block_of(base, 9000 + 33 * k);
+    for (int k = 0; k < 8; k++) resolve(xk[k] | 44'd4, xk[(k + 1) % 8], JUMP, 1'b1);
+    settle();
+    redirect_to(xk[0]);
+    cycles(100);
+
+    // bank predict enable off, one bank at a time
+    for (int k = 0; k < 8; k += 3) begin
+      ctrl_write(1 + k, 8'h02);
+      rd_rate = 0;
+      for (int i = 0; i < 8; i++) begin
+        redirect_to(xk[0]);
+        cycles(40);
+      end
+      ctrl_write(1 + k, 8'h03);
+      redirect_to(xk[0]);
+      cycles(150);
+    end
+
+    // predict enable switched under a self-loop, then under redirects every
+    // five cycles, so the switch is seen within a few cycles
+    for (int k = 0; k < 8; k++) resolve(yk[k] | 44'd4, yk[k], JUMP, 1'b1);
+    settle();
+    for (int i = 0; i < 6; i++) begin
+      int node = (i < 2) ? 0 : 1 + ((i * 3) % 8);
+      int bank = (node == 0) ? i : node - 1;
+      longint f;
+      redirect_to(yk[bank]);
+      cycles(10);
+      ring_packet(node, 2, 1'b1, 8'h02);
+      cycles(90);
+      f = cyc + 3;
+      for (int r = 0; r < 30; r++) redirect_at(f + 5 * r, yk[bank]);
+      cycles(20);
+      ring_packet(node, 2, 1'b1, 8'h03);
+      cycles(140);
+    end
+
+    // top predict enable off
+    ctrl_write(0, 8'h02);
+    for (int i = 0; i < 4; i++) begin
+      redirect_to(xk[i]);
+      cycles(60);
+    end
+    ctrl_write(0, 8'h03);
+    redirect_to(xk[0]);
+    cycles(150);
+
+    // update enable off in one bank, then in the top
+    for (int pass = 0; pass < 2; pass++) begin
+      int  node = pass ? 0 : 3;
+      pc_t y    = make_pc(29'h0777_0000 + 29'(pass), 2, 9 + pass, 3);
+      quiesce();
+      pr_mode = PR_ALWAYS;
+      ctrl_write(node, 8'h01);
+      cycles(120);
+      resolve(y, block_of(y, 5), JUMP, 1'b1);
+      resolve(xk[2] | 44'd4, xk[5], JUMP, 1'b1);
+      settle();
+      probe(y);
+      redirect_to(xk[0]);
+      cycles(60);
+      ctrl_write(node, 8'h03);
+      cycles(120);
+      resolve(y, block_of(y, 5), JUMP, 1'b1);
+      resolve(xk[2] | 44'd4, xk[3], JUMP, 1'b1);
+      settle();
+      probe(y);
+      redirect_to(xk[0]);
+      cycles(60);
+    end
+
+    // STATUS after a core reset and known traffic
+    quiesce();
+    core_reset(5);
+    pr_mode = PR_ALWAYS;
+    cycles(262);
+    for (int k = 0; k < 8; k++) resolve(xk[k] | 44'd4, xk[(k + 1) % 8], JUMP, 1'b1);
+    for (int k = 0; k < 3; k++) resolve(xk[k] | 44'd9, {4'b0111, 4'(k), 36'h0_1234_5670}, JUMP, 1'b1);
+    settle();
+    read_all_status();
+    redirect_to(xk[0]);
+    cycles(600);
+    quiesce();
+    read_all_status();
+    pr_mode = PR_ALWAYS;
+    redirect_to(xk[4]);
+    cycles(300);
+    quiesce();
+    read_all_status();
+    pr_mode = PR_ALWAYS;
+    redirect_to(base);
+    cycles(50);
+  endtask
+
+  // Everything at random
+  task automatic run_random();
+    pc_t base = rand_pc() & ~44'hFFFF;
+    build_program(base, 40, 40);
+    cycle_limit = 20000;
+    start(base);
+    ring_rate = 1;
+    for (int phase = 0; phase < 12; phase++) begin
+      int pick = $urandom_range(9);
+      dir_mode   = $urandom_range(2);
+      pr_mode    = (pick < 4) ? PR_ALWAYS : PR_RANDOM;
+      pr_percent = $urandom_range(30, 95);
+      if (pick == 9) begin
+        core_reset($urandom_range(4, 9));
+        rd_pc_next = prog_pc();
+        rd_pend    = 1;
+        cycles(300);
+      end else if (pick == 8) begin
+        ring_reset($urandom_range(4, 7));
+      end
+      for (int n = 0; n < 4; n++) ring_packet($urandom_range(9), $urandom_range(2), 1'b0, 8'h00);
+      traffic(500, $urandom_range(10, 70), $urandom_range(2, 40));
+    end
+    pr_mode = PR_ALWAYS;
+    traffic(200, 20, 5);
+  endtask
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    void'($urandom(seed));
+    half_ns     = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    cycle_limit = 50000;
+    m   = new;
+    sb  = new(m);
+    rsb = new(m);
+    rsb.clk_ns = 2.0 * half_ns;
+
+    fork
+      forever #(half_ns) clk = ~clk;
+      begin
+        #0.37;
+        forever #2.5 ring_clk = ~ring_clk;
+      end
+
+      // core domain
+      begin
+        #(half_ns - 0.1);
+        forever begin
+          sample_core();
+          @(posedge clk);
+          #0.1;
+          core_step();
+          -> stepped;
+          #(2.0 * half_ns - 0.2);
+        end
+      end
+
+      // ring domain
+      begin
+        #(0.37 - 0.1 + 5.0);
+        forever begin
+          smp_ring_data  = ring_out_data;
+          smp_ring_frame = ring_out_frame;
+          @(posedge ring_clk);
+          #0.1;
+          ring_step();
+          -> rstepped;
+          #4.8;
+        end
+      end
+
+      // watchdog
+      begin
+        forever begin
+          @(stepped);
+          if (cyc > cycle_limit) begin
+            fail($sformatf("watchdog: run still going after %0d cycles", cyc));
+            $display("BENCH FAIL: watchdog");
+            $finish;
+          end
+          if (fail_count >= fail_limit) begin
+            $display("BENCH FAIL: stopped after %0d failed checks", fail_count);
+            $finish;
+          end
+        end
+      end
+    join_none
+
+    case (test)
+      "workload":     run_workload();
+      "stall":        run_stall();
+      "resets":       run_resets();
+      "handshake":    run_handshake();
+      "flush":        run_flush();
+      "backpressure": run_backpressure();
+      "updates":      run_updates();
+      "ring":         run_ring();
+      "random":       run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
