@@ -340,7 +340,7 @@ The winning way of each bank's lookup, the way that gave its taken
 prediction, updates its set in L0'. A lookup without a taken way changes
 nothing. This includes
 lookups that the top later squashes, since the bank does not see the squash.
-Each allocation updates its set when it writes.
+Each allocation updates its set in the cycle after its SRAM write.
 
 7 Resets
 ========

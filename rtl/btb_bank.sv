@@ -68,10 +68,11 @@ module btb_bank
   logic engine_busy;
   logic sweeping;
   logic ring_wake;
+  logic alloc_pending;
 
   // prd_taken doubles as the pending pseudo-LRU write of L0'
   assign gate_enable = rst | lkp_wake | upd_valid | l1_valid | l2_valid | prd_taken
-                     | engine_busy | sweeping | ring_wake;
+                     | alloc_pending | engine_busy | sweeping | ring_wake;
 
   btb_clock_gate u_clock_gate (
     .clk         (clk),
@@ -90,7 +91,9 @@ module btb_bank
   logic [SET_W-1:0] sweep_set;
 
   assign lookup      = |lkp_sel;
-  assign sweep_write = sweeping & ~lookup;
+  // The top issues no lookup during the sweep, so the sweep does not wait
+  // for the port and its counter stays off the late lkp_sel.
+  assign sweep_write = sweeping;
   assign sweep_next  = rst | (sweeping & ~(sweep_write & (&sweep_set)));
 
   always_ff @(posedge gclk) begin
@@ -221,7 +224,23 @@ module btb_bank
 
   logic       fill_alloc;
   logic [2:0] write_way;
+  logic [2:0] alloc_way;
   logic [2:0] plru_victim;
+
+  // The allocation's pseudo-LRU write follows its SRAM write by one cycle,
+  // because the write grant depends on the late lkp_sel. engine_set still
+  // holds the set then, since the next update is taken one cycle later.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      alloc_pending <= 1'b0;
+    end else begin
+      alloc_pending <= fill_alloc;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    alloc_way <= write_way;
+  end
 
   btb_update_engine #(.WAYS(WAYS)) u_engine (
     .clk          (gclk),
@@ -258,8 +277,8 @@ module btb_bank
     .clear_valid (sweep_write),
     .clear_set   (sweep_set),
     .engine_set  (engine_set),
-    .alloc_valid (fill_alloc),
-    .alloc_way   (write_way),
+    .alloc_valid (alloc_pending),
+    .alloc_way   (alloc_way),
     .victim      (plru_victim),
     .touch_valid (prd_taken),
     .touch_set   (touch_set),

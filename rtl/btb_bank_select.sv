@@ -75,26 +75,38 @@ module btb_bank_select
   // Candidates and order
   // -------------------------------------------------------------------------
 
-  // Everything here but the taken bits is ready early in the cycle, so the
-  // late fetch_taken only meets a 16:1 pick, the order mask and the way
-  // select.
-  logic [15:0]     block_taken;
-  logic [WAYS-1:0] live;
-  logic [WAYS-1:0] taken;
-  logic [WAYS-1:0] win;
+  // Every mask below is ready early in the cycle. The late fetch_taken then
+  // meets only two 16-bit AND-OR terms for each way and the way select.
+  logic [15:0]           block_taken;
+  logic [WAYS-1:0]       live;
+  logic [WAYS-1:0]       always_taken;
+  logic [WAYS-1:0][15:0] cond_slot;
+  logic [15:0]           any_cond_slot;
+  logic [WAYS-1:0]       taken;
+  logic [WAYS-1:0]       win;
 
   assign block_taken = l2_block ? fetch_taken[31:16] : fetch_taken[15:0];
   assign live        = way_hit & {WAYS{l2_valid & predict_en}};
 
-  for (genvar w = 0; w < WAYS; w++) begin : g_candidate
-    logic            conditional;
-    logic            always_taken;
-    logic [15:0]     cond_slot;
-    logic [WAYS-1:0] ahead;
+  for (genvar w = 0; w < WAYS; w++) begin : g_slot
+    logic conditional;
 
-    assign conditional  = way_type[w] == TYPE_COND;
-    assign always_taken = live[w] & ~conditional;
-    assign cond_slot    = (16'd1 << way_slot[w]) & {16{live[w] & conditional}};
+    assign conditional     = way_type[w] == TYPE_COND;
+    assign always_taken[w] = live[w] & ~conditional;
+    assign cond_slot[w]    = (16'd1 << way_slot[w]) & {16{live[w] & conditional}};
+  end
+
+  always_comb begin
+    any_cond_slot = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      any_cond_slot = any_cond_slot | cond_slot[w];
+    end
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_candidate
+    logic [WAYS-1:0] ahead;
+    logic            blocked;
+    logic [15:0]     blocking_slots;
 
     // ahead[v]: way v goes first when both are taken
     for (genvar v = 0; v < WAYS; v++) begin : g_order
@@ -107,8 +119,19 @@ module btb_bank_select
       end
     end
 
-    assign taken[w] = always_taken | (|(cond_slot & block_taken));
-    assign win[w]   = taken[w] & ~|(taken & ahead);
+    // A way ahead that is always taken blocks outright, a conditional one
+    // only through its taken bit.
+    always_comb begin
+      blocked        = 1'b0;
+      blocking_slots = '0;
+      for (int v = 0; v < WAYS; v++) begin
+        blocked        = blocked | (ahead[v] & always_taken[v]);
+        blocking_slots = blocking_slots | (cond_slot[v] & {16{ahead[v]}});
+      end
+    end
+
+    assign taken[w] = always_taken[w] | (|(cond_slot[w] & block_taken));
+    assign win[w]   = taken[w] & ~blocked & ~|(blocking_slots & block_taken);
   end
 
   // -------------------------------------------------------------------------
@@ -140,7 +163,7 @@ module btb_bank_select
 
   logic any_taken;
 
-  assign any_taken = |taken;
+  assign any_taken = (|always_taken) | (|(any_cond_slot & block_taken));
 
   // -------------------------------------------------------------------------
   // Output register
@@ -148,22 +171,22 @@ module btb_bank_select
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prd_taken  <= 1'b0;
-      prd_block  <= 1'b0;
-      prd_slot   <= '0;
-      prd_type   <= '0;
-      prd_class  <= '0;
-      prd_target <= '0;
-      prd_set1   <= '0;
+      prd_taken <= 1'b0;
+      prd_block <= 1'b0;
     end else begin
-      prd_taken  <= any_taken;
-      prd_block  <= any_taken & l2_block;
-      prd_slot   <= pick_slot[WAYS];
-      prd_type   <= pick_type[WAYS];
-      prd_class  <= pick_class[WAYS];
-      prd_target <= pick_target[WAYS];
-      prd_set1   <= pick_set1[WAYS];
+      prd_taken <= any_taken;
+      prd_block <= any_taken & l2_block;
     end
+  end
+
+  // No reset on the fields: the clock runs during rst and l2_valid is then
+  // low, so the select loads them with zero by the second reset edge.
+  always_ff @(posedge clk) begin
+    prd_slot   <= pick_slot[WAYS];
+    prd_type   <= pick_type[WAYS];
+    prd_class  <= pick_class[WAYS];
+    prd_target <= pick_target[WAYS];
+    prd_set1   <= pick_set1[WAYS];
   end
 
   // Winner for the pseudo-LRU, qualified by prd_taken
