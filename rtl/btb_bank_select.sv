@@ -75,25 +75,24 @@ module btb_bank_select
   // Candidates and order
   // -------------------------------------------------------------------------
 
-  // Every mask below is ready early in the cycle. The late fetch_taken then
-  // meets only two 16-bit AND-OR terms for each way and the way select.
-  logic [15:0]           block_taken;
+  // Every mask below is ready early in the cycle, and each holds the
+  // block's half of the 32 taken bits. The late fetch_taken then meets only
+  // two AND-OR terms for each way and the way select, with no block mux.
   logic [WAYS-1:0]       live;
   logic [WAYS-1:0]       always_taken;
-  logic [WAYS-1:0][15:0] cond_slot;
-  logic [15:0]           any_cond_slot;
+  logic [WAYS-1:0][31:0] cond_slot;
+  logic [31:0]           any_cond_slot;
   logic [WAYS-1:0]       taken;
   logic [WAYS-1:0]       win;
 
-  assign block_taken = l2_block ? fetch_taken[31:16] : fetch_taken[15:0];
-  assign live        = way_hit & {WAYS{l2_valid & predict_en}};
+  assign live = way_hit & {WAYS{l2_valid & predict_en}};
 
   for (genvar w = 0; w < WAYS; w++) begin : g_slot
     logic conditional;
 
     assign conditional     = way_type[w] == TYPE_COND;
     assign always_taken[w] = live[w] & ~conditional;
-    assign cond_slot[w]    = (16'd1 << way_slot[w]) & {16{live[w] & conditional}};
+    assign cond_slot[w]    = (32'd1 << {l2_block, way_slot[w]}) & {32{live[w] & conditional}};
   end
 
   always_comb begin
@@ -106,7 +105,7 @@ module btb_bank_select
   for (genvar w = 0; w < WAYS; w++) begin : g_candidate
     logic [WAYS-1:0] ahead;
     logic            blocked;
-    logic [15:0]     blocking_slots;
+    logic [31:0]     blocking_slots;
 
     // ahead[v]: way v goes first when both are taken
     for (genvar v = 0; v < WAYS; v++) begin : g_order
@@ -126,12 +125,12 @@ module btb_bank_select
       blocking_slots = '0;
       for (int v = 0; v < WAYS; v++) begin
         blocked        = blocked | (ahead[v] & always_taken[v]);
-        blocking_slots = blocking_slots | (cond_slot[v] & {16{ahead[v]}});
+        blocking_slots = blocking_slots | (cond_slot[v] & {32{ahead[v]}});
       end
     end
 
-    assign taken[w] = always_taken[w] | (|(cond_slot[w] & block_taken));
-    assign win[w]   = taken[w] & ~blocked & ~|(blocking_slots & block_taken);
+    assign taken[w] = always_taken[w] | (|(cond_slot[w] & fetch_taken));
+    assign win[w]   = taken[w] & ~blocked & ~|(blocking_slots & fetch_taken);
   end
 
   // -------------------------------------------------------------------------
@@ -163,7 +162,7 @@ module btb_bank_select
 
   logic any_taken;
 
-  assign any_taken = (|always_taken) | (|(any_cond_slot & block_taken));
+  assign any_taken = (|always_taken) | (|(any_cond_slot & fetch_taken));
 
   // -------------------------------------------------------------------------
   // Output register
