@@ -8,6 +8,7 @@
     "rtl/btb_ring_node.sv",
     "rtl/btb_ring_core.sv",
     "rtl/btb_bank_lookup.sv",
+    "rtl/btb_bank_pick.sv",
     "rtl/btb_bank_select.sv",
     "rtl/btb_plru.sv",
     "rtl/btb_update_engine.sv",
@@ -67,7 +68,8 @@
       "+test=updates",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=victims"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,6 +4,7 @@
     "rtl/btb_pkg.sv",
     "rtl/btb_bank.sv",
     "rtl/btb_bank_lookup.sv",
+    "rtl/btb_bank_pick.sv",
     "rtl/btb_bank_select.sv",
     "rtl/btb_clock_gate.sv",
     "rtl/btb_issue.sv",
@@ -66,7 +67,8 @@
       "+test=updates",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=victims"
     ]
   },
   "spec": "doc/spec.rst",

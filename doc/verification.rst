@@ -33,8 +33,13 @@ has acted, and the ring checks until the first ring reset has ended, so the
 bench makes no judgement of a design state that a reset has not yet set.
 
 The taken bits for a lookup are driven in the cycle after its fetch_valid, from
-a direction predictor chosen per run or per phase: all zero, all one or random.
-In cycles without a lookup the bits are random.
+a direction predictor chosen per run or per phase: all zero, all one, random,
+or a table that gives the bits of each block. In cycles without a lookup the
+bits are random.
+
+An output field is judged only in a cycle in which its valid is high
+(specification Section 7.1). fetch_pc is read only with fetch_valid, and the
+pred fields only with pred_valid.
 
 A run is selected by +test=NAME. The optional +seed=N (1 by default) seeds
 every random choice of the run, so any run can be repeated with other traffic.
@@ -71,13 +76,13 @@ region entry allocated while read              the old and the new upper bits
 CTRL switching (ring write, either reset)      both enable values
 ============================================== ===========================================
 
-The victim in a full set is left open in general traffic. The updates run
-checks it against the tree of Section 6 in a set whose access order it
-controls.
+The victim in a full set is left open in general traffic. The updates and
+victims runs check it against the tree of Section 6, which the bench keeps for
+seven ways in every set whose accesses it controls.
 
-An update is certain from the lookup issued 25 cycles after its transfer when
+An update is certain from the lookup issued 33 cycles after its transfer when
 the path ahead of it is idle (Section 5.4). Behind other updates it is certain
-24 cycles after the one ahead of it, and at worst 13 x 24 cycles after its
+32 cycles after the one ahead of it, and at worst 13 x 32 cycles after its
 transfer, which covers the four queue entries and one update in each bank. A
 lookup issued in or before the transfer cycle may not see it. Lookups issued by
 redirects on the update's bank delay this bound by one cycle each, since rule 2
@@ -122,7 +127,10 @@ run                        stimulus                                             
                            2,200 cycles of sequential lookups with pred_ready
                            high and resolutions at full rate in blocks the
                            lookups never read, then taken traffic again
-+test=stall                short traffic, then pred_ready low for 3,000 cycles   3.5
++test=stall                short traffic, then pred_ready low for 3,000 cycles;  3.5, 5.3, 8.4,
+                           in the stall, with every bank clock stopped, each     9.2
+                           bank's update enable cleared and set again with an
+                           update to the bank after each write
 +test=resets               random inputs before the first resets; both resets    3.4, 5.1, 7
                            at minimum length; redirect offered in every cycle
                            of reset and sweep; core reset alone, ring reset
@@ -144,16 +152,29 @@ run                        stimulus                                             
                            allocations into the full set; pseudo-LRU victims;
                            hysteresis up and down; rewrite of target, type and
                            class; partial-tag alias; 70 far regions; block A+1
-                           across the top of the address space; resolutions at
-                           full rate in a small program
+                           across the top of the address space; every update
+                           rule in every way of three full sets per bank, with
+                           all types and classes; near and mid targets across
+                           a 128 MB boundary in each bank; a prediction from
+                           the block after a target that holds no branch;
+                           four redirects onto a bank whose update waits, at
+                           each offset from its transfer; resolutions at full
+                           rate in a small program
 +test=ring                 every register of every node, missing nodes 9 to      4.3, 5.3, 8
                            15, packets already done; bank and top predict
                            enables under a self-loop and under redirects every
                            five cycles; bank and top update enables; STATUS
-                           after a core reset and known traffic
+                           after a core reset and known traffic; 64 far
+                           regions resolved again after a core reset
 +test=random +seed=1       twelve phases of random traffic, backpressure,        all
 +test=random +seed=2       direction predictor, redirects, ring reads and
                            occasional resets
++test=victims              seven conditionals in every set of every bank, walks  5.2, 5.4, 6
+                           over all 2,048 blocks that take one way per block,
+                           an eighth entry in half of the sets while a walk
+                           takes ways in the other half, a ninth entry, then a
+                           walk whose taken bits select only the two slots
+                           expected gone
 ========================== ===================================================== ==================
 
 The figure blocks_per_cycle is twice the records transferred over the cycles
@@ -196,9 +217,10 @@ redirect_ready                                  low in reset, high within 10 cyc
 ports in reset                                  no ready or pred_valid from the 5th    7.3
                                                 cycle of rst_n low to the 2nd cycle
                                                 after it rises
-update visibility                               seen by lookups 25 cycles after an     5.4
+update visibility                               seen by lookups 33 cycles after an     5.4
                                                 idle transfer, never by earlier ones
-pseudo-LRU victim                               the tree's way after a known order     6
+pseudo-LRU victim                               the tree's way after a known order,    5.2, 6
+                                                in every set of every bank
 ring latency and contents                       every byte after 10 ring_clk cycles,   8.1, 8.2
                                                 registers as written
 ring reset                                      no framed byte out of a node in        7.2, 7.3
@@ -249,10 +271,6 @@ The bench takes the readings below where the specification is not explicit.
   may not count. Both are accepted.
 * A redirect in every cycle on one bank keeps its update engine from the SRAM
   longer than eight cycles, since rule 2 precedes the urgent hold.
-* Whether near and mid offsets wrap at 2^46 is not stated. No target in the
-  runs crosses the top of the address space.
-* The bank may update its pseudo-LRU tree on a lookup without a taken hit. The
-  pseudo-LRU check touches every way after any such lookup.
 
 7 Running
 =========

@@ -82,8 +82,6 @@ module btb_bank_select
   logic [WAYS-1:0]       always_taken;
   logic [WAYS-1:0][31:0] cond_slot;
   logic [31:0]           any_cond_slot;
-  logic [WAYS-1:0]       taken;
-  logic [WAYS-1:0]       win;
 
   assign live = way_hit & {WAYS{l2_valid & predict_en}};
 
@@ -102,10 +100,11 @@ module btb_bank_select
     end
   end
 
+  logic [WAYS-1:0]       blocked;
+  logic [WAYS-1:0][31:0] blocking_slots;
+
   for (genvar w = 0; w < WAYS; w++) begin : g_candidate
     logic [WAYS-1:0] ahead;
-    logic            blocked;
-    logic [31:0]     blocking_slots;
 
     // ahead[v]: way v goes first when both are taken
     for (genvar v = 0; v < WAYS; v++) begin : g_order
@@ -121,48 +120,51 @@ module btb_bank_select
     // A way ahead that is always taken blocks outright, a conditional one
     // only through its taken bit.
     always_comb begin
-      blocked        = 1'b0;
-      blocking_slots = '0;
+      blocked[w]        = 1'b0;
+      blocking_slots[w] = '0;
       for (int v = 0; v < WAYS; v++) begin
-        blocked        = blocked | (ahead[v] & always_taken[v]);
-        blocking_slots = blocking_slots | (cond_slot[v] & {32{ahead[v]}});
+        blocked[w]        = blocked[w] | (ahead[v] & always_taken[v]);
+        blocking_slots[w] = blocking_slots[w] | (cond_slot[v] & {32{ahead[v]}});
       end
     end
-
-    assign taken[w] = always_taken[w] | (|(cond_slot[w] & fetch_taken));
-    assign win[w]   = taken[w] & ~blocked & ~|(blocking_slots & fetch_taken);
   end
 
   // -------------------------------------------------------------------------
   // Way select
   // -------------------------------------------------------------------------
 
-  logic [WAYS:0][3:0]  pick_slot;
-  logic [WAYS:0][1:0]  pick_type;
-  logic [WAYS:0][1:0]  pick_class;
-  logic [WAYS:0][45:2] pick_target;
-  logic [WAYS:0][7:0]  pick_set1;
-  logic [WAYS:0][2:0]  pick_way;
+  localparam int DATA_W = 63;
 
-  assign pick_slot[0]   = '0;
-  assign pick_type[0]   = '0;
-  assign pick_class[0]  = '0;
-  assign pick_target[0] = '0;
-  assign pick_set1[0]   = '0;
-  assign pick_way[0]    = '0;
+  logic [WAYS-1:0][DATA_W-1:0] way_data;
+  logic [DATA_W-1:0]           pick_data;
+  logic                        any_taken;
+  logic [3:0]                  pick_slot;
+  logic [1:0]                  pick_type;
+  logic [1:0]                  pick_class;
+  logic [45:2]                 pick_target;
+  logic [7:0]                  pick_set1;
+  logic [2:0]                  pick_way;
 
-  for (genvar w = 0; w < WAYS; w++) begin : g_pick
-    assign pick_slot[w + 1]   = pick_slot[w]   | ({4{win[w]}}  & way_slot[w]);
-    assign pick_type[w + 1]   = pick_type[w]   | ({2{win[w]}}  & way_type[w]);
-    assign pick_class[w + 1]  = pick_class[w]  | ({2{win[w]}}  & way_class[w]);
-    assign pick_target[w + 1] = pick_target[w] | ({44{win[w]}} & way_target[w]);
-    assign pick_set1[w + 1]   = pick_set1[w]   | ({8{win[w]}}  & way_set1[w]);
-    assign pick_way[w + 1]    = pick_way[w]    | ({3{win[w]}}  & 3'(w));
+  for (genvar w = 0; w < WAYS; w++) begin : g_data
+    assign way_data[w] = {way_slot[w], way_type[w], way_class[w], way_target[w], way_set1[w], 3'(w)};
   end
 
-  logic any_taken;
+  btb_bank_pick #(
+    .WAYS   (WAYS),
+    .DATA_W (DATA_W)
+  ) u_pick (
+    .fetch_taken    (fetch_taken),
+    .always_taken   (always_taken),
+    .blocked        (blocked),
+    .cond_slot      (cond_slot),
+    .blocking_slots (blocking_slots),
+    .any_cond_slot  (any_cond_slot),
+    .way_data       (way_data),
+    .any_taken      (any_taken),
+    .pick_data      (pick_data)
+  );
 
-  assign any_taken = (|always_taken) | (|(any_cond_slot & fetch_taken));
+  assign {pick_slot, pick_type, pick_class, pick_target, pick_set1, pick_way} = pick_data;
 
   // -------------------------------------------------------------------------
   // Output register
@@ -181,17 +183,17 @@ module btb_bank_select
   // No reset on the fields: the clock runs during rst and l2_valid is then
   // low, so the select loads them with zero by the second reset edge.
   always_ff @(posedge clk) begin
-    prd_slot   <= pick_slot[WAYS];
-    prd_type   <= pick_type[WAYS];
-    prd_class  <= pick_class[WAYS];
-    prd_target <= pick_target[WAYS];
-    prd_set1   <= pick_set1[WAYS];
+    prd_slot   <= pick_slot;
+    prd_type   <= pick_type;
+    prd_class  <= pick_class;
+    prd_target <= pick_target;
+    prd_set1   <= pick_set1;
   end
 
   // Winner for the pseudo-LRU, qualified by prd_taken
   always_ff @(posedge clk) begin
     touch_set <= l2_base[16:9];
-    touch_way <= pick_way[WAYS];
+    touch_way <= pick_way;
   end
 
   always_ff @(posedge clk) begin

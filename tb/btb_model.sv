@@ -11,9 +11,9 @@ package btb_model_pkg;
   // -------------------------------------------------------------------------
   // Sizes and bench bounds
   // -------------------------------------------------------------------------
-  localparam int WAYS        = 8;
+  localparam int WAYS        = 7;
   localparam int CREDITS     = 6;
-  localparam int VISIBLE     = 25;
+  localparam int VISIBLE     = 33;
   localparam int AHEAD_MAX   = 12;
   localparam int RST_IN      = 4;
   localparam int RST_OUT     = 2;
@@ -252,6 +252,11 @@ package btb_model_pkg;
       return 1;
     endfunction
 
+    function string key();
+      key = $sformatf("%0d", k);
+      foreach (e[i]) key = {key, $sformatf(" %h", e[i])};
+    endfunction
+
     function void put(entry_t n);
       int i = 0;
       while (i < e.size() && e[i] < n) i++;
@@ -278,12 +283,26 @@ package btb_model_pkg;
     endfunction
   endclass
 
+  // Once many distinct states are kept, they are found by a key on their
+  // contents, so that the cost stays linear
   function automatic void dedupe(ref cand_c q[$]);
     cand_c o[$];
+    bit    seen[string];
     foreach (q[i]) begin
       bit dup = 0;
-      foreach (o[j]) if (o[j].same(q[i])) begin dup = 1; break; end
-      if (!dup) o.push_back(q[i]);
+      if (o.size() <= 64) begin
+        foreach (o[j]) if (o[j].same(q[i])) begin dup = 1; break; end
+        if (!dup) begin
+          o.push_back(q[i]);
+          if (o.size() > 64) foreach (o[j]) seen[o[j].key()] = 1;
+        end
+      end else begin
+        string key = q[i].key();
+        if (!seen.exists(key)) begin
+          seen[key] = 1;
+          o.push_back(q[i]);
+        end
+      end
     end
     q = o;
   endfunction
@@ -589,7 +608,7 @@ package btb_model_pkg;
       longint     d;
       world_c     wd;
 
-      // Visible 24 cycles after the updates ahead of it, and at worst after
+      // Visible 32 cycles after the updates ahead of it, and at worst after
       // the whole path ahead (queue and one update per bank) has drained.
       n_updates++;
       d = ((t > last_w) ? t : last_w) + VISIBLE;

@@ -67,6 +67,7 @@ module btb_tb;
   localparam int DIR_ZERO   = 0;
   localparam int DIR_ONE    = 1;
   localparam int DIR_RANDOM = 2;
+  localparam int DIR_TABLE  = 3;
 
   typedef struct {
     pc_t        pc;
@@ -126,6 +127,8 @@ module btb_tb;
   longint      pr_at_cycle = -1;
   int          pr_at_mode = PR_ALWAYS;
   int          dir_mode   = DIR_ZERO;
+  logic [15:0] dir_mask[pc_t];
+  bit          dir_second = 0;
   ring_byte_t  ring_q[$];
   int          ring_rate  = 0;
 
@@ -174,11 +177,18 @@ module btb_tb;
     return {p[43:4] + 40'(blocks), 4'b0000};
   endfunction
 
+  // Table mode: per-block bits, block A+1 only when dir_second is set
+  function automatic logic [15:0] table_bits(pc_t block, bit on);
+    if (!on || !dir_mask.exists(block)) return '0;
+    return dir_mask[block];
+  endfunction
+
   function automatic logic [31:0] direction(pc_t pc);
     case (dir_mode)
-      DIR_ZERO: return '0;
-      DIR_ONE:  return '1;
-      default:  return $urandom();
+      DIR_ZERO:  return '0;
+      DIR_ONE:   return '1;
+      DIR_TABLE: return {table_bits(next_block(pc), dir_second), table_bits(pc_base(pc), 1'b1)};
+      default:   return $urandom();
     endcase
   endfunction
 
@@ -243,17 +253,34 @@ module btb_tb;
     return prog_entry[$urandom_range(prog_entry.size() - 1)];
   endfunction
 
-  // Pseudo-LRU tree of eight ways, bit 0 the root, 0 pointing low
+  // Pseudo-LRU tree: nodes of the eight-way heap, bit 0 the root, 0 pointing
+  // low. A node whose upper half holds no way has no bit.
+  function automatic bit plru_node(int n);
+    int lo   = (n == 0) ? 0 : (n < 3) ? 4 * (n - 1) : 2 * (n - 3);
+    int span = (n == 0) ? 8 : (n < 3) ? 4 : 2;
+    return lo + span / 2 < WAYS;
+  endfunction
+
   function automatic int plru_victim(logic [6:0] tr);
-    if (!tr[0]) return !tr[1] ? (tr[3] ? 1 : 0) : (tr[4] ? 3 : 2);
-    return !tr[2] ? (tr[5] ? 5 : 4) : (tr[6] ? 7 : 6);
+    int n  = 0;
+    int lo = 0;
+    for (int span = 8; span > 1; span /= 2) begin
+      bit up = plru_node(n) && tr[n];
+      if (up) lo += span / 2;
+      n = 2 * n + 1 + int'(up);
+    end
+    return lo;
   endfunction
 
   function automatic logic [6:0] plru_touch(logic [6:0] tr, int w);
-    tr[0] = (w < 4);
-    if (w < 4) tr[1] = (w < 2);
-    else       tr[2] = (w < 6);
-    tr[3 + w / 2] = (w % 2 == 0);
+    int n  = 0;
+    int lo = 0;
+    for (int span = 8; span > 1; span /= 2) begin
+      bit up = (w >= lo + span / 2);
+      if (plru_node(n)) tr[n] = !up;
+      if (up) lo += span / 2;
+      n = 2 * n + 1 + int'(up);
+    end
     return tr;
   endfunction
 
@@ -648,7 +675,10 @@ module btb_tb;
 
   // Idle: a short start, then pred_ready held low
   task automatic run_stall();
-    pc_t base = rand_pc() & ~44'hFFFF;
+    pc_t    base = rand_pc() & ~44'hFFFF;
+    pc_t    dropped[8];
+    pc_t    kept[8];
+    longint c0;
     build_program(base, 16, 12);
     dir_mode    = DIR_ONE;
     cycle_limit = 8000;
@@ -658,9 +688,34 @@ module btb_tb;
     redirect_to(base);
     cycles(10);
     pr_mode = PR_NEVER;
-    cycles(3000);
+    c0 = cyc;
+    cycles(100);
+
+    // update enables switched while no lookup keeps the bank clocks running
+    for (int b = 0; b < 8; b++) ring_packet(1 + b, 2, 1'b1, 8'h01);
+    ring_drain();
+    cycles(100);
+    for (int b = 0; b < 8; b++) begin
+      dropped[b] = make_pc(29'($urandom()) | 29'h1000_0000, b, $urandom_range(255), $urandom_range(15));
+      resolve(dropped[b], block_of(dropped[b], 3), JUMP, 1'b1);
+    end
+    settle();
+    for (int b = 0; b < 8; b++) ring_packet(1 + b, 2, 1'b1, 8'h03);
+    ring_drain();
+    cycles(100);
+    for (int b = 0; b < 8; b++) begin
+      kept[b] = make_pc(29'($urandom()) | 29'h1000_0000, b, $urandom_range(255), $urandom_range(15));
+      resolve(kept[b], block_of(kept[b], 5), CALL, 1'b1);
+    end
+    settle();
+
+    cycles(3000 - int'(cyc - c0));
     pr_mode = PR_ALWAYS;
     cycles(40);
+    for (int b = 0; b < 8; b++) begin
+      probe(dropped[b], 6);
+      probe(kept[b], 6);
+    end
   endtask
 
   // Resets from a random start, in traffic, at minimum length
@@ -977,16 +1032,16 @@ module btb_tb;
     set  = $urandom_range(255);
     pcs.delete();
     for (int i = 0; i < 12; i++) pcs.push_back(make_pc(29'h0200_0000 + 29'(i * 7919), bank, set, $urandom_range(15)));
-    for (int i = 0; i < 8; i++) resolve(pcs[i], block_of(pcs[i], 5 + i), (i < 3) ? COND : JUMP, 1'b1);
+    for (int i = 0; i < WAYS; i++) resolve(pcs[i], block_of(pcs[i], 5 + i), (i < 3) ? COND : JUMP, 1'b1);
     for (int i = 0; i < 3; i++) begin
       resolve(pcs[i], block_of(pcs[i], 5 + i), COND, 1'b1);
       resolve(pcs[i], block_of(pcs[i], 5 + i), COND, 1'b0);
     end
     resolve(pcs[1], block_of(pcs[1], 6), COND, 1'b0);
-    resolve(pcs[8], block_of(pcs[8], 13), JUMP, 1'b1);
+    resolve(pcs[WAYS], block_of(pcs[WAYS], 5 + WAYS), JUMP, 1'b1);
     settle();
-    for (int i = 0; i < 9; i++) probe(pcs[i]);
-    for (int k = 9; k < 12; k++) begin
+    for (int i = 0; i <= WAYS; i++) probe(pcs[i]);
+    for (int k = WAYS + 1; k < 12; k++) begin
       resolve(pcs[k], block_of(pcs[k], 5 + k), JUMP, 1'b1);
       settle();
       for (int i = 0; i <= k; i++) probe(pcs[i]);
@@ -1077,6 +1132,12 @@ module btb_tb;
     probe(44'hFFF_FFFF_FFFF);
     probe(44'hFFF_FFFF_FFE0);
 
+    way_rules();
+    first_taken();
+    boundary_targets();
+    second_blocks();
+    short_holds();
+
     // lookups racing updates of their own sets
     build_program(block_of(base, 5000), 24, 30);
     redirect_to(prog_entry[0]);
@@ -1084,20 +1145,206 @@ module btb_tb;
     traffic(1500, 100, 30);
   endtask
 
+  // Redirects to each PC in turn, one every gap cycles, so that each
+  // redirect lookup's record transfers before the next flush
+  task automatic probe_list(pc_t pcs[$], int gap = 5);
+    longint f = cyc + 3;
+    foreach (pcs[i]) redirect_at(f + gap * i, pcs[i]);
+    cycles(gap * pcs.size() + 10);
+  endtask
+
+  function automatic bit fresh_set(int key);
+    world_c wd = m.peek(key);
+    return !wd.lost && wd.pend.size() == 0 && wd.c.size() == 1 && wd.c[0].e.size() == 0;
+  endfunction
+
+  // Near, mid or far target whose stored field has bit 10 set
+  function automatic pc_t target_of(pc_t pc, int cls);
+    logic [12:0] near_f;
+    logic [24:0] mid_f;
+    case (cls)
+      0: begin
+        near_f = 13'($urandom()) | 13'h0400;
+        return pc_base(pc) + {{31{near_f[12]}}, near_f};
+      end
+      1: begin
+        mid_f     = 25'($urandom()) | 25'h400;
+        mid_f[20] = ~mid_f[24];
+        return pc_base(pc) + {{19{mid_f[24]}}, mid_f};
+      end
+      default: return {4'b0111, 8'($urandom()), 32'($urandom())} | 44'h400;
+    endcase
+  endfunction
+
+  // Every update rule in every way of full sets, all types and classes in
+  // every way of every bank. Tags of the first two passes are complements.
+  task automatic way_rules();
+    logic [12:0] upper = {4'b0101, 9'($urandom())};
+    logic [15:0] low[8][WAYS];
+    pc_t         e[$];
+    logic [1:0]  kind[$];
+    pc_t         tgt[$];
+    bit          used[int];
+    int          sets;
+    dir_mode = DIR_ONE;
+    foreach (low[b, k]) low[b][k] = 16'($urandom());
+
+    for (int r = 0; r < 3; r++) begin
+      for (int b = 0; b < 8; b++) begin
+        int set;
+        do set = $urandom_range(255);
+        while (used.exists(b * 256 + set) || !fresh_set(b * 256 + set));
+        used[b * 256 + set] = 1;
+        for (int k = 0; k < WAYS; k++) begin
+          logic [15:0] tag_low = (r == 0) ? low[b][k] : (r == 1) ? ~low[b][k] : 16'($urandom());
+          pc_t         p       = make_pc({upper, tag_low}, b, set, $urandom_range(15));
+          e.push_back(p);
+          kind.push_back(2'((k + b + r) % 4));
+          tgt.push_back(target_of(p, (k + b + r) % 3));
+        end
+      end
+    end
+    sets = e.size() / WAYS;
+
+    // allocation, banks in turn, ways in order within each set
+    for (int k = 0; k < WAYS; k++)
+      for (int g = 0; g < sets; g++) resolve(e[g * WAYS + k], tgt[g * WAYS + k], kind[g * WAYS + k], 1'b1);
+    settle();
+    probe_list(e);
+
+    // up twice, or up and down for conditionals
+    for (int n = 0; n < 2; n++)
+      for (int k = 0; k < WAYS; k++)
+        for (int g = 0; g < sets; g++) begin
+          int i = g * WAYS + k;
+          resolve(e[i], tgt[i], kind[i], n == 0 || kind[i] != COND);
+        end
+    settle();
+    probe_list(e);
+
+    // conditionals down to zero, the others to a new target
+    for (int k = 0; k < WAYS; k++)
+      for (int g = 0; g < sets; g++) begin
+        int i = g * WAYS + k;
+        if (kind[i] == COND) resolve(e[i], tgt[i], COND, 1'b0);
+        else resolve(e[i], block_of(e[i], 5 + k), kind[i], 1'b1);
+      end
+    settle();
+    probe_list(e);
+  endtask
+
+  // Seven branches in one block of every bank, mostly conditional, probed at
+  // random fetch offsets with random taken bits, so the first taken slot is
+  // chosen across ways in every order
+  task automatic first_taken();
+    pc_t pcs[$];
+    bit  used[int];
+    dir_mode = DIR_RANDOM;
+    for (int b = 0; b < 8; b++) begin
+      for (int n = 0; n < 2; n++) begin
+        int  set;
+        int  slots[$];
+        pc_t blk;
+        do set = $urandom_range(255);
+        while (used.exists(b * 256 + set) || !fresh_set(b * 256 + set));
+        used[b * 256 + set] = 1;
+        blk = make_pc(29'($urandom()) | 29'h1000_0000, b, set, 0);
+        for (int i = 0; i < 16; i++) slots.push_back(i);
+        slots.shuffle();
+        for (int k = 0; k < WAYS; k++)
+          resolve(blk | 44'(slots[k]), block_of(blk, 3 + k) | 44'(k), ($urandom_range(3) == 0) ? JUMP : COND,
+                  1'b1);
+        for (int i = 0; i < 12; i++) pcs.push_back(blk | 44'($urandom_range(15)));
+      end
+    end
+    settle();
+    pcs.shuffle();
+    probe_list(pcs);
+    dir_mode = DIR_ONE;
+  endtask
+
+  // Near and mid targets across a 128 MB boundary, forward from the top of
+  // one region and back from the bottom of the next, in every bank
+  task automatic boundary_targets();
+    logic [18:0] region = 19'($urandom()) | 19'h4_0000;
+    pc_t         pcs[$];
+    for (int b = 0; b < 8; b++) begin
+      pc_t top = {region, 21'h1F_FFF8 | 21'(b), 4'd0};
+      pc_t bot = {region + 19'd1, 21'(b), 4'd0};
+      resolve(top | 44'd3, block_of(top, 64 + b) | 44'd1, JUMP, 1'b1);
+      resolve(top | 44'd9, block_of(top, 40000 + b), CALL, 1'b1);
+      resolve(bot | 44'd3, block_of(bot, -64 - b) | 44'd2, JUMP, 1'b1);
+      resolve(bot | 44'd9, block_of(bot, -40000 - b), INDIRECT, 1'b1);
+      pcs.push_back(top | 44'd3);
+      pcs.push_back(top | 44'd9);
+      pcs.push_back(bot | 44'd3);
+      pcs.push_back(bot | 44'd9);
+    end
+    settle();
+    probe_list(pcs);
+  endtask
+
+  // A taken branch into a block with no branch, the prediction coming from
+  // the block after the target, from every bank and across bank 7
+  task automatic second_blocks();
+    pc_t pcs[$];
+    for (int b = 0; b < 8; b++) begin
+      for (int n = 0; n < 2; n++) begin
+        pc_t x = make_pc(29'($urandom()) | 29'h1000_0000, b, $urandom_range(255), $urandom_range(12));
+        pc_t t = make_pc(29'($urandom()) | 29'h0010_0000, (n == 0) ? 7 : $urandom_range(6),
+                         $urandom_range(255), $urandom_range(8, 15));
+        pc_t y = next_block(t) | 44'($urandom_range(15));
+        pc_t z = (n == 0) ? {4'b0111, 8'($urandom()), 32'($urandom())} : block_of(y, 3) | 44'd2;
+        resolve(x, t, JUMP, 1'b1);
+        resolve(y, z, JUMP, 1'b1);
+        pcs.push_back(x);
+      end
+    end
+    settle();
+    probe_list(pcs, 10);
+  endtask
+
+  // Four redirects onto one bank while its update waits, from each offset
+  // after the transfer. The access waits too few cycles for upd_urgent, so
+  // the lookup after the redirects must issue.
+  task automatic short_holds();
+    for (int b = 0; b < 8; b++) begin
+      for (int o = 0; o < 8; o++) begin
+        pc_t    j = make_pc(29'($urandom()) | 29'h1000_0000, b, $urandom_range(255), $urandom_range(15));
+        longint f;
+        resolve(j, block_of(j, 3), JUMP, 1'b1);
+        drain_resolutions();
+        f = cyc + 1 + o;
+        for (int i = 0; i < 4; i++)
+          redirect_at(f + i, make_pc(29'($urandom()) | 29'h1000_0000, b, $urandom_range(255), 0));
+        cycles(o + 20);
+      end
+    end
+  endtask
+
   // Fill a fresh set, touch every way in a random order, allocate once more
   // and find the evicted entry by probing every branch of the set.
   task automatic plru_check();
-    int          bank = $urandom_range(7);
-    int          set  = $urandom_range(255);
-    int          key  = bank * 256 + set;
+    int          bank;
+    int          set;
+    int          key;
     pc_t         e[$];
-    int          ways[8];
+    int          ways[WAYS];
     int          order[$];
     logic [6:0]  tr = '0;
     int          victim;
     int          gone;
     world_c      wd;
-    for (int i = 0; i < 8; i++) begin
+
+    // a set that no earlier step has written, so ways fill from zero
+    do begin
+      bank = $urandom_range(7);
+      set  = $urandom_range(255);
+      key  = bank * 256 + set;
+      wd   = m.peek(key);
+    end while (wd.lost || wd.pend.size() > 0 || wd.c.size() != 1 || wd.c[0].e.size() > 0);
+
+    for (int i = 0; i < WAYS; i++) begin
       e.push_back(make_pc(29'h0900_0000 + 29'(i * 104729), bank, set, $urandom_range(14)));
       resolve(e[i], block_of(e[i], 301 + i), JUMP, 1'b1);
       ways[i] = i;
@@ -1108,7 +1355,7 @@ module btb_tb;
     for (int round = 0; round < 5; round++) begin
       // every way touched, in random order
       order.delete();
-      for (int w = 0; w < 8; w++) order.push_back(w);
+      for (int w = 0; w < WAYS; w++) order.push_back(w);
       order.shuffle();
       foreach (order[i]) begin
         probe(e[ways[order[i]]], 6);
@@ -1117,7 +1364,7 @@ module btb_tb;
 
       // one more entry, or a way freed first in the odd rounds
       if (round % 2) begin
-        int  w = $urandom_range(7);
+        int  w = $urandom_range(WAYS - 1);
         pc_t c = e[ways[w]];
         resolve(c, block_of(c, 301), COND, 1'b1);
         resolve(c, block_of(c, 301), COND, 1'b0);
@@ -1153,11 +1400,190 @@ module btb_tb;
     end
   endtask
 
+  // =========================================================================
+  // Victim choice in every set of every bank
+  // =========================================================================
+  // The test area is the 2048 blocks of one upper PC value. Block i lies in
+  // bank i % 8 and set i / 8, and its branches share one tag.
+  logic [28:0] area_upper;
+  logic [6:0]  area_tree[2048];
+  int          area_slot[2048][WAYS];
+  int          area_gone[2048][$];
+  int          area_last[2048];
+
+  function automatic pc_t area_pc(int i);
+    return make_pc(area_upper, i % 8, i / 8, 0);
+  endfunction
+
+  // Sequential lookups over the whole area, with the taken bits of dir_mask
+  // for both blocks of each lookup. Every branch targets two blocks on, so a
+  // taken record keeps the walk going.
+  task automatic area_walk(pc_t home);
+    int n       = 0;
+    bit entered = 0;
+    dir_second = 1;
+    redirect_to(area_pc(0));
+    forever begin
+      @(stepped);
+      if (smp.fetch_valid) begin
+        if (smp.fetch_pc[43:15] == area_upper) entered = 1;
+        else if (entered) break;
+      end
+      if (++n > 8000) begin
+        fail("walk over the test area never ended");
+        break;
+      end
+    end
+    cycles(8);
+    redirect_to(home);
+    cycles(10);
+    dir_mask.delete();
+    dir_second = 0;
+  endtask
+
+  // A walk that takes the last touched way again in one half of the sets,
+  // which leaves their trees as they are. Squashed lookups touch too, but
+  // only ever the same way of the same block.
+  task automatic retouch_walk(int group, pc_t home);
+    dir_mask.delete();
+    for (int i = 0; i < 2048; i++)
+      if ((i / 8) % 2 == group) dir_mask[area_pc(i)] = 16'd1 << area_slot[i][area_last[i]];
+    area_walk(home);
+  endtask
+
+  // A redirect in every cycle, one lookup per block that takes the given
+  // way of block A. The banks touch for these squashed lookups too.
+  task automatic touch_storm(int way[2048], pc_t home);
+    longint f = cyc + 3;
+    int     n = 0;
+    dir_mask.delete();
+    dir_second = 0;
+    for (int i = 0; i < 2048; i++) begin
+      if (way[i] < 0) continue;
+      dir_mask[area_pc(i)] = 16'd1 << area_slot[i][way[i]];
+      area_tree[i] = plru_touch(area_tree[i], way[i]);
+      area_last[i] = way[i];
+      redirect_at(f + n, area_pc(i));
+      n++;
+    end
+    redirect_at(f + n, home);
+    cycles(n + 12);
+    dir_mask.delete();
+  endtask
+
+  // Touches that lead the path from the root to one chosen victim, each node
+  // last set by a lookup and, where the path allows, away from the zero that
+  // the fills leave: the lower way of the victim's pair, a way beside it, and
+  // a way in the other half.
+  task automatic touch_paths(pc_t home);
+    int seq[3][2048];
+    for (int i = 0; i < 2048; i++) begin
+      int pick  = $urandom_range(3);
+      int two   = $urandom_range(1);
+      int three = $urandom_range(2);
+      int four  = $urandom_range(3);
+      seq[0][i] = (pick == 0) ? 0 : (pick == 1) ? 2 : (pick == 2) ? 4 : 4 + two;
+      seq[1][i] = (pick == 0) ? 2 + two : (pick == 1) ? two : (pick == 2) ? 6 : -1;
+      seq[2][i] = (pick < 2) ? 4 + three : four;
+    end
+    foreach (seq[r]) begin
+      foreach (seq[r][i]) if (seq[r][i] >= WAYS) seq[r][i] = -1;
+      touch_storm(seq[r], home);
+    end
+  endtask
+
+  // One conditional per block into the way the tree names, banks in turn
+  task automatic area_alloc(int slot, int group);
+    for (int i = 0; i < 2048; i++) begin
+      int v;
+      if (group >= 0 && (i / 8) % 2 != group) continue;
+      v = (slot < WAYS) ? slot : plru_victim(area_tree[i]);
+      if (slot >= WAYS) area_gone[i].push_back(area_slot[i][v]);
+      area_slot[i][v] = slot;
+      area_tree[i]    = plru_touch(area_tree[i], v);
+      area_last[i]    = v;
+      resolve(area_pc(i) | 44'(slot), block_of(area_pc(i), 2), COND, 1'b1);
+    end
+  endtask
+
+  task automatic area_settle(pc_t home);
+    drain_resolutions();
+    settle();
+    pr_mode = PR_ALWAYS;
+    redirect_to(home);
+    cycles(10);
+  endtask
+
+  function automatic string slot_list(int q[$]);
+    string t = "";
+    foreach (q[i]) t = {t, $sformatf(" %0d", q[i])};
+    return t;
+  endfunction
+
+  // Seven fills of every set and touch paths. The eighth entry goes into
+  // each half of the sets while a walk takes ways in the other half, so that
+  // allocations meet lookup touches in other sets of their bank. A ninth
+  // entry follows, and last a walk whose taken bits select only the slots
+  // expected gone.
+  task automatic run_victims();
+    pc_t base = rand_pc() & ~44'hFFFF;
+    area_upper  = {4'b0110, 25'($urandom())};
+    dir_mode    = DIR_TABLE;
+    cycle_limit = 60000;
+    start(base);
+    foreach (area_tree[i]) area_tree[i] = '0;
+
+    pr_mode = PR_NEVER;
+    for (int k = 0; k < WAYS; k++) begin
+      area_alloc(k, -1);
+      drain_resolutions();
+    end
+    area_settle(base);
+
+    touch_paths(base);
+    for (int g = 0; g < 2; g++) begin
+      area_alloc(WAYS, g);
+      retouch_walk(1 - g, base);
+      settle();
+    end
+
+    pr_mode = PR_NEVER;
+    area_alloc(WAYS + 1, -1);
+    area_settle(base);
+
+    dir_mask.delete();
+    for (int i = 0; i < 2048; i++) begin
+      logic [15:0] bits = '0;
+      foreach (area_gone[i][g]) bits[area_gone[i][g]] = 1'b1;
+      dir_mask[area_pc(i)] = bits;
+    end
+    area_walk(base);
+
+    for (int i = 0; i < 2048; i++) begin
+      world_c wd = m.get(pc_key(area_pc(i)));
+      if (wd.lost || wd.c.size() != 1) begin
+        fail($sformatf("pseudo-LRU: set %0d of bank %0d left %0d possible contents, expected slots%s gone",
+                       i / 8, i % 8, wd.c.size(), slot_list(area_gone[i])));
+        continue;
+      end
+      for (int k = 0; k < WAYS + 2; k++) begin
+        bit want = 1;
+        bit have = (wd.c[0].find(pc_tag(area_pc(i)), 4'(k)) >= 0);
+        foreach (area_gone[i][g]) if (area_gone[i][g] == k) want = 0;
+        if (have != want)
+          fail($sformatf("pseudo-LRU: set %0d of bank %0d slot %0d %s, expected slots%s gone",
+                         i / 8, i % 8, k, have ? "still present" : "evicted", slot_list(area_gone[i])));
+      end
+    end
+  endtask
+
   // Ring registers and CTRL effects
   task automatic run_ring();
     pc_t        base = rand_pc() & ~44'hFFFF;
     pc_t        xk[8];
     pc_t        yk[8];
+    pc_t        far_pc[64];
+    pc_t        far_tgt[64];
     logic [7:0] v;
     dir_mode    = DIR_ONE;
     cycle_limit = 20000;
@@ -1281,7 +1707,27 @@ module btb_tb;
     cycles(300);
     quiesce();
     read_all_status();
+
+    // regions written before a core reset are not matched after it
     pr_mode = PR_ALWAYS;
+    redirect_to(base);
+    for (int i = 0; i < 64; i++) begin
+      far_pc[i]  = make_pc(29'($urandom()) | 29'h1000_0000, i % 8, $urandom_range(255), $urandom_range(15));
+      far_tgt[i] = {4'b0111, 8'(i), 32'($urandom())};
+      resolve(far_pc[i], far_tgt[i], JUMP, 1'b1);
+    end
+    settle();
+    quiesce();
+    core_reset(5);
+    pr_mode = PR_ALWAYS;
+    cycles(262);
+    redirect_to(base);
+    for (int i = 0; i < 64; i++) resolve(far_pc[i], far_tgt[i], JUMP, 1'b1);
+    settle();
+    quiesce();
+    read_all_status();
+    pr_mode = PR_ALWAYS;
+    for (int i = 0; i < 64; i += 9) probe(far_pc[i], 6);
     redirect_to(base);
     cycles(50);
   endtask
@@ -1391,6 +1837,7 @@ module btb_tb;
       "updates":      run_updates();
       "ring":         run_ring();
       "random":       run_random();
+      "victims":      run_victims();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
