@@ -1,0 +1,130 @@
+# ============================================================================
+# btb_bank.sdc : bank timing constraints, func and shift modes
+# ============================================================================
+
+# Mode from SIGNOFF_MODE, func by default
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "btb_bank.sdc: unknown mode $mode"
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set clk_period  [dict get {func 1111 shift 10000} $mode]
+set ring_period [dict get {func 5000 shift 10000} $mode]
+
+create_clock -name clk      -period $clk_period  [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Scan controls are static in each mode: low in func, high in shift.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports {test_mode scan_en}]
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM has only a typical view, so it gets twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
+
+# ============================================================================
+# Port electrical
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 4 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Func budgets are fractions of the clk period (T = 1111 ps, 1076 ps after
+# uncertainty). The loop runs from prd_* through the top's select and
+# next-lookup mux back into lkp_sel and lkp_set* of every bank, where an
+# address mux feeds the SRAM address pins. Its estimate is 765 ps, and the
+# 310 ps of slack is shared so that each leg keeps a margin.
+#
+#   leg                                 estimate   budget   port delay
+#   bank register to prd_* pin           100 ps    187 ps   output 0.80 T
+#   prd_* pin to lkp_* pin in the top    450 ps    613 ps
+#   lkp_* pin to SRAM address, setup     185 ps    276 ps   input  0.72 T
+#
+# fetch_taken leaves the predictor at 390 ps and crosses 560 um of spine on
+# M6 (280 ps), so it reaches the bank at 670 ps. With 52 ps of margin its
+# input delay is 0.65 T, which leaves 354 ps for the select into the output
+# register (estimate 185 ps). In shift every port gets 0.40 T.
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+proc bank_delay {direction clock_args period fraction ports} {
+  set_${direction}_delay {*}$clock_args -max [expr {$fraction * $period}] $ports
+  set_${direction}_delay {*}$clock_args -min 0 $ports
+}
+
+proc func_or_shift {fraction} {
+  upvar mode mode
+  expr {$mode eq "func" ? $fraction : 0.40}
+}
+
+# Lookup, into the SRAM address and the lookup registers
+bank_delay input  $core $clk_period [func_or_shift 0.72] [get_ports {lkp_sel[*] lkp_set0[*] lkp_set1[*] lkp_pc[*] lkp_tag0[*] lkp_tag1[*]}]
+bank_delay input  $core $clk_period [func_or_shift 0.30] [get_ports lkp_wake]
+
+# Taken bits, across the spine
+bank_delay input  $core $clk_period [func_or_shift 0.65] [get_ports {fetch_taken[*]}]
+
+# Prediction, into the top's select and the next address
+bank_delay output $core $clk_period [func_or_shift 0.80] [get_ports {prd_*}]
+
+# Update, from and to the queue at the south edge
+bank_delay input  $core $clk_period [func_or_shift 0.40] [get_ports {upd_valid upd_set[*] upd_tag[*] upd_slot[*] upd_type[*] upd_class[*] upd_field[*] upd_taken}]
+bank_delay output $core $clk_period [func_or_shift 0.60] [get_ports {upd_ready upd_urgent}]
+
+# Reset, strap and test
+bank_delay input  $core $clk_period [func_or_shift 0.40] [get_ports rst]
+bank_delay input  $core $clk_period [func_or_shift 0.00] [get_ports {bank_id[*]}]
+bank_delay input  $core $clk_period 0.40 [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+bank_delay output $core $clk_period 0.40 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+
+# Ring hop and ring chain
+bank_delay input  $ring $ring_period 0.40 [get_ports {ring_in_data[*] ring_in_frame ring_rst scan_in[5]}]
+bank_delay output $ring $ring_period 0.40 [get_ports {ring_out_data[*] ring_out_frame scan_out[5]}]
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+
+set crossing_limit [expr {0.9 * $clk_period}]
+
+# clk and ring_clk are asynchronous and meet only at synchronizers, so each
+# crossing is bounded in length and has no hold check.
+
+# clk into ring_clk synchronizers, length bound
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $crossing_limit
+# clk into ring_clk synchronizers, no hold across the asynchronous edge
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ring_clk into clk synchronizers, length bound
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_limit
+# ring_clk into clk synchronizers, no hold across the asynchronous edge
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

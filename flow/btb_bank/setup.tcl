@@ -1,0 +1,48 @@
+# ============================================================================
+# setup.tcl : bank settings shared by every stage
+# ============================================================================
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib flow.tcl]
+
+set design    btb_bank
+set sdc       $repo_dir/constraints/btb_bank.sdc
+set build_dir $repo_dir/build/btb_bank
+set corners   {slow}
+
+# Hardened blocks inside this level
+set block_lefs {}
+set block_libs {}
+
+# Endpoints allowed to stay unconstrained
+set waived_endpoints {}
+
+# Outline
+# The top is twice as wide as tall, with 12 um channels and a spine of at
+# least 40 um, so a bank is about 13 um wider than tall. The core holds the
+# SRAMs and the placed cells at 54%. Height is a multiple of 2.16 um (rows
+# and M4 pitch), width a multiple of 0.432 um (sites and M5 pitch). Two rows
+# above and below the core keep the edge rails' vias inside the die.
+set die_width    134.784
+set die_height   120.960
+set core_margin  0.540
+
+# SRAM row along the north edge, west to east
+set sram_order {
+  g_half[0].u_meta.u_ram
+  g_half[0].u_target.u_ram
+  g_half[1].u_meta.u_ram
+  g_half[1].u_target.u_ram
+}
+set sram_halo_x  1.5
+set sram_halo_y  1.08
+
+# Routing
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+set pin_layer      M5
+set supply_layer   M6
+
+proc set_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,0 +1,88 @@
+# ============================================================================
+# place.tcl : top pins, placement and timing repair
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+load_stage $build_dir/3_pdn.odb $corners $sdc $block_libs
+set_layers
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+
+# Scan controls go free here, so the scan enable tree is buffered and timed
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+
+# buffer_ports leaves out inputs under case analysis
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets $port] -buffer_name input_$port
+}
+
+# ============================================================================
+# Pins by interface
+# ============================================================================
+
+set place_density 0.60
+global_placement -skip_io -density $place_density
+
+proc port_names {patterns} {
+  return [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+
+# Spine ends, middle channels
+set block [ord::get_db_block]
+set bank1 [[$block findInst u_bank1] getBBox]
+set bank2 [[$block findInst u_bank2] getBBox]
+set bank5 [[$block findInst u_bank5] getBBox]
+set bank6 [[$block findInst u_bank6] getBBox]
+set spine_low  [ord::dbu_to_microns [[[$block findInst u_bank7] getBBox] yMax]]
+set spine_high [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMin]]
+set north_low  [ord::dbu_to_microns [$bank1 xMax]]
+set north_high [ord::dbu_to_microns [$bank2 xMin]]
+set south_low  [ord::dbu_to_microns [$bank6 xMax]]
+set south_high [ord::dbu_to_microns [$bank5 xMin]]
+
+set_io_pin_constraint -region "left:$spine_low-$spine_high" \
+  -pin_names [port_names {fetch_* redirect_* pred_*}]
+set_io_pin_constraint -region "bottom:$south_low-$south_high" \
+  -pin_names [port_names {resolve_*}]
+set_io_pin_constraint -region "right:$spine_low-$spine_high" \
+  -pin_names [port_names {ring_in_* ring_out_* scan_in* scan_out* test_mode scan_en}]
+set_io_pin_constraint -region "top:$north_low-$north_high" \
+  -pin_names [port_names {clk ring_clk rst_n ring_rst_n}]
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 1 -min_distance_in_tracks
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+check_constraints $build_dir/reports/4_place_setup.rpt $waived_endpoints
+check_macros
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies {VDD VSS}
+
+estimate_parasitics -placement
+save_stage $build_dir/4_place.odb
+report_stage $build_dir/reports/4_place.rpt
