@@ -16,7 +16,7 @@ BANK_PARAMS ?=
 
 export FLOW_HOME SIGNOFF_MODE
 
-.PHONY: FORCE all bank bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
+.PHONY: FORCE ci ci-bank-function ci-top-function ci-layout all bank bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
         top top-synth top-floorplan top-pdn top-place report check ci clean-bank clean-top
 
 all: bank top
@@ -111,8 +111,27 @@ check: $(BUILD)/btb_bank/4_place.odb
 	  FLOORPLAN_ODB=$(BUILD)/$$level/4_place.odb FLOORPLAN_LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || exit 1; \
 	done
 
-# Bank through placement with its flow checks, then the floorplan rules
-ci: check
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Three groups side by side, twelve threads in all: the function checks of
+# each level (bench and mutants), and the bank through placement with its
+# flow checks, the floorplan rules and the early sign-off of both levels.
+SIGNOFF := signoff run
+CI_OUT  := $(BUILD)/signoff
+
+ci: ci-bank-function ci-top-function ci-layout
+
+ci-bank-function:
+	$(SIGNOFF) signoff/btb_bank.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/ci_bank_function
+
+ci-top-function:
+	$(SIGNOFF) signoff/btb_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/ci_top_function
+
+ci-layout: check $(BUILD)/btb_top/1_synth.v
+	$(SIGNOFF) signoff/btb_bank.toml --early $(BUILD)/btb_bank/4_place.odb -j 2 --out $(CI_OUT)/ci_bank_early
+	$(SIGNOFF) signoff/btb_top.toml --early $(BUILD)/btb_top/1_synth.v -j 2 --out $(CI_OUT)/ci_top_early
 
 clean-bank:
 	rm -rf $(BUILD)/btb_bank

@@ -10,6 +10,82 @@ synth = "build/btb_bank/1_synth.v"
 odb   = "build/btb_bank/6_final.odb"
 gds   = "build/btb_bank/6_final.gds"
 
+# ===========================================================================
+# Modes
+# ===========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/btb_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/btb_bank.sdc"]
+
+# ===========================================================================
+# Port budgets of the bank (derived in doc/spec.rst, Section 11)
+# ===========================================================================
+
+[[timing.port]]
+name     = ["fetch_taken*"]
+modes    = ["func"]
+input_ns = [0.0, 0.722]
+
+[[timing.port]]
+name     = ["lkp_wake"]
+modes    = ["func"]
+input_ns = [0.0, 0.333]
+
+[[timing.port]]
+name     = ["lkp_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.799]
+
+[[timing.port]]
+name      = ["prd_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.888]
+
+[[timing.port]]
+name      = ["upd_ready", "upd_urgent"]
+modes     = ["func"]
+output_ns = [0.0, 0.666]
+
+[[timing.port]]
+name     = ["upd_*", "rst", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.444]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name     = ["ring_in_*", "ring_rst"]
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["ring_out_*"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -1407,9 +1407,11 @@ module btb_tb;
   // bank i % 8 and set i / 8, and its branches share one tag.
   logic [28:0] area_upper;
   logic [6:0]  area_tree[2048];
+  logic [6:0]  area_base[2048];
   int          area_slot[2048][WAYS];
   int          area_gone[2048][$];
   int          area_last[2048];
+  logic [15:0] area_used[2048];
 
   function automatic pc_t area_pc(int i);
     return make_pc(area_upper, i % 8, i / 8, 0);
@@ -1441,16 +1443,6 @@ module btb_tb;
     dir_second = 0;
   endtask
 
-  // A walk that takes the last touched way again in one half of the sets,
-  // which leaves their trees as they are. Squashed lookups touch too, but
-  // only ever the same way of the same block.
-  task automatic retouch_walk(int group, pc_t home);
-    dir_mask.delete();
-    for (int i = 0; i < 2048; i++)
-      if ((i / 8) % 2 == group) dir_mask[area_pc(i)] = 16'd1 << area_slot[i][area_last[i]];
-    area_walk(home);
-  endtask
-
   // A redirect in every cycle, one lookup per block that takes the given
   // way of block A. The banks touch for these squashed lookups too.
   task automatic touch_storm(int way[2048], pc_t home);
@@ -1471,39 +1463,127 @@ module btb_tb;
     dir_mask.delete();
   endtask
 
-  // Touches that lead the path from the root to one chosen victim, each node
-  // last set by a lookup and, where the path allows, away from the zero that
-  // the fills leave: the lower way of the victim's pair, a way beside it, and
-  // a way in the other half.
-  task automatic touch_paths(pc_t home);
+  // Lookup touches that make way v the victim, every node on its path set by
+  // one of them: its partner, a way beside its pair, a way in the other half.
+  // A step without a node is -1.
+  function automatic void path_to(int v, output int seq[3]);
+    int n1 = (v < 4) ? 1 : 2;
+    int lo = (v < 4) ? ((v < 2) ? 2 : 0) : ((v < 6) ? 6 : 4);
+    seq[0] = plru_node(3 + v / 2) ? v ^ 1 : -1;
+    seq[1] = -1;
+    if (plru_node(n1)) begin
+      seq[1] = lo + $urandom_range(1);
+      if (seq[1] >= WAYS) seq[1] = lo;
+    end
+    seq[2] = (v < 4) ? 4 + $urandom_range(WAYS - 5) : $urandom_range(3);
+  endfunction
+
+  // Nodes on the path to way v
+  function automatic logic [6:0] path_nodes(int v);
+    logic [6:0] p = 7'b000_0001;
+    p[(v < 4) ? 1 : 2] = plru_node((v < 4) ? 1 : 2);
+    p[3 + v / 2]       = plru_node(3 + v / 2);
+    return p;
+  endfunction
+
+  // Per set, the victim whose path changes the most nodes not yet tested
+  // against area_base, the tree under allocations alone, lowest level first.
+  // A lookup touch lost at any node then changes some victim.
+  task automatic touch_paths(ref logic [6:0] turned[2048], input pc_t home);
     int seq[3][2048];
     for (int i = 0; i < 2048; i++) begin
-      int pick  = $urandom_range(3);
-      int two   = $urandom_range(1);
-      int three = $urandom_range(2);
-      int four  = $urandom_range(3);
-      seq[0][i] = (pick == 0) ? 0 : (pick == 1) ? 2 : (pick == 2) ? 4 : 4 + two;
-      seq[1][i] = (pick == 0) ? 2 + two : (pick == 1) ? two : (pick == 2) ? 6 : -1;
-      seq[2][i] = (pick < 2) ? 4 + three : four;
+      int         best = -1;
+      int         gain = -1;
+      int         s[3];
+      logic [6:0] t;
+      for (int v = 0; v < WAYS; v++) begin
+        logic [6:0] p = path_nodes(v);
+        int         g = 0;
+        path_to(v, s);
+        t = area_tree[i];
+        foreach (s[k]) if (s[k] >= 0) t = plru_touch(t, s[k]);
+        for (int n = 0; n < 7; n++)
+          if (p[n] && t[n] != area_base[i][n] && !turned[i][n]) g += (n >= 3) ? 4 : 2;
+        if (g > gain || (g == gain && $urandom_range(1))) begin
+          gain = g;
+          best = v;
+        end
+      end
+      path_to(best, s);
+      t = area_tree[i];
+      foreach (s[k]) begin
+        seq[k][i] = s[k];
+        if (s[k] >= 0) t = plru_touch(t, s[k]);
+      end
+      turned[i] |= path_nodes(best) & (t ^ area_base[i]);
     end
-    foreach (seq[r]) begin
-      foreach (seq[r][i]) if (seq[r][i] >= WAYS) seq[r][i] = -1;
-      touch_storm(seq[r], home);
-    end
+    foreach (seq[k]) touch_storm(seq[k], home);
   endtask
 
-  // One conditional per block into the way the tree names, banks in turn
-  task automatic area_alloc(int slot, int group);
-    for (int i = 0; i < 2048; i++) begin
-      int v;
-      if (group >= 0 && (i / 8) % 2 != group) continue;
-      v = (slot < WAYS) ? slot : plru_victim(area_tree[i]);
-      if (slot >= WAYS) area_gone[i].push_back(area_slot[i][v]);
-      area_slot[i][v] = slot;
-      area_tree[i]    = plru_touch(area_tree[i], v);
-      area_last[i]    = v;
-      resolve(area_pc(i) | 44'(slot), block_of(area_pc(i), 2), COND, 1'b1);
+  // A conditional into the way the tree names, the lowest free way while
+  // the set fills
+  task automatic area_put(int i, int slot);
+    int v = (slot < WAYS) ? slot : plru_victim(area_tree[i]);
+    if (slot >= WAYS) area_gone[i].push_back(area_slot[i][v]);
+    area_slot[i][v] = slot;
+    area_tree[i]    = plru_touch(area_tree[i], v);
+    area_base[i]    = plru_touch(area_base[i], v);
+    area_last[i]    = v;
+    area_used[i][slot] = 1'b1;
+    resolve(area_pc(i) | 44'(slot), block_of(area_pc(i), 2), COND, 1'b1);
+  endtask
+
+  // One entry in every block, banks in turn
+  task automatic area_alloc(int slot);
+    for (int i = 0; i < 2048; i++) area_put(i, slot);
+  endtask
+
+  // Allocations in even sets of each bank, met at each offset by four
+  // redirects onto odd sets of the bank that take their last touched way
+  // again. Those trees stay as they are, while the allocation's write may
+  // land in the cycle of a lookup touch. The odd sets are chosen so that
+  // building the allocation on one of their trees would change the next
+  // victim, which a second entry in the same set then shows.
+  task automatic area_meet(int slot, pc_t home);
+    int first[$];
+    int mix[2048];
+
+    // trees apart first, one random way taken in every set
+    foreach (mix[i]) mix[i] = $urandom_range(WAYS - 1);
+    touch_storm(mix, home);
+
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        int     o = k % 8;
+        int     x = 8 * (32 * o + 2 * (2 * $urandom_range(7) + k / 8)) + b;
+        int     v = plru_victim(area_tree[x]);
+        int     ys[$];
+        longint f;
+        for (int tries = 0; tries < 200 && ys.size() < 4; tries++) begin
+          int y = 8 * (2 * $urandom_range(127) + 1) + b;
+          if (plru_victim(plru_touch(area_tree[y], v)) != plru_victim(plru_touch(area_tree[x], v)))
+            ys.push_back(y);
+        end
+        while (ys.size() < 4) ys.push_back(8 * (2 * $urandom_range(127) + 1) + b);
+        area_put(x, slot);
+        first.push_back(x);
+        drain_resolutions();
+        f = cyc + 1 + o;
+        dir_mask.delete();
+        dir_second = 0;
+        foreach (ys[n]) begin
+          dir_mask[area_pc(ys[n])] = 16'd1 << area_slot[ys[n]][area_last[ys[n]]];
+          redirect_at(f + n, area_pc(ys[n]));
+        end
+        redirect_at(f + 4, home);
+        cycles(o + 24);
+      end
     end
+    settle();
+    dir_mask.delete();
+    pr_mode = PR_NEVER;
+    foreach (first[i]) area_put(first[i], slot + 1);
+    area_settle(home);
   endtask
 
   task automatic area_settle(pc_t home);
@@ -1520,44 +1600,16 @@ module btb_tb;
     return t;
   endfunction
 
-  // Seven fills of every set and touch paths. The eighth entry goes into
-  // each half of the sets while a walk takes ways in the other half, so that
-  // allocations meet lookup touches in other sets of their bank. A ninth
-  // entry follows, and last a walk whose taken bits select only the slots
-  // expected gone.
-  task automatic run_victims();
-    pc_t base = rand_pc() & ~44'hFFFF;
-    area_upper  = {4'b0110, 25'($urandom())};
-    dir_mode    = DIR_TABLE;
-    cycle_limit = 60000;
-    start(base);
-    foreach (area_tree[i]) area_tree[i] = '0;
-
-    pr_mode = PR_NEVER;
-    for (int k = 0; k < WAYS; k++) begin
-      area_alloc(k, -1);
-      drain_resolutions();
-    end
-    area_settle(base);
-
-    touch_paths(base);
-    for (int g = 0; g < 2; g++) begin
-      area_alloc(WAYS, g);
-      retouch_walk(1 - g, base);
-      settle();
-    end
-
-    pr_mode = PR_NEVER;
-    area_alloc(WAYS + 1, -1);
-    area_settle(base);
-
+  // A walk whose taken bits select only the slots expected gone, so every
+  // record is not taken and leaves one possible content in each set
+  task automatic area_check(pc_t home);
     dir_mask.delete();
     for (int i = 0; i < 2048; i++) begin
       logic [15:0] bits = '0;
       foreach (area_gone[i][g]) bits[area_gone[i][g]] = 1'b1;
       dir_mask[area_pc(i)] = bits;
     end
-    area_walk(base);
+    area_walk(home);
 
     for (int i = 0; i < 2048; i++) begin
       world_c wd = m.get(pc_key(area_pc(i)));
@@ -1566,8 +1618,8 @@ module btb_tb;
                        i / 8, i % 8, wd.c.size(), slot_list(area_gone[i])));
         continue;
       end
-      for (int k = 0; k < WAYS + 2; k++) begin
-        bit want = 1;
+      for (int k = 0; k < 16; k++) begin
+        bit want = area_used[i][k];
         bit have = (wd.c[0].find(pc_tag(area_pc(i)), 4'(k)) >= 0);
         foreach (area_gone[i][g]) if (area_gone[i][g] == k) want = 0;
         if (have != want)
@@ -1575,6 +1627,50 @@ module btb_tb;
                          i / 8, i % 8, k, have ? "still present" : "evicted", slot_list(area_gone[i])));
       end
     end
+  endtask
+
+  // Seven fills of every set, four rounds of touch paths and one more entry,
+  // two entries in a row, then allocations meeting lookup touches, each step
+  // checked by a walk
+  task automatic run_victims();
+    pc_t        base = rand_pc() & ~44'hFFFF;
+    logic [6:0] turned[2048];
+    area_upper  = {4'b0110, 25'($urandom())};
+    dir_mode    = DIR_TABLE;
+    cycle_limit = 80000;
+    start(base);
+    foreach (area_tree[i]) area_tree[i] = '0;
+    foreach (area_base[i]) area_base[i] = '0;
+    foreach (area_used[i]) area_used[i] = '0;
+    foreach (turned[i]) turned[i] = '0;
+
+    pr_mode = PR_NEVER;
+    for (int k = 0; k < WAYS; k++) begin
+      area_alloc(k);
+      drain_resolutions();
+    end
+    area_settle(base);
+
+    for (int r = 0; r < 4; r++) begin
+      touch_paths(turned, base);
+      pr_mode = PR_NEVER;
+      area_alloc(WAYS + r);
+      area_settle(base);
+      area_check(base);
+    end
+
+    // two entries with no lookup between, each victim read from the tree
+    // that the allocation before it wrote
+    pr_mode = PR_NEVER;
+    area_alloc(WAYS + 4);
+    area_settle(base);
+    pr_mode = PR_NEVER;
+    area_alloc(WAYS + 5);
+    area_settle(base);
+    area_check(base);
+
+    area_meet(WAYS + 6, base);
+    area_check(base);
   endtask
 
   // Ring registers and CTRL effects
