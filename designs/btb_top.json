@@ -74,7 +74,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/btb_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "btb_bank"
   ],
   "platform": "asap7",
   "flow": {

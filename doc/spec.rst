@@ -64,7 +64,7 @@ address, which wraps at 2^46.
 
 WAYS gives the ways per set, legal from 6 to 8. It is 7 in this design, for
 14,336 entries, because that count comes nearest the planned 21,000 cells a
-bank (Section 11). Metadata SRAM 0 holds ways 0 to 3 and metadata SRAM 1 holds
+bank (Section 10.3). Metadata SRAM 0 holds ways 0 to 3 and metadata SRAM 1 holds
 ways 4 and up. The two target
 SRAMs are split the same way. Way *w* occupies bits ``32*(w%4)+31 : 32*(w%4)``
 of its row. With fewer than 8 ways the unused bits are written as zero.
@@ -496,7 +496,119 @@ flops. A bank has five chains on clk and one on ring_clk. The top has its own
 five and one. The top's scan_in and scan_out bits 5:0 are its own chains, and
 bits 6b+11:6b+6 are those of bank b.
 
-10 Late change
+10 Floorplan and power grid
+===========================
+
+10.1 Bank
+---------
+
+The bank is drawn as a north bank in R0, with every pin on its south edge,
+which faces the spine. Its four SRAMs (16.72 by 84 um, pins on the west edge
+on M4) stand R0 in a row along the north edge, metadata and target SRAM of
+half 0 first, then half 1. A logic column of about 17 um lies on the west,
+pin side of each. Read data leaves each SRAM at its lower end, next to the
+compare logic, and the strip between the SRAMs and the pin edge holds the
+select path, the output register and the update engine. Thirty-six spare
+gates (NAND2, NOR2 and inverters, inputs tied) are spread over the bank for
+the late change.
+
+The bank routes M1 to M6. Its grid has M1 and M2 rails, M5 and M6 straps at a
+5.4 um pitch over the core and the SRAMs, and the supply pins on the M6
+straps.
+
+10.2 Top
+--------
+
+The top is twice as wide as it is tall. Banks 0 to 3 stand in the north row
+from west to east in R0, and banks 4 to 7 in the south row from east to west
+in MX, so every bank's pins face the spine and blocks A and A+1 are always
+neighbours. The spine between the rows holds all top logic. Fetch, redirect
+and record ports lie on the west edge, resolution ports on the south edge in
+the middle channel, ring and test ports on the east edge, and clocks and
+resets on the north edge in the middle channel.
+
+The top routes to M7 and carries power on M8 and M9 straps (1.6 um wide, 25
+um pitch). Each bank's M6 straps are joined from M7 straps laid over the
+bank. The chip's bumps are modelled as sources on the M9 straps every 50 um in
+both directions.
+
+10.3 Sizes
+----------
+
+A bank's width follows from the 2:1 outline. With bank width *w*, height *h*,
+spine *s* and channel *c*, the top is 4w + 3c wide and 2h + s tall, so
+w = h + (2s - 3c)/4. With s = 44 um and c = 11.66 um this gives w = h + 13.3
+um. The next table gives the outlines. The cell areas come from the bank
+placement run of the commit that introduced this section (runs/).
+
+============================= =================== ===================================
+item                          value               derivation
+============================= =================== ===================================
+bank cells after synthesis    24,440 (WAYS 7)     2,717 um2, 2,430 flops, 259 gates
+bank SRAM area                5,618 um2           four 16.72 x 84 um macros
+bank outline                  134.784 x 120.96 um (2,717 + 5,618) / 0.54, w = h + 13.3
+bank utilization, placed      55.2 %              3,308 um2 of cells after repair
+top outline                   574.128 x 287.01 um 4 banks and 3 channels of 11.66 um
+spine                         44.01 um            at least 40 um for the spine wires
+============================= =================== ===================================
+
+The next table gives the bank's cell counts for each legal WAYS. The first
+synthesis (mapped for area) set WAYS to 7, the count nearest the planned
+21,000. The current synthesis maps for delay and counts about 2,150 buffers
+that the floorplan stage removes, so its counts are higher.
+
+====== ================= ===================
+WAYS   first synthesis   current synthesis
+====== ================= ===================
+6      17,028            21,705
+7      19,714            24,440
+8      23,765            27,891
+====== ================= ===================
+
+The spine carries about 700 west to east wires. M7 is vertical, so they run
+on M4 and M6, and the taken bits and the loop buses are kept on M6.
+
+11 Timing budgets
+=================
+
+11.1 Loop and taken bits
+------------------------
+
+The next table gives the budgets of the two paths that cross the partition
+boundary inside one cycle, at SS with 5% derates and 35 ps of uncertainty
+(1,076 ps usable).
+
+======================================= =========== =========== ======================
+leg                                     estimate    budget      bank port delay
+======================================= =========== =========== ======================
+bank register to prd_* pin              100 ps      187 ps      output 0.80 T
+prd_* pin to lkp_* pin in the top       450 ps      613 ps
+lkp_* pin to SRAM address, with setup   185 ps      276 ps      input 0.72 T
+fetch_taken to the bank pin             670 ps      722 ps      input 0.65 T
+bank pin to the output register         185 ps      354 ps
+======================================= =========== =========== ======================
+
+The taken bits leave the predictor at 390 ps and cross up to 560 um of spine,
+about 280 ps with strong repeaters on M6. The 52 ps above that estimate is
+margin.
+
+11.2 Other bank ports
+---------------------
+
+The remaining bank ports get the delays of the next table, as fractions of
+the period of their clock.
+
+=========================================== ====== ==========================================
+ports                                       delay  reason
+=========================================== ====== ==========================================
+lkp_wake                                    0.30   from a top register near the bank
+upd_* inputs, rst, scan_in (clk chains)     0.40   from the resolution queue in the spine
+upd_ready, upd_urgent                       0.60   into the top's dispatch and issue logic
+ring ports, scan chain 5                    0.40   of ring_clk, one hop to the next node
+every port in shift mode                    0.40   of 10 ns
+=========================================== ====== ==========================================
+
+12 Late change
 ==============
 
 After sign-off, indirect entries will replace their target only after two
