@@ -381,12 +381,12 @@ resets at one enabled edge, and the bank's clock gate is opened by rst itself.
 Two more cycles of margin give four. Neither reset needs the other clock,
 since every handshake is restarted from the domain that stays up.
 
-=========== ====================== =================================
-reset       minimum low time       in the other clock
-=========== ====================== =================================
-rst_n       4 clk cycles (4.44 ns)  1 ring_clk cycle
-ring_rst_n  4 ring_clk cycles (20 ns) 18 clk cycles
-=========== ====================== =================================
+=========== ========================== =================================
+reset       minimum low time           in the other clock
+=========== ========================== =================================
+rst_n       4 clk cycles (4.44 ns)     1 ring_clk cycle
+ring_rst_n  4 ring_clk cycles (20 ns)  18 clk cycles
+=========== ========================== =================================
 
 While a reset is held, no port of its domain accepts a transfer
 (redirect_ready and resolve_ready are low, pred_valid is low, and ring bytes

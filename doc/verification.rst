@@ -241,21 +241,21 @@ low) and a_ready_holds (redirect_ready falls only after a core reset).
 A few checks need a number that the specification does not state. The next
 table gives the value used and its reason.
 
-======================================== ======== =================================================
-bound                                    value    reason
-======================================== ======== =================================================
-ports may still transfer after rst_n      4 cycles two synchronizer flops, the distribution
-falls                                             register and the registered ready
-last cycle surely in core reset after     2 cycles the same path on release
+========================================== ========== =================================================
+bound                                      value      reason
+========================================== ========== =================================================
+ports may still transfer after rst_n falls 4 cycles   two synchronizer flops, the distribution
+                                                      register and the registered ready
+last cycle surely in core reset after      2 cycles   the same path on release
 rst_n rises
-redirect_ready high after rst_n rises     10       synchronizer, distribution, bank stage and the
-                                                   registered output, with margin
-held redirect issued after rst_n rises    300      256 sweep rows with margin
-possible urgent hold                      6        a bank selected in 6 consecutive cycles ending
-                                                   within the 3 before, since an access waits 8
-ring bytes unchecked around a ring reset  14       ten nodes and the synchronizer
-CTRL after a ring or core reset settles   150, 250 ns, no stated bound
-======================================== ======== =================================================
+redirect_ready high after rst_n rises      10 cycles  synchronizer, distribution, bank stage and the
+                                                      registered output, with margin
+held redirect issued after rst_n rises     300 cycles 256 sweep rows with margin
+possible urgent hold                       6 cycles   a bank selected in 6 consecutive cycles ending
+                                                      within the 3 before, since an access waits 8
+ring bytes unchecked around a ring reset   14 cycles  ten nodes and the synchronizer
+CTRL after a ring or core reset settles    150, 250   ns, no stated bound
+========================================== ========== =================================================
 
 6 Open points of the specification
 ==================================
