@@ -78,7 +78,10 @@ CTRL switching (ring write, either reset)      both enable values
 
 The victim in a full set is left open in general traffic. The updates and
 victims runs check it against the tree of Section 6, which the bench keeps for
-seven ways in every set whose accesses it controls.
+seven ways in every set whose accesses it controls. In the victims run the
+touches of each round are chosen so that, over the four rounds, every node of
+every set is last set by a lookup to a value that the allocations alone would
+not have left, so a lookup touch lost at any node changes some victim.
 
 An update is certain from the lookup issued 33 cycles after its transfer when
 the path ahead of it is idle (Section 5.4). Behind other updates it is certain
@@ -88,7 +91,7 @@ lookup issued in or before the transfer cycle may not see it. Lookups issued by
 redirects on the update's bank delay this bound by one cycle each, since rule 2
 of Section 3.2 precedes the urgent hold.
 
-In the runs of Section 3 about 87% of all records had a single allowed
+In the runs of Section 3 about 80% of all records had a single allowed
 outcome. The rest fell in the windows above.
 
 2.2 Lookup stream and records
@@ -154,12 +157,16 @@ run                        stimulus                                             
                            class; partial-tag alias; 70 far regions; block A+1
                            across the top of the address space; every update
                            rule in every way of three full sets per bank, with
-                           all types and classes; near and mid targets across
-                           a 128 MB boundary in each bank; a prediction from
-                           the block after a target that holds no branch;
-                           four redirects onto a bank whose update waits, at
-                           each offset from its transfer; resolutions at full
-                           rate in a small program
+                           all types and classes; blocks of seven
+                           conditionals, each way looked up with the taken
+                           bits of all ways at its slot and above, as block A
+                           and as block A+1; near and mid targets across a
+                           128 MB boundary in each bank; a prediction from the
+                           block after a target that holds no branch, with the
+                           taken branch in each way of each bank; four
+                           redirects onto a bank whose update waits, at each
+                           offset from its transfer; resolutions at full rate
+                           in a small program
 +test=ring                 every register of every node, missing nodes 9 to      4.3, 5.3, 8
                            15, packets already done; bank and top predict
                            enables under a self-loop and under redirects every
@@ -169,11 +176,14 @@ run                        stimulus                                             
 +test=random +seed=1       twelve phases of random traffic, backpressure,        all
 +test=random +seed=2       direction predictor, redirects, ring reads and
                            occasional resets
-+test=victims              seven conditionals in every set of every bank, walks  5.2, 5.4, 6
-                           over all 2,048 blocks that take one way per block,
-                           an eighth entry in half of the sets while a walk
-                           takes ways in the other half, a ninth entry, then a
-                           walk whose taken bits select only the two slots
++test=victims              seven conditionals in every set of every bank; four   5.2, 5.4, 6
+                           rounds of lookup touches, by a redirect in every
+                           cycle, that lead to a chosen victim, then one more
+                           entry in every set; two entries in a row with no
+                           lookup between; allocations whose tree write meets
+                           a lookup touch in another set of the bank, at each
+                           offset; after each step a walk over all 2,048
+                           blocks whose taken bits select only the slots
                            expected gone
 ========================== ===================================================== ==================
 

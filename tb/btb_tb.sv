@@ -1233,33 +1233,67 @@ module btb_tb;
     probe_list(e);
   endtask
 
-  // Seven branches in one block of every bank, mostly conditional, probed at
-  // random fetch offsets with random taken bits, so the first taken slot is
-  // chosen across ways in every order
+  // Seven branches in a block, one a way. Four blocks a bank: three of
+  // conditionals only, at slots spread over the block, and one with jumps
+  // mixed in.
   task automatic first_taken();
-    pc_t pcs[$];
+    pc_t order_blk[$];
+    int  order_slot[$][$];
+    pc_t mixed[$];
     bit  used[int];
-    dir_mode = DIR_RANDOM;
     for (int b = 0; b < 8; b++) begin
-      for (int n = 0; n < 2; n++) begin
+      int slots[$];
+      for (int i = 0; i < 16; i++) slots.push_back(i);
+      slots.shuffle();
+      for (int n = 0; n < 4; n++) begin
         int  set;
-        int  slots[$];
+        int  own[$];
         pc_t blk;
         do set = $urandom_range(255);
         while (used.exists(b * 256 + set) || !fresh_set(b * 256 + set));
         used[b * 256 + set] = 1;
         blk = make_pc(29'($urandom()) | 29'h1000_0000, b, set, 0);
-        for (int i = 0; i < 16; i++) slots.push_back(i);
-        slots.shuffle();
-        for (int k = 0; k < WAYS; k++)
-          resolve(blk | 44'(slots[k]), block_of(blk, 3 + k) | 44'(k), ($urandom_range(3) == 0) ? JUMP : COND,
-                  1'b1);
-        for (int i = 0; i < 12; i++) pcs.push_back(blk | 44'($urandom_range(15)));
+        if (n >= 2) slots.shuffle();
+        for (int k = 0; k < WAYS; k++) begin
+          int sl = slots[(n == 1) ? 16 - WAYS + k : k];
+          own.push_back(sl);
+          resolve(blk | 44'(sl), block_of(blk, 3 + k) | 44'(k),
+                  (n == 3 && $urandom_range(3) == 0) ? JUMP : COND, 1'b1);
+        end
+        if (n < 3) begin
+          order_blk.push_back(blk);
+          order_slot.push_back(own);
+        end else begin
+          for (int i = 0; i < 12; i++) mixed.push_back(blk | 44'($urandom_range(15)));
+        end
       end
     end
     settle();
-    pcs.shuffle();
-    probe_list(pcs);
+
+    // for each way, the taken bits of it and of every way at a higher slot,
+    // the block looked up as block A and as block A+1, so each way must hold
+    // back every way behind it
+    dir_mode = DIR_TABLE;
+    foreach (order_blk[i]) begin
+      for (int second = 0; second < 2; second++) begin
+        for (int x = 0; x < WAYS; x++) begin
+          logic [15:0] bits = '0;
+          foreach (order_slot[i][y]) if (order_slot[i][y] >= order_slot[i][x]) bits[order_slot[i][y]] = 1'b1;
+          dir_mask.delete();
+          dir_mask[order_blk[i]] = bits;
+          dir_second = second;
+          redirect_to(second ? block_of(order_blk[i], -1) : order_blk[i]);
+          cycles(4);
+        end
+      end
+    end
+    dir_mask.delete();
+    dir_second = 0;
+
+    // random taken bits and fetch offsets in the mixed blocks
+    dir_mode = DIR_RANDOM;
+    mixed.shuffle();
+    probe_list(mixed);
     dir_mode = DIR_ONE;
   endtask
 
@@ -1285,22 +1319,38 @@ module btb_tb;
   endtask
 
   // A taken branch into a block with no branch, the prediction coming from
-  // the block after the target, from every bank and across bank 7
+  // the block after the target. The branch sits in each way of each bank,
+  // behind jumps of other tags in its set, and one target in four is in
+  // bank 7, so that the set of the block after it carries.
   task automatic second_blocks();
     pc_t pcs[$];
+    bit  used[int];
     for (int b = 0; b < 8; b++) begin
-      for (int n = 0; n < 2; n++) begin
-        pc_t x = make_pc(29'($urandom()) | 29'h1000_0000, b, $urandom_range(255), $urandom_range(12));
-        pc_t t = make_pc(29'($urandom()) | 29'h0010_0000, (n == 0) ? 7 : $urandom_range(6),
-                         $urandom_range(255), $urandom_range(8, 15));
-        pc_t y = next_block(t) | 44'($urandom_range(15));
-        pc_t z = (n == 0) ? {4'b0111, 8'($urandom()), 32'($urandom())} : block_of(y, 3) | 44'd2;
+      for (int k = 0; k < WAYS; k++) begin
+        int  set;
+        pc_t x;
+        pc_t t;
+        pc_t y;
+        pc_t z;
+        do set = $urandom_range(255);
+        while (used.exists(b * 256 + set) || !fresh_set(b * 256 + set));
+        used[b * 256 + set] = 1;
+        for (int i = 0; i < k; i++) begin
+          pc_t f = make_pc(29'($urandom()) | 29'h1000_0000, b, set, $urandom_range(15));
+          resolve(f, block_of(f, 2), JUMP, 1'b1);
+        end
+        x = make_pc(29'($urandom()) | 29'h1000_0000, b, set, $urandom_range(12));
+        t = make_pc(29'($urandom()) | 29'h0010_0000, ($urandom_range(3) == 0) ? 7 : $urandom_range(6),
+                    $urandom_range(255), $urandom_range(8, 15));
+        y = next_block(t) | 44'($urandom_range(15));
+        z = (k % 2) ? {4'b0111, 8'($urandom()), 32'($urandom())} : block_of(y, 3) | 44'd2;
         resolve(x, t, JUMP, 1'b1);
         resolve(y, z, JUMP, 1'b1);
         pcs.push_back(x);
       end
     end
     settle();
+    pcs.shuffle();
     probe_list(pcs, 10);
   endtask
 
@@ -1637,7 +1687,7 @@ module btb_tb;
     logic [6:0] turned[2048];
     area_upper  = {4'b0110, 25'($urandom())};
     dir_mode    = DIR_TABLE;
-    cycle_limit = 80000;
+    cycle_limit = 100000;
     start(base);
     foreach (area_tree[i]) area_tree[i] = '0;
     foreach (area_base[i]) area_base[i] = '0;
@@ -1659,15 +1709,14 @@ module btb_tb;
       area_check(base);
     end
 
-    // two entries with no lookup between, each victim read from the tree
-    // that the allocation before it wrote
-    pr_mode = PR_NEVER;
-    area_alloc(WAYS + 4);
-    area_settle(base);
-    pr_mode = PR_NEVER;
-    area_alloc(WAYS + 5);
-    area_settle(base);
-    area_check(base);
+    // two entries with no lookup touch between, each victim read from the
+    // tree that the allocation before it wrote
+    for (int r = 4; r < 6; r++) begin
+      pr_mode = PR_NEVER;
+      area_alloc(WAYS + r);
+      area_settle(base);
+      area_check(base);
+    end
 
     area_meet(WAYS + 6, base);
     area_check(base);

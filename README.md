@@ -35,7 +35,7 @@ every figure that includes it is an estimate.
 | SLVT share | 28% | bank 25.5%, top 17.6% placed | met so far |
 | hold at FF, idle power ratio, IR drop | see doc/spec.rst | not run | open |
 | line and branch coverage | 90% | not yet in CI | open |
-| mutants caught | 85%, control 70% | bank 86.7% / 85%, top 86.7% / 75% | met |
+| mutants caught | 85%, control 70% | bank 96.7% / 95%, top 86.7% / 90% (CI run of `770d5c4`) | met |
 
 ## Closed and open
 
