@@ -76,18 +76,28 @@ set_load 4 [all_outputs]
 #   prd_* pin to lkp_* pin in the top    450 ps    613 ps
 #   lkp_* pin to SRAM address, setup     185 ps    276 ps   input  0.72 T
 #
+# lkp_pc and the tags follow in L1 from the top's lookup register: clock
+# to output 50 ps, tag increment and fold 150 ps, 300 um of spine 150 ps.
+# Their input delay of 0.55 T leaves 465 ps for the tag compare after the
+# SRAM read (estimate 250 ps).
+#
 # fetch_taken leaves the predictor at 390 ps and crosses 560 um of spine on
 # M6 (280 ps), so it reaches the bank at 670 ps. With 52 ps of margin its
 # input delay is 0.65 T, which leaves 354 ps for the select into the output
 # register (estimate 185 ps). In shift every port gets 0.40 T.
+#
+# The earliest lkp_sel and lkp_set* come from a top register through the
+# next-lookup mux, at least 44 ps after the mean clock at FF in either
+# mode. That is their minimum input delay, which the SRAM's address hold
+# needs.
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-proc bank_delay {direction clock_args period fraction ports} {
+proc bank_delay {direction clock_args period fraction ports {min_delay 0}} {
   set_${direction}_delay {*}$clock_args -max [expr {$fraction * $period}] $ports
-  set_${direction}_delay {*}$clock_args -min 0 $ports
+  set_${direction}_delay {*}$clock_args -min $min_delay $ports
 }
 
 proc func_or_shift {fraction} {
@@ -95,8 +105,11 @@ proc func_or_shift {fraction} {
   expr {$mode eq "func" ? $fraction : 0.40}
 }
 
-# Lookup, into the SRAM address and the lookup registers
-bank_delay input  $core $clk_period [func_or_shift 0.72] [get_ports {lkp_sel[*] lkp_set0[*] lkp_set1[*] lkp_pc[*] lkp_tag0[*] lkp_tag1[*]}]
+# Lookup address in L0, into the SRAM address
+bank_delay input  $core $clk_period [func_or_shift 0.72] [get_ports {lkp_sel[*] lkp_set0[*] lkp_set1[*]}] 44
+
+# Lookup PC and tags in L1, into the tag compare and the base register
+bank_delay input  $core $clk_period [func_or_shift 0.55] [get_ports {lkp_pc[*] lkp_tag0[*] lkp_tag1[*]}]
 bank_delay input  $core $clk_period [func_or_shift 0.30] [get_ports lkp_wake]
 
 # Taken bits, across the spine

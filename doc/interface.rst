@@ -130,11 +130,12 @@ scan_out           out   6      the same chains
 lkp_wake           in    1      a lookup may arrive in this cycle
 lkp_sel            in    2      0 none, 1 this bank reads block 0, 2 block 1;
                                 3 is never driven
-lkp_pc             in    44     lookup PC (block 0, with its fetch offset)
+lkp_pc             in    44     lookup PC (block 0, with its fetch offset), in the
+                                cycle after lkp_sel
 lkp_set0           in    8      set of block 0
 lkp_set1           in    8      set of block 1
-lkp_tag0           in    16     partial tag of block 0
-lkp_tag1           in    16     partial tag of block 1
+lkp_tag0           in    16     partial tag of block 0, in the cycle after lkp_sel
+lkp_tag1           in    16     partial tag of block 1, in the cycle after lkp_sel
 fetch_taken        in    32     taken bits, one cycle after the lookup register
 prd_taken          out   1      registered; high only in the L0' cycle of a lookup
                                 that this bank served and found taken

@@ -130,9 +130,11 @@ lookup issued in cycle *t*.
 cycle  stage   where            work
 ====== ======= ================ ===================================================
 t      L0      top, then bank   next-lookup mux, bank steering, bank address mux,
-                                SRAM address and lookup registers
-t+1    L1      bank             SRAM read, per-way tag, parity and slot compare,
-                                read register; fetch_valid and fetch_pc shown
+                                SRAM address; lookup PC register in the top
+t+1    L1      bank             SRAM read, per-way tag, parity and slot compare
+                                against the tags from the top's lookup PC
+                                register, read register; fetch_valid and fetch_pc
+                                shown
 t+2    L2      bank             per-way offset add, taken bits, first-taken select,
                                 way select, output register
 t+3    L0'     top              cross-block select, region read, next-lookup mux,
@@ -229,13 +231,21 @@ In L1 a bank compares every way of its set. A way hits when it is valid, its
 parity is right, its tag equals the block's partial tag, and, for block A, its
 slot is at or above the fetch offset.
 
+The loop carries only the lookup's bank and sets. The lookup PC is taken into
+the top's lookup PC register (which drives fetch_pc) at the end of L0, and in
+L1 the top sends that PC and the partial tags of both blocks, folded from it,
+to every bank. A far target's region read and the tag fold therefore lie
+outside the loop.
+
 4.2 Taken select
 ----------------
 
 In L2 a hit way is taken when its type is jump, call or indirect, or when it
 is conditional and the block's taken bit for its slot is high. The bank's
 prediction is the taken way with the lowest slot, and among equal slots the
-lowest way. A near or mid target is formed by adding the sign-extended offset to
+lowest way. The way order is folded into masks before the taken bits arrive,
+and the winning way is found in three identical copies, each of which selects
+a third of the output fields, so that no winner drives more than 21 bits. A near or mid target is formed by adding the sign-extended offset to
 the block's base. A far target leaves the bank as its pointer and low bits.
 
 4.3 Cross-block select
@@ -552,11 +562,17 @@ item                          value               derivation
 ============================= =================== ===================================
 bank cells after synthesis    24,440 (WAYS 7)     2,717 um2, 2,430 flops, 259 gates
 bank SRAM area                5,618 um2           four 16.72 x 84 um macros
-bank outline                  134.784 x 120.96 um (2,717 + 5,618) / 0.54, w = h + 13.3
-bank utilization, placed      55.2 %              3,308 um2 of cells after repair
-top outline                   574.128 x 287.01 um 4 banks and 3 channels of 11.66 um
-spine                         44.01 um            at least 40 um for the spine wires
+bank outline, first           134.784 x 120.96 um (2,717 + 5,618) / 0.54, w = h + 13.3
+bank utilization, routed      56.1 %              3,450 um2 of cells after routing
+bank outline, freeze          136.512 x 123.12 um (3,450 + 5,618) / 0.54, w = h + 13.4
+top outline, freeze           581.04 x 290.52 um  4 banks and 3 channels of 11.66 um
+spine                         43.20 um            at least 40 um for the spine wires
 ============================= =================== ===================================
+
+The first outline was sized from the placed cell area. Routing added buffers
+and repair cells, so the routed bank stood at 56.1%, and the outline at
+freeze is sized from the routed cell area. Its width and height stay on the
+0.432 um and 2.16 um grids.
 
 The next table gives the bank's cell counts for each legal WAYS. The first
 synthesis (mapped for area) set WAYS to 7, the count nearest the planned
@@ -592,11 +608,21 @@ prd_* pin to lkp_* pin in the top       450 ps      613 ps
 lkp_* pin to SRAM address, with setup   185 ps      276 ps      input 0.72 T
 fetch_taken to the bank pin             670 ps      722 ps      input 0.65 T
 bank pin to the output register         185 ps      354 ps
+top lookup PC register to lkp_pc and    350 ps      611 ps      input 0.55 T
+lkp_tag* pins
+bank pin to the read register           250 ps      465 ps
 ======================================= =========== =========== ======================
 
 The taken bits leave the predictor at 390 ps and cross up to 560 um of spine,
 about 280 ps with strong repeaters on M6. The 52 ps above that estimate is
-margin.
+margin. The lookup PC and tags follow the address by one cycle. Their estimate
+is the lookup PC register's clock to output (50 ps), the tag increment and
+fold (150 ps) and 300 um of spine (150 ps).
+
+The earliest change on lkp_sel and lkp_set* comes from a top register through
+the next-lookup mux, at least 44 ps after the mean clock. That is their minimum
+input delay, which covers the SRAM's address hold inside the bank. Every other
+bank input has a minimum input delay of zero.
 
 11.2 Other bank ports
 ---------------------

@@ -35,12 +35,8 @@ module btb_bank_lookup
 
   logic              lookup;
   logic              l1_block;
-  logic [TAG_W-1:0]  l1_tag0;
-  logic [TAG_W-1:0]  l1_tag1;
-  logic [3:0]        l1_pc_offset;
   logic [TAG_W-1:0]  l1_tag;
   logic [3:0]        l1_offset;
-  logic [45:6]       l1_pc;
 
   assign lookup = |lkp_sel;
 
@@ -52,19 +48,14 @@ module btb_bank_lookup
     end
   end
 
-  // Loaded in every cycle and chosen in L1, so the late lkp_sel drives no
-  // register enable and no wide mux.
   always_ff @(posedge clk) begin
-    l1_block     <= lkp_sel[1];
-    l1_tag0      <= lkp_tag0;
-    l1_tag1      <= lkp_tag1;
-    l1_pc_offset <= lkp_pc[5:2];
-    l1_pc        <= lkp_pc[45:6];
+    l1_block <= lkp_sel[1];
   end
 
-  // Block 1 counts every slot, so its offset is zero
-  assign l1_tag    = l1_block ? l1_tag1 : l1_tag0;
-  assign l1_offset = l1_block ? 4'd0 : l1_pc_offset;
+  // lkp_pc and the tags arrive in L1, one cycle after lkp_sel. Block 1
+  // counts every slot, so its offset is zero.
+  assign l1_tag    = l1_block ? lkp_tag1 : lkp_tag0;
+  assign l1_offset = l1_block ? 4'd0 : lkp_pc[5:2];
 
   // -------------------------------------------------------------------------
   // Way compare and read register
@@ -97,7 +88,7 @@ module btb_bank_lookup
   always_ff @(posedge clk) begin
     if (l1_valid) begin
       l2_block <= l1_block;
-      l2_base  <= l1_pc + {39'd0, l1_block};
+      l2_base  <= lkp_pc[45:6] + {39'd0, l1_block};
     end
   end
 

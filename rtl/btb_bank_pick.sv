@@ -13,10 +13,8 @@ module btb_bank_pick #(
   input  logic [WAYS-1:0]         blocked,
   input  logic [WAYS-1:0][31:0]   cond_slot,
   input  logic [WAYS-1:0][31:0]   blocking_slots,
-  input  logic [31:0]             any_cond_slot,
   input  logic [WAYS-1:0][DATA_W-1:0] way_data,
 
-  output logic                    any_taken,
   output logic [DATA_W-1:0]       pick_data
 );
 
@@ -29,8 +27,6 @@ module btb_bank_pick #(
     assign taken  = always_taken[w] | (|(cond_slot[w] & fetch_taken));
     assign win[w] = taken & ~blocked[w] & ~|(blocking_slots[w] & fetch_taken);
   end
-
-  assign any_taken = (|always_taken) | (|(any_cond_slot & fetch_taken));
 
   // One-hot select
   always_comb begin

@@ -149,20 +149,33 @@ module btb_bank_select
     assign way_data[w] = {way_slot[w], way_type[w], way_class[w], way_target[w], way_set1[w], 3'(w)};
   end
 
-  btb_bank_pick #(
-    .WAYS   (WAYS),
-    .DATA_W (DATA_W)
-  ) u_pick (
-    .fetch_taken    (fetch_taken),
-    .always_taken   (always_taken),
-    .blocked        (blocked),
-    .cond_slot      (cond_slot),
-    .blocking_slots (blocking_slots),
-    .any_cond_slot  (any_cond_slot),
-    .way_data       (way_data),
-    .any_taken      (any_taken),
-    .pick_data      (pick_data)
-  );
+  // The pick runs in three copies, each selecting a third of the data,
+  // because one winner driving all 63 bits needed two buffer levels on
+  // the taken-bit path. The copies stay apart in synthesis.
+  localparam int SLICE_W = DATA_W / 3;
+
+  for (genvar slice = 0; slice < 3; slice++) begin : g_pick
+    logic [WAYS-1:0][SLICE_W-1:0] slice_data;
+
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      assign slice_data[w] = way_data[w][slice * SLICE_W +: SLICE_W];
+    end
+
+    btb_bank_pick #(
+      .WAYS   (WAYS),
+      .DATA_W (SLICE_W)
+    ) u_pick (
+      .fetch_taken    (fetch_taken),
+      .always_taken   (always_taken),
+      .blocked        (blocked),
+      .cond_slot      (cond_slot),
+      .blocking_slots (blocking_slots),
+      .way_data       (slice_data),
+      .pick_data      (pick_data[slice * SLICE_W +: SLICE_W])
+    );
+  end
+
+  assign any_taken = (|always_taken) | (|(any_cond_slot & fetch_taken));
 
   assign {pick_slot, pick_type, pick_class, pick_target, pick_set1, pick_way} = pick_data;
 

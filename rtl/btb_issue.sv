@@ -26,12 +26,12 @@ module btb_issue
   input  logic [BANKS-1:0]           urgent,
   input  logic                       transfer,
 
-  // Lookup to the banks
+  // Lookup to the banks, address in L0, PC and tags in L1
   output logic                       lkp_wake,
   output logic [BANKS-1:0][1:0]      lkp_sel,
-  output logic [45:2]                lkp_pc,
   output logic [SET_W-1:0]           lkp_set0,
   output logic [SET_W-1:0]           lkp_set1,
+  output logic [45:2]                lkp_pc,
   output logic [TAG_W-1:0]           lkp_tag0,
   output logic [TAG_W-1:0]           lkp_tag1,
 
@@ -172,14 +172,12 @@ module btb_issue
   // -------------------------------------------------------------------------
 
   logic [45:6]                 sequential_base;
+  logic [45:2]                 next_pc;
   logic [BANKS-1:0][1:0]       pending_sel;
   logic [BANKS-1:0][1:0]       taken_sel;
   logic [BANKS-1:0][1:0]       sequential_sel;
   logic [SET_W-1:0]            pending_set1;
   logic [SET_W-1:0]            sequential_set1;
-  logic [TAG_W-1:0]            pending_tag1;
-  logic [TAG_W-1:0]            taken_tag1;
-  logic [TAG_W-1:0]            sequential_tag1;
   logic                        pending_go;
 
   assign pending_go = flush_go | held_go;
@@ -191,10 +189,6 @@ module btb_issue
   assign pending_set1    = next_set(pending_pc[16:6]);
   assign sequential_set1 = next_set(sequential_base[16:6]);
 
-  assign pending_tag1    = next_tag(pending_pc[45:6]);
-  assign taken_tag1      = next_tag(taken_target[45:6]);
-  assign sequential_tag1 = next_tag(sequential_base);
-
   // -------------------------------------------------------------------------
   // Next-lookup mux
   // -------------------------------------------------------------------------
@@ -204,7 +198,7 @@ module btb_issue
                   | ({2*BANKS{taken_go}}      & taken_sel)
                   | ({2*BANKS{sequential_go}} & sequential_sel);
 
-  assign lkp_pc   = ({44{pending_go}}    & pending_pc)
+  assign next_pc  = ({44{pending_go}}    & pending_pc)
                   | ({44{taken_go}}      & taken_target)
                   | ({44{sequential_go}} & {sequential_base, 4'b0000});
 
@@ -216,20 +210,27 @@ module btb_issue
                   | ({SET_W{taken_go}}      & taken_set1)
                   | ({SET_W{sequential_go}} & sequential_set1);
 
-  assign lkp_tag0 = ({TAG_W{pending_go}}    & fold_tag(pending_pc[45:17]))
-                  | ({TAG_W{taken_go}}      & fold_tag(taken_target[45:17]))
-                  | ({TAG_W{sequential_go}} & fold_tag(sequential_base[45:17]));
-
-  assign lkp_tag1 = ({TAG_W{pending_go}}    & pending_tag1)
-                  | ({TAG_W{taken_go}}      & taken_tag1)
-                  | ({TAG_W{sequential_go}} & sequential_tag1);
-
   // Next sequential lookup, two blocks on
   always_ff @(posedge clk) begin
     if (issue) begin
-      sequential_base <= {lkp_pc[45:7] + 1'b1, lkp_pc[6]};
+      sequential_base <= {next_pc[45:7] + 1'b1, next_pc[6]};
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Lookup PC and tags in L1
+  // -------------------------------------------------------------------------
+
+  // The banks compare tags only after the SRAM read, so the PC and tags
+  // follow the address by one cycle from the lookup register. A far
+  // target's region read and the tag fold then stay off the loop.
+  always_ff @(posedge clk) begin
+    fetch_pc <= next_pc;
+  end
+
+  assign lkp_pc   = fetch_pc;
+  assign lkp_tag0 = fold_tag(fetch_pc[45:17]);
+  assign lkp_tag1 = next_tag(fetch_pc[45:6]);
 
   // -------------------------------------------------------------------------
   // Lookup pipeline and squash
@@ -257,7 +258,6 @@ module btb_issue
   end
 
   always_ff @(posedge clk) begin
-    fetch_pc  <= lkp_pc;
     pc2       <= fetch_pc;
     record_pc <= pc2;
   end

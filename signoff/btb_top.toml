@@ -71,6 +71,27 @@ stage  = "layout"
 reason = "scan chains and clock gate test enables are added after synthesis"
 
 # ===========================================================================
+# Clock-domain crossings (ring node and ring core handshakes)
+# ===========================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ctrl_ack_reg", "ctrl_req_reg", "stat_ack_reg", "stat_req_reg"]
+reason = "four-phase request and acknowledge of the CTRL and STATUS handshakes, two flops on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ctrl_data[*]_reg"]
+to     = ["ctrl_value[*]_reg", "u_ring_core.status_asked_reg"]
+reason = "CTRL word held by the ring node from request to acknowledge, loaded on the core side only when the synchronized request is accepted"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["stat_data[*]_reg"]
+to     = ["u_ring_node.ctrl_pending_reg", "u_ring_node.status[*]_reg"]
+reason = "STATUS word held by the ring core from request to acknowledge, loaded on the ring side only when the synchronized request is accepted"
+
+# ===========================================================================
 # Power
 # ===========================================================================
 

@@ -23,8 +23,8 @@ set waived_endpoints {}
 # SRAMs and the placed cells at 54%. Height is a multiple of 2.16 um (rows
 # and M4 pitch), width a multiple of 0.432 um (sites and M5 pitch). Two rows
 # above and below the core keep the edge rails' vias inside the die.
-set die_width    134.784
-set die_height   120.960
+set die_width    136.512
+set die_height   123.120
 set core_margin  0.540
 
 # SRAM row along the north edge, west to east

@@ -83,10 +83,13 @@ set mouth     [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs])
 hang_on_branch clk $leaves clock_branch_south [ord::dbu_to_microns $mouth] \
   [ord::dbu_to_microns [expr {$spine_low + 270}]]
 
-# The tree's root buffer sits some 180 ps from the clock port, so the
-# bank pins come out later than their aim, and their registers behind the
-# top's.
-hang_bank_clocks $bank_clocks $bank_clock_reach
+# The ungated registers come out ahead of the gated ones
+level_register_tree clk
+
+# The bank clock pins hung on the tree's root net came out 270 to 430 ps
+# from the port, with their registers up to 250 ps behind the top's. They
+# get a balanced tree of their own from the port.
+build_bank_clock_tree $bank_clocks
 
 detailed_placement
 estimate_parasitics -placement

@@ -85,17 +85,16 @@ set sync_first_stages {*_sync.meta_reg *_sync.meta_n_reg}
 # Clock tree
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root      BUFx12f_ASAP7_75t_L
+set bank_tree_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire      250
 set hold_margin     15
 set setup_margin    10
 
 # Setup repair after the tree and at global route. With the bank
-# registers well behind the top's, repair_timing ran 25 minutes at a full
-# share and 7 minutes at the worst endpoint alone without finishing its
-# first step, so it stays off until the tree is balanced.
-set setup_repair 0
+# registers 90 to 250 ps behind the top's, repair_timing ran 25 minutes
+# without finishing its first step. The balanced tree leaves it less to do.
+set setup_repair 1
 set max_slew        320
-set bank_clock_reach 400
 
 # Global route, spare capacity by layer
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
@@ -325,69 +324,182 @@ proc detach_bank_clocks {} {
   return $detached
 }
 
-# Each bank pin gets a buffer at its edge, fed from the tree net whose
-# arrival brings the bank's registers to the top's mean register latency.
-# Taps farther than reach_um from the pin are not taken.
-proc hang_bank_clocks {detached reach_um} {
-  global clock_root
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $clock_root]
-  set reach  [ord::microns_to_dbu $reach_um]
+# The bank clock pins get a tree of their own from the clock port: a
+# buffer at the port, one at the middle of the spine, and a binary tree
+# along the spine to the four bank columns, each of which feeds the north
+# and the south bank. Delay buffers at the middle, or ahead of the top's
+# tree, then bring the banks' registers level with the top's.
+proc build_bank_clock_tree {detached} {
+  global bank_tree_buffer
+  set block [ord::get_db_block]
 
+  # Columns of bank pins, west to east
+  set columns {}
+  set pin_y 0
+  foreach iterm $detached {
+    set index [string range [[$iterm getInst] getName] end end]
+    set column [expr {$index < 4 ? $index : 7 - $index}]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns $column $iterm
+    set pin_y [expr {$pin_y + $y}]
+  }
+  set spine_y [expr {$pin_y / [llength $detached]}]
+
+  set nodes {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set iterms [dict get $columns $column]
+    set x 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    lappend nodes [list [clock_node bank_clock_column_$column $x $spine_y $iterms $bank_tree_buffer] $x]
+  }
+
+  # Pairs of nodes up to the middle of the spine
+  set level 0
+  while {[llength $nodes] > 1} {
+    set upper {}
+    set count 0
+    foreach {west east} $nodes {
+      lassign $west west_buffer west_x
+      lassign $east east_buffer east_x
+      set x [expr {($west_x + $east_x) / 2}]
+      set inputs [list [$west_buffer findITerm A] [$east_buffer findITerm A]]
+      lappend upper [list [clock_node bank_clock_level${level}_$count $x $spine_y $inputs $bank_tree_buffer] $x]
+      incr count
+    }
+    set nodes $upper
+    incr level
+  }
+  set middle [lindex $nodes 0 0]
+
+  # Port buffer inside the core next to the clock port
+  set port [$block findBTerm clk]
+  set box  [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set port_buffer [clock_node bank_clock_port $port_x $port_y [list [$middle findITerm A]] $bank_tree_buffer]
+  [$port_buffer findITerm A] connect [$port getNet]
+
+  # Delay at the middle until the bank registers meet the top's mean
   estimate_parasitics -placement
   set mean   [mean_clock_arrival clk slow]
   set inside [bank_register_latency]
   set target [expr {$mean - $inside}]
-  utl::info FLW 70 [format "bank pins aimed at %.1f ps: top registers %.1f ps, bank registers %.1f ps behind the pin" \
-    $target $mean $inside]
-
-  # Tap candidates, every buffer output of the tree
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] && ![string match clock_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set arrival [slow_arrival [$inst getName]/Y 0]
-    if {$arrival eq ""} continue
-    lassign [$inst getLocation] x y
-    lappend taps [list $net $x $y $arrival]
+  for {set count 0} {$count < 16} {incr count} {
+    set pins [bank_pin_arrival $detached]
+    if {$pins >= $target - 8} break
+    delay_clock_input [$middle findITerm A] bank_clock_delay_$count
+    estimate_parasitics -placement
   }
 
-  set count 0
+  # Or delay the top's own tree, which shares the port net, until its
+  # registers meet the banks'
+  set pins [bank_pin_arrival $detached]
+  set later ""
+  for {set delays 0} {$delays < 16 && $pins > $mean - $inside + 8} {incr delays} {
+    if {$later eq ""} {
+      set loads {}
+      foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm getInst] ne $port_buffer} {
+          lappend loads $iterm
+        }
+      }
+      set later [clock_node top_clock_delay_$delays $port_x $port_y $loads]
+      [$later findITerm A] connect [$port getNet]
+    } else {
+      set later [delay_clock_input [$later findITerm A] top_clock_delay_$delays]
+    }
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    set pins [bank_pin_arrival $detached]
+  }
+  utl::info FLW 70 [format "bank pins at %.1f ps, top registers at %.1f ps, bank registers %.1f ps behind the pin; %d delay buffers on the bank tree, %d on the top's" \
+    $pins $mean $inside $count $delays]
   foreach iterm $detached {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set bank [$iterm getInst]
-    set name bank_clock_buffer_$count
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    set name [[$iterm getInst] getName]/clk
+    utl::info FLW 72 [format "%s at %.1f ps" $name [slow_arrival $name]]
+  }
+}
 
-    # The tap in reach whose arrival is nearest the aim, allowing 40 ps for
-    # the new buffer and its wire
-    set best ""
-    foreach tap $taps {
-      lassign $tap tap_net x y arrival
-      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-      set offset [expr {abs($arrival + 40 - $target)}]
-      if {$best eq "" || $offset < $best_offset} {
-        set best $tap_net
-        set best_offset $offset
-        set best_arrival $arrival
-        set best_x $x
-        set best_y $y
+# A placed clock buffer driving the given input pins. The bank tree's
+# own nodes are the strongest SLVT buffer, since its long spine wires
+# alone came out 120 ps behind the top's root.
+proc clock_node {name x y iterms {master_name ""}} {
+  global clock_root
+  if {$master_name eq ""} {
+    set master_name $clock_root
+  }
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# One clock buffer ahead of an input pin, beside its instance
+proc delay_clock_input {iterm name} {
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer [clock_node $name $x $y [list $iterm]]
+  [$buffer findITerm A] connect $net
+  return $buffer
+}
+
+proc bank_pin_arrival {detached} {
+  set sum 0
+  foreach iterm $detached {
+    set sum [expr {$sum + [slow_arrival [[$iterm getInst] getName]/clk]}]
+  }
+  return [expr {$sum / [llength $detached]}]
+}
+
+# The ungated register tree comes out ahead of the registers behind clock
+# gates, which are most of them. Buffers at its root bring it level.
+proc level_register_tree {clock} {
+  global clock_root
+  set leaves {}
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*_${clock}_regs [$inst getName]]} continue
+    lappend leaves $inst
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
-    if {$best eq ""} {
-      utl::error FLW 71 "no tree buffer within $reach_um um of [$bank getName]/clk"
-    }
-    [$buffer findITerm A] connect $best
-
-    # Halfway along the wire, so that neither half runs long
-    $buffer setLocation [expr {($best_x + $pin_x) / 2}] [expr {($best_y + $pin_y) / 2}]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 72 [format "%s/clk on %s, tapped at %.1f ps" [$bank getName] [$best getName] $best_arrival]
-    incr count
   }
+  if {![llength $leaves]} {
+    utl::error FLW 73 "no leaf buffers of the ${clock}_regs tree"
+  }
+
+  # Root of the register tree, the last of its buffers toward the port
+  set root [lindex $leaves 0]
+  while 1 {
+    set driver [net_driver [[$root findITerm A] getNet]]
+    if {$driver eq "" || ![string match *${clock}_regs* [$driver getName]]} break
+    set root $driver
+  }
+
+  set total [llength [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]]
+  for {set count 0} {$count < 8} {incr count} {
+    lassign [clock_means $clock $members] mean group
+    set others [expr {($mean * $total - $group * [llength $members]) / ($total - [llength $members])}]
+    if {$group >= $others - 10} break
+    delay_clock_input [$root findITerm A] register_tree_delay_$count
+    estimate_parasitics -placement
+  }
+  lassign [clock_means $clock $members] mean group
+  utl::info FLW 74 [format "%d registers of the ungated tree at %.1f ps, all registers %.1f ps, %d delay buffers" \
+    [llength $members] $group $mean $count]
 }
