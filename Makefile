@@ -73,7 +73,8 @@ bank-route:     $(BUILD)/btb_bank/5_3_route.odb
 bank-repair:    $(BUILD)/btb_bank/5_4_repair.odb
 bank-final:     $(BUILD)/btb_bank/6_final.odb
 bank-gds:       $(BUILD)/btb_bank/6_final.gds
-bank-views:     $(BUILD)/btb_bank/btb_bank_slow.lib $(BUILD)/btb_bank/btb_bank_fast.lib
+bank-views:     $(BUILD)/btb_bank/btb_bank_slow.lib $(BUILD)/btb_bank/btb_bank_fast.lib \
+                $(BUILD)/btb_bank/btb_bank_typical.lib
 
 BANK_FLOW := flow/btb_bank/setup.tcl $(FLOW_LIB) constraints/btb_bank.sdc
 
@@ -113,7 +114,8 @@ $(BUILD)/btb_bank/6_final.gds: $(BUILD)/btb_bank/6_final.odb
 
 # Views of the routed bank, one session a corner in func mode. The top
 # reads btb_bank.lef and btb_bank.lib, so they are written aside and moved.
-$(BUILD)/btb_bank/btb_bank_slow.lib $(BUILD)/btb_bank/btb_bank_fast.lib: $(BUILD)/btb_bank/btb_bank_%.lib: \
+$(BUILD)/btb_bank/btb_bank_slow.lib $(BUILD)/btb_bank/btb_bank_fast.lib $(BUILD)/btb_bank/btb_bank_typical.lib: \
+    $(BUILD)/btb_bank/btb_bank_%.lib: \
     $(BUILD)/btb_bank/6_final.odb flow/btb_bank/views.tcl $(BANK_FLOW)
 	$(call run_stage,env VIEW_CORNER=$* VIEW_SUFFIX=.new SIGNOFF_MODE=func $(OPENROAD) flow/btb_bank/views.tcl)
 	@mv $@.new $@

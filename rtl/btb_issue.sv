@@ -222,15 +222,20 @@ module btb_issue
   // -------------------------------------------------------------------------
 
   // The banks compare tags only after the SRAM read, so the PC and tags
-  // follow the address by one cycle from the lookup register. A far
+  // follow the address by one cycle from the lookup registers. A far
   // target's region read and the tag fold then stay off the loop.
+  logic [TAG_W-1:0] tag0;
+  logic [TAG_W-1:0] tag1;
+
   always_ff @(posedge clk) begin
     fetch_pc <= next_pc;
+    tag0     <= fold_tag(next_pc[45:17]);
+    tag1     <= next_tag(next_pc[45:6]);
   end
 
   assign lkp_pc   = fetch_pc;
-  assign lkp_tag0 = fold_tag(fetch_pc[45:17]);
-  assign lkp_tag1 = next_tag(fetch_pc[45:6]);
+  assign lkp_tag0 = tag0;
+  assign lkp_tag1 = tag1;
 
   // -------------------------------------------------------------------------
   // Lookup pipeline and squash

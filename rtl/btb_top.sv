@@ -183,8 +183,21 @@ module btb_top
   logic [45:2]                   record_pc;
   logic                          flush;
 
+  // A copy of the predict enable beside the cross-block select. The CTRL
+  // register sits at the ring node, and its wire led the loop at
+  // placement. A CTRL write takes effect one cycle later.
+  logic predict_enable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      predict_enable <= 1'b1;
+    end else begin
+      predict_enable <= ctrl_value[0];
+    end
+  end
+
   btb_xblock u_xblock (
-    .enable         (ctrl_value[0]),
+    .enable         (predict_enable),
     .prd_taken      (prd_taken),
     .prd_block      (prd_block),
     .prd_slot       (prd_slot),

@@ -18,12 +18,12 @@ gds   = "$build/btb_top/6_final.gds"
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The routed bank, with its own slow and fast timing views
+# The routed bank, with its own timing view of each corner
 [[macro]]
 name = "btb_bank"
 lef  = "$build/btb_bank/btb_bank.lef"
 gds  = "$build/btb_bank/6_final.gds"
-lib  = { slow = "$build/btb_bank/btb_bank_slow.lib", fast = "$build/btb_bank/btb_bank_fast.lib" }
+lib  = { slow = "$build/btb_bank/btb_bank_slow.lib", fast = "$build/btb_bank/btb_bank_fast.lib", typical = "$build/btb_bank/btb_bank_typical.lib" }
 
 # ===========================================================================
 # Modes

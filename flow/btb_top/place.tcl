@@ -9,10 +9,8 @@ set_layers
 set_parasitic_estimates
 set_dont_use $dont_use_cells
 
-# Scan controls go free here, so the scan enable tree is buffered. They
-# hold still in both modes, and against the func clock they led the
-# placed slack, so no path from them is repaired.
-free_scan_controls
+# Scan controls go free here, so the scan enable tree is buffered
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 # ============================================================================
 # Port buffers
@@ -28,6 +26,13 @@ foreach port {test_mode scan_en} {
 # ============================================================================
 # Pins by interface
 # ============================================================================
+
+check_constraints $build_dir/reports/4_place_setup.rpt $waived_endpoints
+
+# The scan controls hold still in both modes, and against the func clock
+# they led the placed slack, so no path from them is repaired. Their
+# endpoints are counted above, before the paths are cut.
+set_false_path -from [get_ports {test_mode scan_en}]
 
 set place_density 0.60
 global_placement -skip_io -density $place_density
@@ -64,8 +69,6 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 1 -mi
 # ============================================================================
 
 global_placement -timing_driven -routability_driven -density $place_density
-
-check_constraints $build_dir/reports/4_place_setup.rpt $waived_endpoints
 check_macros
 
 # ============================================================================
