@@ -20,7 +20,7 @@ as open.
 ==========
 
 The next table holds every finding. Rows R1 to R9 come from the first review
-of the plan, rows S1 to S3 from a second reading, and rows F1 to F12 were found
+of the plan, rows S1 to S3 from a second reading, and rows F1 to F13 were found
 while the specification was written and in the runs that followed.
 
 ==== ============================================ ======== ============================================== ==============================================
@@ -67,12 +67,13 @@ F2   a ring reset alone leaves STATUS at zero     medium   each handshake carrie
      while the core counter is not; a core reset           other direction (spec 8.4)                     each reset
      alone leaves the core copy of CTRL at its
      reset value
-F3   a far target's next tag needs the region     low      the tag goes to the bank's lookup register,    open: lkp_tag paths fail in top run 14
-     read, which would lengthen the loop if it             not to the SRAM; bank and set come from the    (-119.8 ps), like lkp_pc
-     fed the SRAM address                                  low bits
-F4   the taken bits land about 670 ps into L2,    medium   way order folded into masks before the bits    bank placement runs 1 to 4 (runs/)
-     leaving too little time for a priority                arrive; the pick is mapped apart in synthesis
-     select over the ways
+F3   a far target's next tag needs the region     medium   lkp_pc and the tags follow the address by one  top placement run 29: loop +8.5 ps (lkp_sel)
+     read and a 29-bit increment, which put them           cycle from the top's lookup registers, and     and +18.4 ps (lkp_set1), lkp_pc and lkp_tag*
+     in the loop (run 19: -221.6 ps into                   the bank compares them after the SRAM read     +127.8 ps; bench, every run
+     lkp_tag1 of the far banks)                            (spec 4.1); the loop carries bank and sets
+F4   the taken bits land about 670 ps into L2,    medium   way order folded into masks before the bits    bank placement runs 1 to 4 and 24 (-23.2 ps);
+     leaving too little time for a priority                arrive; the pick is mapped apart in synthesis  open: -79.6 ps after the bank's clock tree
+     select over the ways                                  and runs in three copies (spec 4.2)            (run 24) and -76.1 ps at the top (run 29)
 F5   the banks cannot see a squash, so squashed   low      accepted and specified: every bank lookup with updates and victims runs
      lookups touch the pseudo-LRU state                    a taken hit updates its set (spec 6)
 F6   a core reset in mid-handshake may repeat a   low      harmless, since the value is the ring          handshake run: CTRL write with a core reset in
@@ -98,6 +99,10 @@ F11  with the banks on the tree builder's macro   high     the bank clock pins a
 F12  the bank's tree balances its four ungated    low      none yet; a chain of 17 buffers costs about    open: targets check (idle power)
      synchronizer flops against the gated tree             131 uW a bank in both runs
      with delay buffers
+F13  with a minimum input delay of zero on the    low      the earliest lkp_sel and lkp_set* come from a  open: bank sign-off hold and flat timing
+     lookup address ports, the bank had to pad             top register through the next-lookup mux, so   after the routed top
+     the SRAM address hold alone and failed it             their minimum input delay is 44 ps (spec
+     by 27.7 ps at FF (run 18)                             11.1); flat timing checks the real arrival
 ==== ============================================ ======== ============================================== ==============================================
 
 3 Raised and not changed

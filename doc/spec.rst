@@ -504,7 +504,24 @@ synthesis with the same cell. At the top this covers the register arrays
 whose flops are counted one by one. In the bank the arrays are left to the
 root gate, because the pseudo-LRU row enables are decoded late from lkp_sel.
 
-9.3 Scan
+9.3 Clock trees
+---------------
+
+Inside a bank, the SRAM clock pins hang on the register tree behind the root
+gate, and the prediction registers take their clock one buffer late, because
+they capture the late taken bits.
+
+At the top, the tool's tree clocks the top's own registers and clock gates.
+The ungated registers get delay buffers at the root of their branch until they
+are level with the gated ones. The eight bank clock pins are taken off that
+tree and get one of their own from the clock port: a buffer at the port, one
+at the middle of the spine, and a binary tree along the spine to the four bank
+columns, each of which feeds its north and its south bank. The bank's timing
+view puts its registers a fixed latency behind its clock pin, so delay
+buffers at the middle of the spine, or ahead of the top's own tree, bring the
+banks' registers level with the top's mean register latency.
+
+9.4 Scan
 --------
 
 Each chain stays in one clock domain and one partition and holds at most 600

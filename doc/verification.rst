@@ -34,8 +34,8 @@ bench makes no judgement of a design state that a reset has not yet set.
 
 The taken bits for a lookup are driven in the cycle after its fetch_valid, from
 a direction predictor chosen per run or per phase: all zero, all one, random,
-or a table that gives the bits of each block. In cycles without a lookup the
-bits are random.
+or a table that gives the bits of each block or of one lookup PC. In cycles
+without a lookup the bits are random.
 
 An output field is judged only in a cycle in which its valid is high
 (specification Section 7.1). fetch_pc is read only with fetch_valid, and the
@@ -151,24 +151,28 @@ run                        stimulus                                             
                            offset from the end of a 40-cycle stall; random
                            redirects with backpressure
 +test=backpressure         pred_ready in six patterns and six random densities   3.5
-+test=updates              visibility of single updates of each class;           2, 4, 5, 6
-                           one-bank storm with lookups on the bank and a
-                           redirect storm; one-set storm with hysteresis and
-                           allocations into the full set; pseudo-LRU victims;
-                           hysteresis up and down; rewrite of target, type and
-                           class; partial-tag alias; 70 far regions; block A+1
-                           across the top of the address space; every update
-                           rule in every way of three full sets per bank, with
-                           all types and classes; blocks of seven
-                           conditionals, each way looked up with the taken
-                           bits of all ways at its slot and above, as block A
-                           and as block A+1; near and mid targets across a
-                           128 MB boundary in each bank; a prediction from the
-                           block after a target that holds no branch, with the
-                           taken branch in each way of each bank; four
-                           redirects onto a bank whose update waits, at each
-                           offset from its transfer; resolutions at full rate
-                           in a small program
++test=updates              visibility of single updates of each class; one-bank  2, 4, 5, 6
+                           storm with lookups on the bank and a redirect storm;
+                           one-set storm with hysteresis and allocations into
+                           the full set; pseudo-LRU victims; hysteresis up and
+                           down; rewrite of target, type and class; partial-tag
+                           alias; 70 far regions; block A+1 across the top of
+                           the address space; every update rule in every way of
+                           three full sets per bank, with all types and classes;
+                           block A below a 128 KB boundary, with a conditional
+                           of the other block's tag in each set, for seven carry
+                           lengths; blocks of seven conditionals, each way
+                           looked up with the taken bits of all ways at its slot
+                           and above, as block A and as block A+1; an entry at
+                           slot 15 in every way of every bank above six
+                           conditionals that together meet every lower slot,
+                           each conditional winning over it as block A and as
+                           block A+1; near and mid targets across a 128 MB
+                           boundary in each bank; a prediction from the block
+                           after a target that holds no branch, with the taken
+                           branch in each way of each bank; four redirects onto
+                           a bank whose update waits, at each offset from its
+                           transfer; resolutions at full rate in a small program
 +test=ring                 every register of every node, missing nodes 9 to      4.3, 5.3, 8
                            15, packets already done; bank and top predict
                            enables under a self-loop and under redirects every
@@ -284,7 +288,17 @@ The bench takes the readings below where the specification is not explicit.
 * A redirect in every cycle on one bank keeps its update engine from the SRAM
   longer than eight cycles, since rule 2 precedes the urgent hold.
 
-7 Running
+7 Not checked
+=============
+
+The bench judges the ports alone, and sign-off allows a bench no other view.
+The bank's root clock gate and lkp_wake (specification Section 9.2) change
+only power, so a gate enable held high, lkp_wake high in a cycle in which no
+lookup may issue, or a test enable held low at the gate passes every run. The
+test enable is also 0 throughout functional mode, so only a shift-mode run can
+show it.
+
+8 Running
 =========
 
 The bench is built with Verilator from the project root::

@@ -129,6 +129,7 @@ module btb_tb;
   int          pr_at_mode = PR_ALWAYS;
   int          dir_mode   = DIR_ZERO;
   logic [15:0] dir_mask[pc_t];
+  logic [31:0] dir_lookup[pc_t];
   bit          dir_second = 0;
   ring_byte_t  ring_q[$];
   int          ring_rate  = 0;
@@ -178,7 +179,8 @@ module btb_tb;
     return {p[43:4] + 40'(blocks), 4'b0000};
   endfunction
 
-  // Table mode: per-block bits, block A+1 only when dir_second is set
+  // Table mode: per-block bits, block A+1 only when dir_second is set.
+  // Bits given for a lookup PC take precedence.
   function automatic logic [15:0] table_bits(pc_t block, bit on);
     if (!on || !dir_mask.exists(block)) return '0;
     return dir_mask[block];
@@ -188,7 +190,10 @@ module btb_tb;
     case (dir_mode)
       DIR_ZERO:  return '0;
       DIR_ONE:   return '1;
-      DIR_TABLE: return {table_bits(next_block(pc), dir_second), table_bits(pc_base(pc), 1'b1)};
+      DIR_TABLE: begin
+        if (dir_lookup.exists(pc)) return dir_lookup[pc];
+        return {table_bits(next_block(pc), dir_second), table_bits(pc_base(pc), 1'b1)};
+      end
       default:   return $urandom();
     endcase
   endfunction
@@ -993,7 +998,7 @@ module btb_tb;
     int         bank;
     int         set;
     dir_mode    = DIR_ONE;
-    cycle_limit = 30000;
+    cycle_limit = 45000;
     build_program(base, 16, 8);
     start(base);
 
@@ -1139,9 +1144,11 @@ module btb_tb;
     probe(44'hFFF_FFFF_FFF0);
     probe(44'hFFF_FFFF_FFFF);
     probe(44'hFFF_FFFF_FFE0);
+    tag_boundaries();
 
     way_rules();
     first_taken();
+    slot_pairs();
     boundary_targets();
     second_blocks();
     short_holds();
@@ -1302,6 +1309,115 @@ module btb_tb;
     dir_mode = DIR_RANDOM;
     mixed.shuffle();
     probe_list(mixed);
+    dir_mode = DIR_ONE;
+  endtask
+
+  // Block A the last below a 128 KB boundary, so block A+1 carries into the
+  // tag. Each block's set also holds a conditional under the other block's
+  // tag at a lower slot, which must never hit. The carry into the upper PC
+  // (bits 45:17) stops at its bit 0, 1, 3, 8, 16, 18 or 28, and the
+  // conditionals are cleared after each case.
+  task automatic tag_boundaries();
+    logic [28:0] ones[8] = '{29'h0, 29'h1, 29'hFF, 29'hFFFF, 29'h3_FFFF, 29'h0FFF_FFFF, 29'h0, 29'h7};
+    for (int c = 0; c < 8; c++) begin
+      logic [28:0] upper = ({4'b0011, 25'($urandom())} & ~((ones[c] << 1) | 29'h1)) | ones[c];
+      pc_t         a     = make_pc(upper, 7, 255, 0);
+      pc_t         e[4];
+      e[0] = a | 44'd5;
+      e[1] = make_pc(upper + 29'd1, 7, 255, 3);
+      e[2] = next_block(a) | 44'd8;
+      e[3] = make_pc(upper, 0, 0, 2);
+      foreach (e[i]) resolve(e[i], block_of(e[i], 3 + i) | 44'(i + 1), COND, 1'b1);
+      settle();
+      probe(a);
+      probe(a | 44'd4);
+      probe(a | 44'd6);
+      probe(e[1] & ~44'hF);
+      probe(e[3] & ~44'hF);
+      foreach (e[i]) resolve(e[i], block_of(e[i], 3 + i) | 44'(i + 1), COND, 1'b0);
+      settle();
+      probe(a);
+    end
+  endtask
+
+  // Two taken branches in one block, the lower slot winning. In every way
+  // of every bank an entry sits at slot 15 above the conditionals of the
+  // other ways, in three blocks a way, so that it meets every lower slot.
+  // The upper entry is a conditional, a jump or a call with a mid or far
+  // target. Each conditional wins once as block A, from its own slot as the
+  // fetch offset, and once as block A+1, with the taken bits of its slot
+  // and above. The targets of a block differ in bits 11:2, and the upper
+  // entry's also above bit 11.
+  task automatic slot_pairs();
+    pc_t        top_tgt[3];
+    pc_t        e[$];
+    pc_t        tgt[$];
+    logic [1:0] kind[$];
+    pc_t        pcs[$];
+    bit         used[int];
+    int         sets;
+    dir_lookup.delete();
+    for (int b = 0; b < 8; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        for (int j = 0; j < 3; j++) begin
+          int          set;
+          int          low[$];
+          int          pool[$];
+          int          k = 0;
+          pc_t         p;
+          logic [15:0] above;
+          do set = $urandom_range(255);
+          while (used.exists(b * 256 + set) || !fresh_set(b * 256 + set));
+          used[b * 256 + set] = 1;
+          p = make_pc(29'($urandom()) | 29'h1000_0000, b, set, 0);
+
+          // slots 5j to 5j+4 and the rest from the other ten
+          for (int s = 0; s < 15; s++) begin
+            if (s / 5 == j) low.push_back(s);
+            else pool.push_back(s);
+          end
+          pool.shuffle();
+          while (low.size() < WAYS - 1) low.push_back(pool.pop_front());
+          low.shuffle();
+
+          // way order is allocation order
+          top_tgt[0] = block_of(p, 1 << 12) | 44'h3FF;
+          top_tgt[1] = {18'h1_E5A5, 16'($urandom()), 10'h3FF};
+          top_tgt[2] = block_of(p, -(1 << 14)) | 44'h3FF;
+          for (int x = 0; x < WAYS; x++) begin
+            if (x == w) begin
+              e.push_back(p | 44'd15);
+              tgt.push_back(top_tgt[j]);
+              kind.push_back(2'(j));
+            end else begin
+              e.push_back(p | 44'(low[k]));
+              tgt.push_back({p[43:10], 10'(1 << k)});
+              kind.push_back(COND);
+              k++;
+            end
+          end
+
+          // two lookups for each conditional
+          foreach (low[i]) begin
+            pc_t prior = block_of(p, -1) | 44'(i);
+            above = 16'h8000;
+            foreach (low[n]) if (low[n] >= low[i]) above[low[n]] = 1'b1;
+            dir_lookup[p | 44'(low[i])] = {16'h0000, 16'hFFFF};
+            dir_lookup[prior]           = {above, 16'h0000};
+            pcs.push_back(p | 44'(low[i]));
+            pcs.push_back(prior);
+          end
+        end
+      end
+    end
+    sets = e.size() / WAYS;
+
+    for (int x = 0; x < WAYS; x++)
+      for (int g = 0; g < sets; g++) resolve(e[g * WAYS + x], tgt[g * WAYS + x], kind[g * WAYS + x], 1'b1);
+    settle();
+    dir_mode = DIR_TABLE;
+    probe_list(pcs);
+    dir_lookup.delete();
     dir_mode = DIR_ONE;
   endtask
 

@@ -389,7 +389,7 @@ proc build_bank_clock_tree {detached} {
   set mean   [mean_clock_arrival clk slow]
   set inside [bank_register_latency]
   set target [expr {$mean - $inside}]
-  for {set count 0} {$count < 16} {incr count} {
+  for {set count 0} {$count < 32} {incr count} {
     set pins [bank_pin_arrival $detached]
     if {$pins >= $target - 8} break
     delay_clock_input [$middle findITerm A] bank_clock_delay_$count
@@ -457,9 +457,16 @@ proc delay_clock_input {iterm name} {
 }
 
 proc bank_pin_arrival {detached} {
+  global build_dir
+  sta::worst_slack_cmd max
   set sum 0
   foreach iterm $detached {
-    set sum [expr {$sum + [slow_arrival [[$iterm getInst] getName]/clk]}]
+    set arrival [slow_arrival [[$iterm getInst] getName]/clk 0]
+    if {$arrival eq ""} {
+      write_db $build_dir/5_cts_unclocked.odb
+      utl::error FLW 75 "no clk arrival at [[$iterm getInst] getName]/clk, database in 5_cts_unclocked.odb"
+    }
+    set sum [expr {$sum + $arrival}]
   }
   return [expr {$sum / [llength $detached]}]
 }
