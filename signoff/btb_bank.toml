@@ -46,10 +46,23 @@ name     = ["lkp_wake"]
 modes    = ["func"]
 input_ns = [0.0, 0.333]
 
+# The lookup address reaches the SRAM in L0. Its earliest change comes
+# from a top register through the next-lookup mux, 44 ps after the mean.
 [[timing.port]]
-name     = ["lkp_*"]
+name     = ["lkp_sel*", "lkp_set0*", "lkp_set1*"]
 modes    = ["func"]
-input_ns = [0.0, 0.799]
+input_ns = [0.044, 0.799]
+
+[[timing.port]]
+name     = ["lkp_sel*", "lkp_set0*", "lkp_set1*"]
+modes    = ["shift"]
+input_ns = [0.044, 4.0]
+
+# The lookup PC and tags follow in L1 from the top's lookup registers
+[[timing.port]]
+name     = ["lkp_pc*", "lkp_tag0*", "lkp_tag1*"]
+modes    = ["func"]
+input_ns = [0.0, 0.611]
 
 [[timing.port]]
 name      = ["prd_*"]

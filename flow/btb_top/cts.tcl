@@ -83,6 +83,23 @@ set mouth     [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs])
 hang_on_branch clk $leaves clock_branch_south [ord::dbu_to_microns $mouth] \
   [ord::dbu_to_microns [expr {$spine_low + 270}]]
 
+# The resolution queue's gates in the south channel came out with their
+# registers some 300 ps behind the mean, so gates that late get a branch of
+# their own, tapped nearer the port
+set late [late_gates clk 100]
+if {[llength $late]} {
+  set sum_x 0
+  set sum_y 0
+  foreach gate $late {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  hang_on_branch clk $late clock_branch_gates \
+    [ord::dbu_to_microns [expr {$sum_x / [llength $late]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $late]}]] CLK
+}
+
 # The ungated registers come out ahead of the gated ones
 level_register_tree clk
 

@@ -224,16 +224,64 @@ proc leaves_below {y_limit} {
 # Hang leaf buffers on a new branch buffer at the given place, fed from
 # the net on their way to the root that brings their registers nearest the
 # mean latency of the clock
-proc hang_on_branch {clock leaves name x y} {
+# Register clock pins below a tree buffer or clock gate, through further
+# buffers and gates
+proc clock_sinks_below {inst} {
+  set sinks {}
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match ICG* $master] || [is_clock_buffer $load]} {
+      lappend sinks {*}[clock_sinks_below $load]
+    } elseif {![[$load getMaster] isBlock]} {
+      lappend sinks [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+
+proc is_clock_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"
+    && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"}]
+}
+
+# Clock gates whose registers lie more than limit_ps behind the mean
+proc late_gates {clock limit_ps} {
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set times {}
+  set all {}
+  dict for {pin corners} $pins {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    dict set times [get_full_name $pin] $time
+    lappend all $time
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set late {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sum 0
+    set count 0
+    foreach sink [clock_sinks_below $inst] {
+      if {[dict exists $times $sink]} {
+        set sum [expr {$sum + [dict get $times $sink]}]
+        incr count
+      }
+    }
+    if {$count && $sum / $count > $mean + $limit_ps} {
+      lappend late $inst
+    }
+  }
+  return $late
+}
+
+proc hang_on_branch {clock leaves name x y {pin A}} {
   global clock_root
   set block [ord::get_db_block]
   set members {}
   foreach leaf $leaves {
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend members "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
+    lappend members {*}[clock_sinks_below $leaf]
   }
   lassign [clock_means $clock $members] mean group
   utl::info FLW 65 [format "%d leaves, %d registers at %.1f ps against a mean of %.1f" \
@@ -241,7 +289,7 @@ proc hang_on_branch {clock leaves name x y} {
 
   # Taps, from the first leaf's net up to the clock port
   set taps {}
-  set net [[[lindex $leaves 0] findITerm A] getNet]
+  set net [[[lindex $leaves 0] findITerm $pin] getNet]
   while {$net ne "NULL"} {
     lappend taps $net
     set driver [net_driver $net]
@@ -256,7 +304,7 @@ proc hang_on_branch {clock leaves name x y} {
   $branch_net setSigType CLOCK
   [$branch findITerm Y] connect $branch_net
   foreach leaf $leaves {
-    set input [$leaf findITerm A]
+    set input [$leaf findITerm $pin]
     $input disconnect
     $input connect $branch_net
   }
