@@ -67,13 +67,13 @@ F2   a ring reset alone leaves STATUS at zero     medium   each handshake carrie
      while the core counter is not; a core reset           other direction (spec 8.4)                     each reset
      alone leaves the core copy of CTRL at its
      reset value
-F3   a far target's next tag needs the region     medium   lkp_pc and the tags follow the address by one  top placement run 29: loop +8.5 ps (lkp_sel)
-     read and a 29-bit increment, which put them           cycle from the top's lookup registers, and     and +18.4 ps (lkp_set1), lkp_pc and lkp_tag*
-     in the loop (run 19: -221.6 ps into                   the bank compares them after the SRAM read     +127.8 ps; bench, every run
+F3   a far target's next tag needs the region     medium   lkp_pc and the tags follow the address by one  top placement run 33: lkp_pc and lkp_tag*
+     read and a 29-bit increment, which put them           cycle from the top's lookup registers, and     +168.9 ps, the loop -67.3 ps (from -221.6);
+     in the loop (run 19: -221.6 ps into                   the bank compares them after the SRAM read     bench, every run
      lkp_tag1 of the far banks)                            (spec 4.1); the loop carries bank and sets
 F4   the taken bits land about 670 ps into L2,    medium   way order folded into masks before the bits    bank placement runs 1 to 4 and 24 (-23.2 ps);
-     leaving too little time for a priority                arrive; the pick is mapped apart in synthesis  open: -79.6 ps after the bank's clock tree
-     select over the ways                                  and runs in three copies (spec 4.2)            (run 24) and -76.1 ps at the top (run 29)
+     leaving too little time for a priority                arrive; the pick is mapped apart in synthesis  open: -85.3 ps at bank sign-off (run 27),
+     select over the ways                                  and runs in three copies (spec 4.2)            the prd registers clocked 60 ps early
 F5   the banks cannot see a squash, so squashed   low      accepted and specified: every bank lookup with updates and victims runs
      lookups touch the pseudo-LRU state                    a taken hit updates its set (spec 6)
 F6   a core reset in mid-handshake may repeat a   low      harmless, since the value is the ring          handshake run: CTRL write with a core reset in
@@ -93,14 +93,15 @@ F9   the predict enable masked every bit of the   medium   the enable gates only
 F10  flops start at random values in gate-level   low      the bench turns the design's assertions on     signoff gatesim of the bank netlists, four
      runs, and an assertion fired in the first             once rst_n has been low for three cycles       starts each
      cycle, before any reset
-F11  with the banks on the tree builder's macro   high     the bank clock pins are hung on the finished   open: top clock tree run 19 (runs/)
-     tree, their pins ranged 284 to 760 ps and             tree; the top's register tree still spreads
-     hold repair ran out of buffers                        over about 360 ps
+F11  with the banks on the tree builder's macro   high     the bank clock pins get a balanced tree of     top clock tree runs 32 and 34: bank
+     tree, their pins ranged 284 to 760 ps and             their own from the port, delayed to the top's  registers within 6 ps of the top's mean;
+     hold repair ran out of buffers                        mean (spec 9.3); late gates get a branch of    open: the gates' enables fail by 333 ps on
+                                                           their own                                      the tool's balanced tree (run 34)
 F12  the bank's tree balances its four ungated    low      none yet; a chain of 17 buffers costs about    open: targets check (idle power)
      synchronizer flops against the gated tree             131 uW a bank in both runs
      with delay buffers
-F13  with a minimum input delay of zero on the    low      the earliest lkp_sel and lkp_set* come from a  open: bank sign-off hold and flat timing
-     lookup address ports, the bank had to pad             top register through the next-lookup mux, so   after the routed top
+F13  with a minimum input delay of zero on the    low      the earliest lkp_sel and lkp_set* come from a  bank sign-off run 27: hold met at every
+     lookup address ports, the bank had to pad             top register through the next-lookup mux, so   corner; open: flat timing on a routed top
      the SRAM address hold alone and failed it             their minimum input delay is 44 ps (spec
      by 27.7 ps at FF (run 18)                             11.1); flat timing checks the real arrival
 ==== ============================================ ======== ============================================== ==============================================

@@ -581,14 +581,15 @@ bank cells after synthesis    24,440 (WAYS 7)     2,717 um2, 2,430 flops, 259 ga
 bank SRAM area                5,618 um2           four 16.72 x 84 um macros
 bank outline, first           134.784 x 120.96 um (2,717 + 5,618) / 0.54, w = h + 13.3
 bank utilization, routed      56.1 %              3,450 um2 of cells after routing
-bank outline, freeze          136.512 x 123.12 um (3,450 + 5,618) / 0.54, w = h + 13.4
-top outline, freeze           581.04 x 290.52 um  4 banks and 3 channels of 11.66 um
+bank outline, second          136.512 x 123.12 um (3,450 + 5,618) / 0.54, w = h + 13.4
+bank utilization, routed      54.2 %              3,411 um2 of cells, run 27
+top outline                   581.04 x 290.52 um  4 banks and 3 channels of 11.66 um
 spine                         43.20 um            at least 40 um for the spine wires
 ============================= =================== ===================================
 
 The first outline was sized from the placed cell area. Routing added buffers
-and repair cells, so the routed bank stood at 56.1%, and the outline at
-freeze is sized from the routed cell area. Its width and height stay on the
+and repair cells, so the routed bank stood at 56.1%, and the second outline
+is sized from the routed cell area. Its width and height stay on the
 0.432 um and 2.16 um grids.
 
 The next table gives the bank's cell counts for each legal WAYS. The first

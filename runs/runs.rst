@@ -37,6 +37,17 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 21   top      63bdca4  CTS       -439.4    -246,313    12.4   --       --    133,607 um2  top_clock_tree.rst
 22   top      63bdca4  groute    -283.1    -111,672    15.0   0        --    133,628 um2  top_clock_tree.rst
 23   top      63bdca4  route     -421.0    -172,648    -2.2   --       2     not read     top_clock_tree.rst
+24   bank     7fc7225  placement -23.2     -613        --     --       --    9,037 um2    loop_l1_tags.rst
+25   bank     7fc7225  CTS       -79.6     -6,676      -0.5   --       --    not read     loop_l1_tags.rst
+26   bank     7fc7225  groute    -79.3     -7,064      5.0    0        --    not read     loop_l1_tags.rst
+27   bank     7fc7225  repair    -85.4     -6,690      9.9    --       0     9,121 um2    loop_l1_tags.rst
+28   top      7fc7225  placement -99.1     -5,421      --     --       --    not read     loop_l1_tags.rst
+29   top      522f1ed  placement -126.4    -7,945      --     --       --    137,548 um2  loop_l1_tags.rst
+30   top      522f1ed  placement -95.1     -6,837      --     --       --    137,179 um2  loop_l1_tags.rst
+31   top      522f1ed  placement -76.1     -4,819      --     --       --    not read     loop_l1_tags.rst
+32   top      522f1ed  CTS       stopped   --          --     --       --    --           loop_l1_tags.rst
+33   top      522f1ed  placement -67.3     -2,696      --     --       --    137,235 um2  loop_l1_tags.rst
+34   top      ec0d5f3  CTS       stopped   --          --     --       --    --           loop_l1_tags.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -44,6 +55,9 @@ route comes before the clock tree; run 11 lists the best of three CUGR
 trials. From run 15 on, hold is the worst of both corners, and the area is
 the flow's design area with the macros (the bank's SRAMs, the top's
 banks). Runs 17, 18 and 23 read parasitics extracted from the routed layout,
-the others estimates. The pictures btb_bank_place.png and btb_top_place.png
-are of runs 4 and 5, btb_bank_route.png of run 18 and btb_top_route.png of
-run 23. Run 23 reads parasitics extracted from the routed top.
+the others estimates, and run 27 its own extraction of the routed bank.
+Runs 28 to 31 read a bank view whose output arcs were void, so their
+figures leave out every path from a bank (loop_l1_tags.rst). The pictures
+btb_bank_place.png and btb_top_place.png are of runs 4 and 5,
+btb_bank_route.png of run 27 and btb_top_route.png of run 23, whose RTL is
+older than the top's current one.

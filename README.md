@@ -10,11 +10,12 @@ clock reaches every bank.
 
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
-The design is not signed off. Both levels are routed and streamed to GDS.
-The bank has had a full sign-off run, whose misses are listed in
-`signoff/pending`. The top has had no sign-off run: its clock tree leaves
-its registers spread and the bank registers behind them, and it misses
-setup by 421 ps (runs/top_clock_tree.rst).
+The picture shows the top as routed in run 23, with an older RTL. The design
+is not signed off. The bank of the current RTL is routed and streamed to
+GDS, and its full sign-off run fails only on setup at SS (-85.3 ps, listed
+in `signoff/pending`). The top of the current RTL has been placed and taken
+through its clock tree, but not routed, so it has no sign-off run and flat
+timing has not run (runs/loop_l1_tags.rst).
 
 ## Targets and results
 
@@ -28,42 +29,44 @@ so every figure that includes it is an estimate.
 | blocks per cycle, sequential lookups | 2.0 | 2.000 (bench workload run) | met |
 | taken prediction to next lookup | 3 cycles | 3 cycles (asserted in every bench run) | met |
 | record latency | 5 cycles, far 6 | 4 cycles (asserted in every bench run) | met |
-| bank cells after synthesis | 42,000 | 24,440 (WAYS 7) | met |
+| bank cells after synthesis | 42,000 | 26,194 (WAYS 7, signoff of run 27) | met |
 | top cells after synthesis | 27,000 | 13,779 (commit `0dffaff`) | met |
-| bank setup WNS, routed | 0 ps | -99.9 ps at SS, fetch_taken into prd_target (signoff, run 18) | open |
-| bank hold WNS, routed | 0 ps | -27.7 ps at FF, lkp_set1 into the SRAM address (signoff, run 18) | open |
-| bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass, 0 antenna violations (run 18) | met |
-| top setup WNS | 0 ps (bar -56 ps placed) | -221.6 ps placed (run 19); -421.0 ps routed and extracted, without setup repair (run 23) | open |
-| top hold WNS | 0 ps | +2.5 ps SS, -2.2 ps FF, routed and extracted (run 23) | open |
-| top DRC | clean | 2 router violations (a short at u_bank4, one M5 spacing), run 23 | open |
-| bank utilization | 54% | 56.12% routed (signoff, run 18); a core of about 137.4 x 122.3 um would give 54% for the same cells | open |
-| top aspect, spine, channels | 2:1, 40 um, 12 um | 2.0004, 44.01 um, 11.664 um (targets check) | met |
-| SLVT share | 28% | bank 26.00% routed (run 18), top 17.8% placed (run 19) | met |
+| bank setup WNS, routed | 0 ps | -85.3 ps at SS, fetch_taken into prd_target; the prediction registers are clocked 60 ps ahead of the mean (signoff, run 27) | open |
+| bank hold WNS, routed | 0 ps | +10.0 ps, worst of all corners and modes (signoff, run 27) | met |
+| bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass, 0 antenna violations (run 27) | met |
+| bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
+| top setup WNS | 0 ps (bar -56 ps placed) | -67.3 ps placed with the routed bank's view, the loop into u_bank4 (run 33); not routed with the current RTL | open |
+| top hold WNS | 0 ps | not routed with the current RTL (run 23, older RTL: +2.5 ps SS, -2.2 ps FF) | open |
+| top DRC | clean | not routed with the current RTL (run 23, older RTL: 2 router violations) | open |
+| bank utilization | 54% | 54.2% routed, 3,411 um2 of cells and 5,618 um2 of SRAM in a 16,660 um2 core (signoff, run 27) | met |
+| top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (floorplan, run 33) | met |
+| SLVT share | 28% | bank 26.00% routed (run 27), top 17.8% placed (run 19) | met |
 | idle over full-load standard-cell power | 15% | 9.73% (targets check, routed bank run 17, placed top run 19, typical corner, no top clock tree) | met so far |
-| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.48% VDD, 0.38% VSS (signoff, run 18); top not run | open |
+| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 27); top not run | open |
 | no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`); both resets at time zero leave one (review F7) | met, one listed miss |
-| scan chains shift | every chain | bank: six chains of 42 to 478 flops (`make scan-sim`); top not run | open |
-| flat timing, eight contexts | no negative slack | failed to run on the routed top (run 23): nine clock nets named like their buffers lack parasitics; the flow now names them apart | open |
+| scan chains shift | every chain | bank: six chains of 42 to 463 flops, run 27 (`make scan-sim`); top not run | open |
+| flat timing, eight contexts | no negative slack | not run: no routed top of the current RTL | open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
-| mutants caught | 85%, control 70% | bank 96.7% / 95%, top 90% / 90% (b667dc4) | met |
+| mutants caught | 85%, control 70% | bank 96.7% / 95% (signoff, run 27), top 93.3% / 90% (8494e73) | met |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL of both
-levels; the self-checking bench with its reference model; synthesis and
-placement of both levels; the bank's clock tree, routing, post-route
-repair, GDS and views; CI with mutants and coverage; the four-state run,
-scan shift simulation, flat timing, budgets and targets scripts.
+levels, with the lookup PC and tags sent to the banks one cycle after the
+address, which took the region read and the tag fold out of the loop; the
+self-checking bench with its reference model; synthesis and placement of
+both levels; the bank's clock tree, routing, post-route repair, GDS, views
+and full sign-off (run 27); the top's clock tree with the bank clock pins
+on a balanced tree of their own; CI with mutants and coverage; the
+four-state run, scan shift simulation, flat timing, budgets and targets
+scripts.
 
-Open: the top's clock tree (its registers spread over 221 to 575 ps and the
-bank registers sit about 90 ps behind them, runs/top_clock_tree.rst), and
-with it the top's setup repair, its two routing violations and its
-sign-off; the bank's
-taken-bit path (-99.9 ps) and the SRAM address hold from lkp_set* at a
-minimum input delay of 0; flat timing and the bank budgets on routed
-databases; the top's IR drop; the late change. The RTL is not frozen,
-because the top's loop path (runs/top_clock_tree.rst, section 2) still
-calls for a change.
+Open: the bank's taken-bit path (-85.3 ps, its prediction registers clocked
+60 ps ahead of the mean); the top's loop to the far banks (-67.3 ps placed,
+against the -56 ps bar); the top's routing, sign-off and IR drop; flat
+timing and the bank budgets on routed databases; the top's scan shift
+simulation; the late change. The RTL is not frozen while the loop and the
+taken-bit path may still call for a change.
 
 ## Using it
 
