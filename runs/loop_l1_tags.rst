@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. loop_l1_tags.rst : loop without the region read, runs 24 to 34
+.. loop_l1_tags.rst : loop without the region read, runs 24 to 35
 .. ===========================================================================
 
 =====================================================
@@ -46,6 +46,8 @@ run   level commit   stage and views                                  WNS (ps)  
 32    top   522f1ed  clock tree on run 31, stopped in setup repair    -812.6     -241,593
 33    top   522f1ed  placement, routed view of run 27                 -67.3      -2,696
 34    top   ec0d5f3  clock tree on run 33, stopped in setup repair    -333.1     -75,194
+35    top   77fa7d7  clock tree on run 33 without the tool's latency  -294.1     -42,275
+                     balancing, trial session, after repair_design
 ===== ===== ======== ================================================ ========== ==========
 
 3 Bank
@@ -141,16 +143,35 @@ gate's enable path loses the difference:
   worst _25795_/ENA
 
 Setup repair on that tree was stopped. The delay buffers that lift every
-register to the slowest gated branch are the cause: the next tree must
-balance the gated branches without them (gates placed and clocked near
-their registers, or the branches built together), which also shortens the
-latency that every port path and the bank tree must match.
+register to the slowest gated branch are the cause.
+
+Run 35 is a trial session on run 33 with clock_tree_synthesis
+-no_insertion_delay and the other steps as in cts.tcl, except the ungated
+tree's delay step, which found no leaf buffers of that name and stopped the
+first attempt. Most registers then lie between 400 and 550 ps (mean 489
+ps), the bank pins needed no delay (213.6 ps, with two buffers ahead of the
+top's tree), and after repair_design the worst path is no longer a gate
+enable but the loop itself:
+
+::
+
+  u_bank4/lkp_set1[3]   required 1293.41   arrival 1587.47   slack -294.05
+  worst slack max -294.1, tns max -42275
+
+With clocks propagated the loop reads about 230 ps worse than at placement
+(run 33, -67.3 ps), where the top's clock is ideal and the bank view's
+launch and capture arcs lose different parts of the bank's internal
+latency. The placed figure of the loop is therefore optimistic, and the
+loop's wire to the far banks is the top's real miss. The flow keeps the
+tool's latency balancing until the ungated-tree step handles the other leaf
+names.
 
 6 Open
 ======
 
 The top has no routed database of this RTL: its clock tree (run 34) fails
-the clock gates' enables by 333 ps, and the detailed route alone takes
+the clock gates' enables by 333 ps, the trial without latency balancing
+(run 35) leaves the loop at -294 ps, and the detailed route alone takes
 about 100 minutes. The top's
 sign-off, flat timing and the bank budgets wait for it. The bank's
 prediction registers must be brought to the mean latency, and the loop's

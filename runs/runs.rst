@@ -48,6 +48,7 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 32   top      522f1ed  CTS       stopped   --          --     --       --    --           loop_l1_tags.rst
 33   top      522f1ed  placement -67.3     -2,696      --     --       --    137,235 um2  loop_l1_tags.rst
 34   top      ec0d5f3  CTS       stopped   --          --     --       --    --           loop_l1_tags.rst
+35   top      77fa7d7  CTS       -294.1    -42,275     --     --       --    not read     loop_l1_tags.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global

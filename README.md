@@ -35,7 +35,7 @@ so every figure that includes it is an estimate.
 | bank hold WNS, routed | 0 ps | +10.0 ps, worst of all corners and modes (signoff, run 27) | met |
 | bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass, 0 antenna violations (run 27) | met |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
-| top setup WNS | 0 ps (bar -56 ps placed) | -67.3 ps placed with the routed bank's view, the loop into u_bank4 (run 33); not routed with the current RTL | open |
+| top setup WNS | 0 ps (bar -56 ps placed) | -67.3 ps placed with the routed bank's view, the loop into u_bank4 (run 33); -294.1 ps with a trial clock tree, where the placed figure of the loop proved optimistic (run 35); not routed with the current RTL | open |
 | top hold WNS | 0 ps | not routed with the current RTL (run 23, older RTL: +2.5 ps SS, -2.2 ps FF) | open |
 | top DRC | clean | not routed with the current RTL (run 23, older RTL: 2 router violations) | open |
 | bank utilization | 54% | 54.2% routed, 3,411 um2 of cells and 5,618 um2 of SRAM in a 16,660 um2 core (signoff, run 27) | met |
@@ -63,7 +63,7 @@ scripts.
 
 Open: the bank's taken-bit path (-85.3 ps, its prediction registers clocked
 60 ps ahead of the mean); the top's loop to the far banks (-67.3 ps placed,
-against the -56 ps bar); the top's routing, sign-off and IR drop; flat
+against the -56 ps bar, and -294.1 ps with clocks propagated in run 35); the top's routing, sign-off and IR drop; flat
 timing and the bank budgets on routed databases; the top's scan shift
 simulation; the late change. The RTL is not frozen while the loop and the
 taken-bit path may still call for a change.
