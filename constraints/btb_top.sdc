@@ -99,9 +99,13 @@ top_delay input  $core [func_or_shift 445] [get_ports pred_ready]
 top_delay input  $core [func_or_shift 610] [get_ports {resolve_valid resolve_pc[*] resolve_target[*] resolve_type[*] resolve_taken}]
 top_delay output $core [func_or_shift 610] [get_ports resolve_ready]
 
-# Test
+# Test. In func mode scan_en holds every chain, and a scan_out carries the
+# last flop of its chain, which nothing outside samples in that mode. A
+# bank chain's scan_out crosses up to the whole die to the east edge: from
+# a routed bank at about 630 ps after the mean clock, it reaches the port
+# near 800 ps (run 41), so its func budget leaves it 1000 ps.
 top_delay input  $core [func_or_shift 444] [get_ports [concat test_mode scan_en $core_scan_in]]
-top_delay output $core [func_or_shift 444] [get_ports $core_scan_out]
+top_delay output $core [func_or_shift 111] [get_ports $core_scan_out]
 
 # Ring
 top_delay input  $ring [expr {$mode eq "func" ? 2500 : 4000}] [get_ports [concat ring_in_data[*] ring_in_frame $ring_scan_in]]

@@ -521,16 +521,12 @@ gate, and the prediction registers take their clock one buffer late, because
 they capture the late taken bits.
 
 At the top, the tool's tree clocks the top's own registers and clock gates,
-without its own latency balancing, which lifted every register to the latest
-gated branch and left the gates far ahead of their registers. Each leaf
-buffer that drives only registers and lies more than 30 ps ahead of the mean
-register latency gets a delay buffer at its input, in up to three rounds.
-Clock gates whose registers lie more than 100 ps behind the mean, and the
-leaf buffers in the south channel, get branches of their own nearer the
-port. The eight bank clock pins are taken off that
-tree and get one of their own from the clock port: a buffer at the port, one
-at the middle of the spine, and a binary tree along the spine to the four bank
-columns, each of which feeds its north and its south bank. The bank's timing
+with its own balancing of the gated branches. Placement keeps the clock
+gates' output nets out of repair, and the tree stage frees them, so that
+every gated branch starts at its gate. The eight bank clock pins are taken
+off that tree and get one of their own from the clock port: a buffer at the
+port, one at the middle of the spine, and a binary tree along the spine to
+the four bank columns, each of which feeds its north and its south bank. The bank's timing
 view puts its registers a fixed latency behind its clock pin, so delay
 buffers at the middle of the spine, or ahead of the top's own tree, bring the
 banks' registers level with the top's mean register latency.
@@ -671,6 +667,16 @@ upd_ready, upd_urgent                       0.60   into the top's dispatch and i
 ring ports, scan chain 5                    0.40   of ring_clk, one hop to the next node
 every port in shift mode                    0.40   of 10 ns
 =========================================== ====== ==========================================
+
+11.3 Top test ports
+-------------------
+
+In shift mode every top port has the plan's 4 ns. In func mode scan_en holds
+every chain still. scan_in and the scan controls keep an input delay of 0.40
+T there, and scan_out an output delay of 0.10 T: the last flop of a west
+bank's chain is 580 um from the east edge, its scan_out reached the port
+about 800 ps after the mean clock in run 41, and nothing samples it in func
+mode.
 
 12 Late change
 ==============

@@ -53,10 +53,12 @@ name     = ["scan_in*"]
 modes    = ["func"]
 input_ns = [0.0, 0.444]
 
+# A scan_out from a west bank crosses the die to the east edge, and nothing
+# samples it in func mode (constraints/btb_top.sdc)
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.444]
+output_ns = [0.0, 0.111]
 
 # ===========================================================================
 # Scan

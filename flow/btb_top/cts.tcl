@@ -45,16 +45,24 @@ detailed_placement
 
 # With the banks on its macro tree, the tree builder left their clock pins
 # 284 to 760 ps behind the root and the top's registers 356 to 868 ps, so
-# the banks' pins leave the net and are hung on the finished tree. With its
-# own latency balancing the tree builder lifted every register to the
-# slowest gated branch (544 delay buffers) and left the gates some 500 ps
-# ahead of their registers, so it balances no latency here, and early leaf
-# buffers get delay buffers after it. The kit's clock inverters that the
-# tree builder picks as dummy loads have no LEF, so it adds none.
+# the banks' pins leave the net and are hung on the finished tree. The kit's
+# clock inverters that the tree builder picks as dummy loads have no LEF, so
+# it adds none.
+#
+# The tree builder balances the gated branches itself. Up to run 41 it was
+# kept from that, since it lifted every register to the slowest gated
+# branch; that branch lay below the repair buffers that placement had put on
+# the gates' outputs. With those off (a trial on run 38's placement), its
+# own balancing put the top's registers between 481 and 571 ps with 30 delay
+# buffers, where run 41's hand-levelled tree spread them from 223 to 574 ps.
+foreach net [gated_clock_nets] {
+  $net setDoNotTouch 0
+}
+
 utl::info FLW 61 "bank views $bank_views"
 set bank_clocks [detach_bank_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
-  -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay
+  -sink_clustering_enable -dont_use_dummy_load
 
 # Long tree wires are buffered apart with a longer limit than the tree
 # builder's. Its own repair puts buffers along the straight line over the
@@ -67,42 +75,6 @@ read_constraints $sdc
 free_scan_controls
 flow_limits
 estimate_parasitics -placement
-
-# ============================================================================
-# South channel branch
-# ============================================================================
-
-# The resolve queue stands in the middle channel south of the spine. The
-# tree reaches it from a leaf level through a long wire, some 80 ps after
-# the other flops, so its leaf buffers are hung on a branch of their own at
-# the channel's mouth, tapped where they come nearest the mean.
-set block     [ord::get_db_block]
-set spine_low [[[$block findInst u_bank7] getBBox] yMax]
-set leaves    [leaves_below $spine_low]
-set xs        [lmap leaf $leaves { lindex [$leaf getLocation] 0 }]
-set mouth     [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-hang_on_branch clk $leaves clock_branch_south [ord::dbu_to_microns $mouth] \
-  [ord::dbu_to_microns [expr {$spine_low + 270}]]
-
-# The resolution queue's gates in the south channel came out with their
-# registers some 300 ps behind the mean, so gates that late get a branch of
-# their own, tapped nearer the port
-set late [late_gates clk 100]
-if {[llength $late]} {
-  set sum_x 0
-  set sum_y 0
-  foreach gate $late {
-    lassign [$gate getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  hang_on_branch clk $late clock_branch_gates \
-    [ord::dbu_to_microns [expr {$sum_x / [llength $late]}]] \
-    [ord::dbu_to_microns [expr {$sum_y / [llength $late]}]] CLK
-}
-
-# The ungated registers come out ahead of the gated ones
-level_register_leaves clk $leaf_skew
 
 # The bank clock pins hung on the tree's root net came out 270 to 430 ps
 # from the port, with their registers up to 250 ps behind the top's. They

@@ -34,6 +34,14 @@ check_constraints $build_dir/reports/4_place_setup.rpt $waived_endpoints
 # endpoints are counted above, before the paths are cut.
 set_false_path -from [get_ports {test_mode scan_en}]
 
+# Clock gate outputs stay out of repair. Under ideal clocks repair took 56
+# of them for data nets and buffered them (run 38), and the tree builder
+# then hung their trees below those buffers, six levels under the rest
+# (run 41: 574 ps against a mean of 461 ps). The tree stage frees them.
+foreach net [gated_clock_nets] {
+  $net setDoNotTouch 1
+}
+
 set place_density 0.60
 global_placement -skip_io -density $place_density
 
@@ -54,14 +62,24 @@ set north_high [ord::dbu_to_microns [$bank2 xMin]]
 set south_low  [ord::dbu_to_microns [$bank6 xMax]]
 set south_high [ord::dbu_to_microns [$bank5 xMin]]
 
-set_io_pin_constraint -region "left:$spine_low-$spine_high" \
+# Side pins keep 2 um from the banks' corners: a scan_out pin at the
+# corner of u_bank4 took an M5 short in routing (run 41). The clock pins
+# take a half of the north channel each, since clk and ring_clk side by
+# side left an M5 spacing error there.
+set pin_margin 2.0
+set side_low   [expr {$spine_low + $pin_margin}]
+set side_high  [expr {$spine_high - $pin_margin}]
+set north_mid  [expr {($north_low + $north_high) / 2}]
+set_io_pin_constraint -region "left:$side_low-$side_high" \
   -pin_names [port_names {fetch_* redirect_* pred_*}]
 set_io_pin_constraint -region "bottom:$south_low-$south_high" \
   -pin_names [port_names {resolve_*}]
-set_io_pin_constraint -region "right:$spine_low-$spine_high" \
+set_io_pin_constraint -region "right:$side_low-$side_high" \
   -pin_names [port_names {ring_in_* ring_out_* scan_in* scan_out* test_mode scan_en}]
-set_io_pin_constraint -region "top:$north_low-$north_high" \
-  -pin_names [port_names {clk ring_clk rst_n ring_rst_n}]
+set_io_pin_constraint -region "top:$north_low-[expr {$north_mid - 0.5}]" \
+  -pin_names [port_names {clk rst_n}]
+set_io_pin_constraint -region "top:[expr {$north_mid + 0.5}]-$north_high" \
+  -pin_names [port_names {ring_clk ring_rst_n}]
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 1 -min_distance_in_tracks
 
 # ============================================================================

@@ -87,7 +87,6 @@ set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root      BUFx12f_ASAP7_75t_L
 set bank_tree_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire      250
-set leaf_skew       30
 set hold_margin     15
 set setup_margin    10
 
@@ -95,7 +94,10 @@ set setup_margin    10
 # registers 90 to 250 ps behind the top's, repair_timing ran 25 minutes
 # without finishing its first step. The balanced tree leaves it less to do.
 set setup_repair 1
-set max_slew        320
+
+# Data slew limit of repair. At the cells' own 320 ps, sign-off read 322.6
+# ps at eight pins of run 41 at FF.
+set max_slew        300
 
 # Global route, spare capacity by layer
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
@@ -171,164 +173,23 @@ proc corner_reports {line} {
 }
 
 # ============================================================================
-# Clock tree tuning
+# Clock gates
 # ============================================================================
 
-# Mean latency at the slow corner of a clock's registers, and of the named
-# clock pins among them
-proc clock_means {clock members} {
-  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
-  set all  {}
-  set some {}
-  dict for {pin corners} $pins {
-    set time [sta::time_sta_ui [dict get $corners slow]]
-    lappend all $time
-    if {[get_full_name $pin] in $members} {
-      lappend some $time
-    }
-  }
-  if {![llength $some]} {
-    utl::error FLW 64 "none of the [llength $members] clock pins is a register of $clock"
-  }
-  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
-    [expr {[tcl::mathop::+ {*}$some] / [llength $some]}]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Leaf buffers of the tree whose sinks all lie south of the given line
-proc leaves_below {y_limit} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set below 1
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {![$iterm isOutputSignal] && $y >= $y_limit} {
-        set below 0
-      }
-    }
-    if {$below} {
-      lappend leaves $inst
-    }
-  }
-  return $leaves
-}
-
-# Hang leaf buffers on a new branch buffer at the given place, fed from
-# the net on their way to the root that brings their registers nearest the
-# mean latency of the clock
-# Register clock pins below a tree buffer or clock gate, through further
-# buffers and gates
-proc clock_sinks_below {inst} {
-  set sinks {}
-  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set load [$iterm getInst]
-    set master [[$load getMaster] getName]
-    if {[string match ICG* $master] || [is_clock_buffer $load]} {
-      lappend sinks {*}[clock_sinks_below $load]
-    } elseif {![[$load getMaster] isBlock]} {
-      lappend sinks [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $sinks
-}
-
-proc is_clock_buffer {inst} {
-  return [expr {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"
-    && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"}]
-}
-
-# Clock gates whose registers lie more than limit_ps behind the mean
-proc late_gates {clock limit_ps} {
-  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
-  set times {}
-  set all {}
-  dict for {pin corners} $pins {
-    set time [sta::time_sta_ui [dict get $corners slow]]
-    dict set times [get_full_name $pin] $time
-    lappend all $time
-  }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set late {}
+# Output nets of the clock gates
+proc gated_clock_nets {} {
+  set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set sum 0
-    set count 0
-    foreach sink [clock_sinks_below $inst] {
-      if {[dict exists $times $sink]} {
-        set sum [expr {$sum + [dict get $times $sink]}]
-        incr count
-      }
-    }
-    if {$count && $sum / $count > $mean + $limit_ps} {
-      lappend late $inst
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
     }
   }
-  return $late
-}
-
-proc hang_on_branch {clock leaves name x y {pin A}} {
-  global clock_root
-  set block [ord::get_db_block]
-  set members {}
-  foreach leaf $leaves {
-    lappend members {*}[clock_sinks_below $leaf]
+  if {![llength $nets]} {
+    utl::error FLW 93 "no clock gate output net found"
   }
-  lassign [clock_means $clock $members] mean group
-  utl::info FLW 65 [format "%d leaves, %d registers at %.1f ps against a mean of %.1f" \
-    [llength $leaves] [llength $members] $group $mean]
-
-  # Taps, from the first leaf's net up to the clock port
-  set taps {}
-  set net [[[lindex $leaves 0] findITerm $pin] getNet]
-  while {$net ne "NULL"} {
-    lappend taps $net
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
-  }
-
-  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root] $name]
-  $branch setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block ${name}_net]
-  $branch_net setSigType CLOCK
-  [$branch findITerm Y] connect $branch_net
-  foreach leaf $leaves {
-    set input [$leaf findITerm $pin]
-    $input disconnect
-    $input connect $branch_net
-  }
-
-  set best ""
-  foreach net $taps {
-    set input [$branch findITerm A]
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    lassign [clock_means $clock $members] mean group
-    if {$best eq "" || abs($group - $mean) < $best_offset} {
-      set best $net
-      set best_offset [expr {abs($group - $mean)}]
-    }
-  }
-  set input [$branch findITerm A]
-  $input disconnect
-  $input connect $best
-  estimate_parasitics -placement
-  lassign [clock_means $clock $members] mean group
-  utl::info FLW 66 [format "branch %s on %s: registers at %.1f ps against a mean of %.1f" \
-    $name [$best getName] $group $mean]
+  return $nets
 }
 
 # ============================================================================
@@ -518,65 +379,4 @@ proc bank_pin_arrival {detached} {
     set sum [expr {$sum + $arrival}]
   }
   return [expr {$sum / [llength $detached]}]
-}
-
-# Leaf buffers that drive registers only come out ahead of the registers
-# behind clock gates, which are most of them. Each leaf whose registers lie
-# more than the limit ahead of the mean takes a buffer at its input, in up
-# to three rounds.
-proc level_register_leaves {clock limit_ps} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set sinks {}
-    set registers_only 1
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {![string match *DFF* $master] && ![string match SDF* $master]} {
-        set registers_only 0
-      }
-      lappend sinks [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    if {$registers_only && [llength $sinks]} {
-      dict set leaves $inst $sinks
-    }
-  }
-  if {![dict size $leaves]} {
-    utl::error FLW 73 "no leaf buffer of $clock drives registers only"
-  }
-
-  set count 0
-  for {set round 0} {$round <= 3} {incr round} {
-    set times {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-      dict set times [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners slow]]
-    }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
-    set early {}
-    set sum 0.0
-    set number 0
-    dict for {leaf sinks} $leaves {
-      set group {}
-      foreach sink $sinks {
-        if {[dict exists $times $sink]} {
-          lappend group [dict get $times $sink]
-        }
-      }
-      if {![llength $group]} continue
-      set sum [expr {$sum + [tcl::mathop::+ {*}$group]}]
-      incr number [llength $group]
-      if {[tcl::mathop::+ {*}$group] / [llength $group] < $mean - $limit_ps} {
-        lappend early $leaf
-      }
-    }
-    if {![llength $early] || $round == 3} break
-    foreach leaf $early {
-      delay_clock_input [$leaf findITerm A] register_leaf_delay_$count
-      incr count
-    }
-    estimate_parasitics -placement
-  }
-  utl::info FLW 74 [format "%d leaves with %d registers at %.1f ps, all registers %.1f ps, %d delay buffers" \
-    [dict size $leaves] $number [expr {$sum / $number}] $mean $count]
 }
