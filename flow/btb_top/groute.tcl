@@ -40,6 +40,10 @@ estimate_parasitics -global_routing
 if {$setup_repair} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 }
+# Hold repair on placement parasitics. On global-route parasitics each hold
+# buffer re-routed its nets at once, and one pass over 269 endpoints, none
+# of them more than 5 ps short, had not ended after 40 minutes (run 46).
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
