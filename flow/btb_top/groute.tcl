@@ -43,9 +43,11 @@ if {$setup_repair} {
 # Hold repair on placement parasitics. On global-route parasitics each hold
 # buffer re-routed its nets at once, and one pass over 269 endpoints, none
 # of them more than 5 ps short, had not ended after 40 minutes (run 46).
+# The incremental route starts first, so that it learns the new buffers'
+# nets: started after them, legalization crashed in the router (run 47).
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
