@@ -20,7 +20,7 @@ as open.
 ==========
 
 The next table holds every finding. Rows R1 to R9 come from the first review
-of the plan, rows S1 to S3 from a second reading, and rows F1 to F15 were found
+of the plan, rows S1 to S3 from a second reading, and rows F1 to F18 were found
 while the specification was written and in the runs that followed.
 
 ==== ============================================ ======== ============================================== ==============================================
@@ -96,8 +96,8 @@ F10  flops start at random values in gate-level   low      the bench turns the d
      cycle, before any reset
 F11  with the banks on the tree builder's macro   high     the bank clock pins get a balanced tree of     top clock tree runs 34 and 39: bank
      tree, their pins ranged 284 to 760 ps and             their own from the port, delayed to the top's  registers within 6 ps of the top's mean;
-     hold repair ran out of buffers                        mean (spec 9.3); late gates get a branch of    open: the top's own registers spread from
-                                                           their own; no latency balancing by the tool    240 to 610 ps, port skew 219.7 ps (run 41)
+     hold repair ran out of buffers                        mean (spec 9.3); the top's own registers on    top clock tree run 45 (F17)
+                                                           the tool's tree with its own balancing
 F12  the bank's tree balances its four ungated    low      none yet; a chain of 17 buffers costs about    open: targets check (idle power)
      synchronizer flops against the gated tree             131 uW a bank in both runs
      with delay buffers
@@ -116,6 +116,21 @@ F15  the loop's steering in the top followed the  high     the loop's part of th
      the whole record and a decoder, ten gate              from the top's L0' lookup PC, target banks
      levels and 1,040 ps of a 1,111 ps cycle               decoded before the merge (spec 4.3)
      (run 35)
+F16  the bank's timing views were written with    high     the view's session reads back the SPEF that    flat timing agrees with the top's run on the
+     no wire parasitics (extraction not read               it extracts, and stops if a driver other than  views within 8 ps (run 41, -228.7 against
+     back), so they read the prd_* outputs 130             a spare gate has none                          -221.1 ps); the check stops a view session
+     ps early and the internal clock latency 75                                                           without the read (runs/top_views_tree.rst)
+     ps short; the top read run 41 at -96.4 ps
+     where flat timing read -228.7 ps
+F17  placement repair buffered 56 clock gate      medium   the gate outputs are dont_touch from           top clock tree run 45: no buffer between a
+     outputs as data nets under ideal clocks,              placement to the tree stage (spec 9.3)         gate and its tree
+     and their registers came out six tree
+     levels deep (574 ps against a mean of 461
+     ps, run 41)
+F18  the issue's free term waits for the banks'   high     none yet; the top would register the OR of     open: top clock tree run 45 (-72.1 ps on
+     upd_urgent, which a bank drives 424 ps                the eight urgent bits, so that a stall         the loop through upd_urgent)
+     after its clock pin, so the loop runs from            follows one cycle later
+     upd_urgent through the steering
 ==== ============================================ ======== ============================================== ==============================================
 
 3 Raised and not changed

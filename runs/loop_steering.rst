@@ -171,8 +171,9 @@ bank's view (-228.7 ps against -96.4 ps at SS): in the flat session the bank's
 prd_taken register is clocked 287 ps behind its pin and its output path
 takes 198 ps, where the view's arc gives 341 ps for both. The budgets
 check finds every copy's prd_* outputs 158 to 204 ps later than their
-0.80 T budget. Which side is wrong, the view or the flat session, has not
-been found yet.
+0.80 T budget. Which side is wrong, the view or the flat session, was not
+found in these runs; it was the view, written without wire parasitics
+(top_views_tree.rst).
 
 The sign-off's LVS found the south banks below the die in the GDS. The DEF
 reader had found no LEF macro for the bank, took the mirrored banks for

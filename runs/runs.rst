@@ -55,13 +55,21 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 39   top      4c55a1b  CTS       -105.9    -10,828     13.5   --       --    not read     loop_steering.rst
 40   top      4c55a1b  groute    -20.3     -75         13.9   0        --    not read     loop_steering.rst
 41   top      4c55a1b  route     -96.4     -3,895      -20.7  --       2     137,957 um2  loop_steering.rst
+42   top      trial    CTS       -319.4    -87,828     --     --       --    not read     top_views_tree.rst
+43   top      trial    CTS       -274.7    -85,922     --     --       --    not read     top_views_tree.rst
+44   top      4384d75  placement -95.7     -7,977      --     --       --    137,286 um2  top_views_tree.rst
+45   top      4384d75  CTS       -102.0    -6,851      12.7   --       --    137,824 um2  top_views_tree.rst
+46   top      4384d75  groute    stopped   --          --     --       --    --           top_views_tree.rst
+47   top      e4957e0  groute    stopped   --          --     --       --    --           top_views_tree.rst
+48   top      b8c6e87  groute    -23.8     -124        -4.9   0        --    137,836 um2  top_views_tree.rst
+49   top      b8c6e87  route     -70.1     -3,671      -11.1  --       0     137,836 um2  top_views_tree.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
 route comes before the clock tree; run 11 lists the best of three CUGR
 trials. From run 15 on, hold is the worst of both corners, and the area is
 the flow's design area with the macros (the bank's SRAMs, the top's
-banks). Runs 17, 18, 23 and 41 read parasitics extracted from the routed layout,
+banks). Runs 17, 18, 23, 41 and 49 read parasitics extracted from the routed layout,
 the others estimates, and run 27 its own extraction of the routed bank.
 Runs 28 to 31 read a bank view whose output arcs were void, so their
 figures leave out every path from a bank (loop_l1_tags.rst). Placed figures
@@ -69,5 +77,13 @@ use ideal clocks, under which a path from one bank to another reads about
 200 ps better than with the tree (review F14). Run 39's setup figure comes
 from a session with the slow corner alone; the flow's own report, with both
 corners loaded, read -165.3 ps. The pictures
-btb_bank_place.png and btb_top_place.png are of runs 24 and 38,
-btb_bank_route.png of run 27 and btb_top_route.png of run 41.
+btb_bank_place.png and btb_top_place.png are of runs 24 and 44,
+btb_bank_route.png of run 27 and btb_top_route.png of run 49.
+
+Up to run 41 the top read bank views written without wire parasitics,
+which put the bank's outputs about 130 ps early and its internal clock
+latency about 75 ps short (review F16); from run 42 on the views carry the
+extracted parasitics. Runs 42 and 43 are tree trials on run 38's placement
+before repair, and their figures are from before repair. Runs 45, 48 and
+49 give the slow corner alone; the flow's two-corner reports read -102.5
+ps, -24.6 ps and -70.1 ps.

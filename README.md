@@ -10,15 +10,17 @@ clock reaches every bank.
 
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
-The picture shows the top as routed in run 41. The design is not signed
+The picture shows the top as routed in run 49. The design is not signed
 off. Both levels of the current RTL are routed and streamed to GDS and have
-had a full sign-off run, the top's stopped in its DRC, which would have
-taken about four hours. The bank's run fails only on setup at SS (-85.3
-ps). The top's fails on setup (-96.4 ps at SS), hold (-20.7 ps at FF), port
-skew, clock and data slew and one router short, and on LVS of a first GDS
-that put the south banks below the die; the mended GDS passes LVS. Each
-miss is listed in `signoff/pending`. Flat timing and the bank budgets fail
-(runs/loop_steering.rst).
+had a full sign-off run. The bank's (run 27) fails only on setup at SS
+(-85.3 ps). The top's (run 49) fails on setup (-86.1 ps at SS, the taken
+bits into the far banks), hold (-11.1 ps at FF on a scan shift path), port
+skew (68.5 ps against 55.6 ps) and data slew at two pins; its DRC and LVS
+pass. Until run 41 the top read bank timing views written without wire
+parasitics, which hid about 130 ps at the bank outputs (review F16); with
+true views the top's run and flat timing agree within 40 ps. Each miss is
+listed in `signoff/pending`. Flat timing and the bank budgets fail
+(runs/top_views_tree.rst).
 
 ## Targets and results
 
@@ -38,19 +40,19 @@ so every figure that includes it is an estimate.
 | bank hold WNS, routed | 0 ps | +10.0 ps, worst of all corners and modes (signoff, run 27) | met |
 | bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass, 0 antenna violations (run 27) | met |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
-| top setup WNS | 0 ps (bar -56 ps placed) | -96.4 ps routed at SS, a bank's prd_taken into the top's lkp_tag1 register, 148 endpoints (signoff, run 41); the loop -1.3 ps; -21.5 ps placed with ideal clocks (run 38) | open |
-| top hold WNS | 0 ps | -20.7 ps at FF, 40 endpoints, -5.3 ps at TT (signoff, run 41) | open |
-| top DRC, LVS | clean | 2 router violations (run 41); LVS failed on run 41's first GDS, whose south banks lay below the die, and passes on the mended one (commit `02571aa`, `signoff --only lvs`); DRC stopped after 24 of 496 windows | open |
+| top setup WNS | 0 ps (bar -56 ps placed) | -86.1 ps routed at SS, fetch_taken[26] across the spine into u_bank4, 178 endpoints; the loop -66.1 ps (signoff, run 49); -23.8 ps at global route (run 48) | open |
+| top hold WNS | 0 ps | -11.1 ps at FF on a scan shift path in the resolution queue, 48 endpoints; +20.5 ps at SS (signoff, run 49) | open |
+| top DRC, LVS | clean | 0 router violations, DRC passes (354 of 1,770 windows, 207,185 markers in the 15 rules that stock blocks break too) and LVS passes (signoff, run 49) | met |
 | bank utilization | 54% | 54.2% routed, 3,411 um2 of cells and 5,618 um2 of SRAM in a 16,660 um2 core (signoff, run 27) | met |
-| top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 41, `make targets`) | met |
-| SLVT share | 28% | bank 26.00% (run 27), top 14.00% (run 41), routed (`make targets`) | met |
-| idle over full-load standard-cell power | 15% | 14.14%, 5.06 mW over 35.8 mW (`make targets`, routed bank run 27 and top run 41, typical corner) | met |
-| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 27); top 1.25% VDD, 1.25% VSS (signoff ir, run 41); summed 1.70% (`make targets`) | met |
+| top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 49, `make targets`) | met |
+| SLVT share | 28% | bank 26.00% (run 27), top 17.97% (run 49), routed (`make targets`) | met |
+| idle over full-load standard-cell power | 15% | 13.46%, 4.72 mW over 35.1 mW (`make targets`, routed bank run 27 and top run 49, typical corner) | met |
+| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 27); top 1.25% VDD, 1.25% VSS (signoff, run 49); summed 1.69% (`make targets`) | met |
 | no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`); both resets at time zero leave one (review F7) | met, one listed miss |
-| scan chains shift | every chain | bank: six chains of 42 to 463 flops (run 27); top: six chains of 54 to 529 flops and the 48 bank chains in place (run 41, `make scan-sim LEVEL=btb_top`) | met |
-| flat timing, eight contexts | no negative slack | setup -228.7 ps at SS (837 endpoints), hold -26.9 ps at SS and -63.2 ps at FF (run 41 with bank run 27, `make flat-timing`) | open |
+| scan chains shift | every chain | bank: six chains of 42 to 463 flops (run 27); top: five chains of 529 flops and one of 54, and the 48 bank chains in place (run 49, `make scan-sim LEVEL=btb_top`) | met |
+| flat timing, eight contexts | no negative slack | setup -125.5 ps at SS (747 endpoints, fetch_taken into u_bank4's prd_set1), hold -11.1 ps at FF (48) (run 49 with bank run 27, `make flat-timing`) | open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
-| mutants caught | 85%, control 70% | bank 96.7% / 95% (signoff, run 27), top 93.3% / 90% (8494e73) | met |
+| mutants caught | 85%, control 70% | bank 96.7% / 95% (signoff, run 27), top 93.3% / 90% (signoff, run 49) | met |
 
 ## Closed and open
 
@@ -59,20 +61,22 @@ levels, with the lookup PC and tags sent to the banks one cycle after the
 address, and the loop's steering in a module of its own that takes the
 blocks' banks from the top's lookup PC; the self-checking bench with its
 reference model; synthesis, placement, clock tree, routing and GDS of both
-levels; the bank's full sign-off (run 27) and the top's (run 41, stopped in
-DRC); the four-state run, scan shift simulation of every chain at both
-levels, flat timing and bank budgets on the routed levels; CI with mutants
-and coverage.
+levels; the full sign-off of the bank (run 27) and of the top (run 49);
+bank timing views with the extracted parasitics read back; the four-state
+run, scan shift simulation of every chain at both levels, flat timing and
+bank budgets on the routed levels; CI with mutants and coverage. A rebuild
+of the bank from a clean clone (commit 8df62e2) gave the same netlist, DEF,
+reports and GDS geometry as run 27.
 
-Open: the top's clock tree, whose registers spread from 240 to 610 ps,
-which fails port skew and half-loop paths into the top's lookup registers
-and brought some 5,000 hold buffers; the bank's taken-bit path (-85.3 ps);
-the taken bits across the top (-30.3 ps routed); a difference of about
-130 ps between the bank's timing view and flat timing at the bank's
-prd_* outputs, which fails flat timing and the budgets; the top's DRC
-(not finished), LVS of the mended GDS and two router violations; the late
-change. The RTL is not frozen while the taken-bit path and the flat
-timing difference may still call for a change.
+Open: the taken bits into the far banks (-86.1 ps at the top, -85.3 ps
+inside the bank on the same path); the loop from a bank's upd_urgent
+through the issue's free term (-66.1 ps, review F18); port skew at the
+top (68.5 ps against 55.6 ps; after the tree of run 45 the top's registers
+lay between 469 and 598 ps); hold at FF on scan shift paths (-11.1 ps) and slew at
+two pins, both for a repair stage on the routed top, which the flow does
+not have yet; the bank budgets; the late change. The RTL is not frozen:
+the taken-bit path and the loop through upd_urgent may still call for a
+change.
 
 ## Using it
 
