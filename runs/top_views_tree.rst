@@ -187,6 +187,20 @@ others       PASS    design, bench, coverage, mutants, equiv, rtl, gatesim,
                      macros, parasitics, corners, sdc, constrained, exceptions
 ============ ======= ==========================================================
 
+The check levels failed in that run: the bank's sign-off of run 27 had
+run before the top's RTL change of commit db7bf06, which its bench reads,
+and before its port budgets were mended (commit ec0d5f3). The bank's full
+sign-off, run again on the current RTL (signoff run signoff/btb_bank.toml
+-j 5 --record), is open on its setup at SS alone (-85.3 ps, 117
+endpoints), with mutants at 96.7% and 95%. The top's run was repeated with
+--record, since the check record wants its figures in runs/signoff.csv.
+It gave the same figures, with slack, clocks and electrical open under
+their pending rows, and levels failed again: the bank's run was still
+going when the top's began. levels run alone afterwards (signoff run
+signoff/btb_top.toml --only levels) reads the bank's run as open, which
+leaves the top open, so every check of the top either passes or is open
+under a listed row.
+
 The DRC of run 41's GDS, run on its own before (354 of the die's 1,770
 windows, 94 minutes at six cores), passes: its 209,723 markers lie in the
 15 rules that stock blocks break too.

@@ -12,15 +12,16 @@ clock reaches every bank.
 
 The picture shows the top as routed in run 49. The design is not signed
 off. Both levels of the current RTL are routed and streamed to GDS and have
-had a full sign-off run. The bank's (run 27) fails only on setup at SS
-(-85.3 ps). The top's (run 49) fails on setup (-86.1 ps at SS, the taken
-bits into the far banks), hold (-11.1 ps at FF on a scan shift path), port
-skew (68.5 ps against 55.6 ps) and data slew at two pins; its DRC and LVS
-pass. Until run 41 the top read bank timing views written without wire
-parasitics, which hid about 130 ps at the bank outputs (review F16); with
-true views the top's run and flat timing agree within 40 ps. Each miss is
-listed in `signoff/pending`. Flat timing and the bank budgets fail
-(runs/top_views_tree.rst).
+had a full sign-off run, and each is open only on items listed in
+`signoff/pending` (the top's levels check was run again on its own, since
+the bank's run was still going when the top's read it). The bank (run 27, run again on the current RTL and
+configuration) misses setup at SS by 85.3 ps. The top (run 49) misses setup
+by 86.1 ps at SS (the taken bits into the far banks), hold by 11.1 ps at FF
+(a scan shift path), port skew (68.5 ps against 55.6 ps) and data slew at
+two pins; its DRC and LVS pass. Until run 41 the top read bank timing views
+written without wire parasitics, which hid about 130 ps at the bank outputs
+(review F16); with true views the top's run and flat timing agree within 40
+ps. Flat timing and the bank budgets fail (runs/top_views_tree.rst).
 
 ## Targets and results
 
