@@ -216,8 +216,7 @@ The budgets (make budgets, doc/bank_budgets.rst) fail on fetch_taken at
 the far banks (up to 83.2 ps), lkp_sel and lkp_set* (up to 121.2 ps),
 upd_ready and upd_urgent (161.5 to 333.9 ps) and prd_* (14.0 to 79.2 ps).
 u_bank0's prd_block reads a required time of exactly 0 ps there, a margin
-of -659.0 ps, which no path in the flat session shows; the cause is not
-found yet.
+of -659.0 ps; the cause is not found yet.
 
 Scan shift simulation of the top (make scan-sim LEVEL=btb_top) passes: 54
 ports, 1,122 shifts. Targets (make targets) pass: SLVT 26.00% in the bank
