@@ -151,7 +151,8 @@ taken in this order.
 1. Before the first redirect after a core reset, and until the post-reset sweep
    has ended, no lookup issues.
 2. In the cycle after a redirect transfer, the redirect's lookup issues.
-3. Otherwise, while any bank raises upd_urgent, no lookup issues.
+3. Otherwise, if any bank raised upd_urgent in the previous cycle and this
+   rule did not hold issue in the previous cycle, no lookup issues.
 4. Otherwise, with no free credit (Section 3.5), no lookup issues.
 5. Otherwise, a taken prediction found in L0' of this cycle issues its target.
 6. Otherwise, a target that was found earlier and could not issue issues now.
@@ -312,9 +313,11 @@ predict the new region's upper bits until a taken resolution rewrites them
 
 Lookups win a bank's SRAM port. An update engine uses the port in cycles in
 which its bank is not selected by a lookup. When one of its accesses has waited
-eight cycles it raises upd_urgent, and the top issues no lookup in that cycle,
-so the access takes place. A flush lookup still issues, so redirects in
-consecutive cycles can hold the access longer. A bank with CTRL bit 1 clear takes updates and
+eight cycles it raises upd_urgent. The top registers the OR of the eight
+bits and issues no lookup in the next cycle, so the access takes place after
+at most nine cycles. The top never holds issue in two consecutive cycles. A
+flush lookup still issues in the cycle of a hold, so redirects in consecutive
+cycles can keep the access waiting longer. A bank with CTRL bit 1 clear takes updates and
 drops them. A top with CTRL bit 1 clear takes resolutions and drops them as they
 enter the queue. Resolutions already queued are still sent.
 
@@ -326,7 +329,7 @@ The next table gives the outcome wherever requests meet on one resource.
 =============================================== ==============================================================
 requests                                        outcome
 =============================================== ==============================================================
-lookup and update on a bank's SRAM port         the lookup wins; the update waits, at most eight cycles
+lookup and update on a bank's SRAM port         the lookup wins; the update waits, at most nine cycles
 two updates to one set                          applied in resolution order, each reading the other's result
 lookup between an update's read and its write   the lookup sees the row before the write
 pseudo-LRU from a lookup and an allocation      both are applied, the allocation last
@@ -339,7 +342,7 @@ ring access to a core register in core reset    the ring side completes; the cor
 
 A resolution's update is written within 32 cycles of its transfer when the
 queue ahead of it is empty and its bank has no other update waiting. The bank
-alone can take 19 of them: eight blocked cycles for the read, eight for the
+alone can take 21 of them: nine blocked cycles for the read, nine for the
 write, and three for the engine. A lookup
 issued after that sees it.
 

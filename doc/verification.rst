@@ -268,7 +268,8 @@ redirect_ready high after rst_n rises      10 cycles  synchronizer, distribution
                                                       registered output, with margin
 held redirect issued after rst_n rises     300 cycles 256 sweep rows with margin
 possible urgent hold                       6 cycles   a bank selected in 6 consecutive cycles ending
-                                                      within the 3 before, since an access waits 8
+                                                      within the 4 before, since an access waits 8
+                                                      and the top holds one cycle after upd_urgent
 ring bytes unchecked around a ring reset   14 cycles  ten nodes and the synchronizer
 CTRL after a ring or core reset settles    150, 250   ns, no stated bound
 ========================================== ========== =================================================
@@ -286,7 +287,7 @@ The bench takes the readings below where the specification is not explicit.
   counter next changes. With a bank's predict enable clear, its counter may or
   may not count. Both are accepted.
 * A redirect in every cycle on one bank keeps its update engine from the SRAM
-  longer than eight cycles, since rule 2 precedes the urgent hold.
+  longer than nine cycles, since rule 2 precedes the urgent hold.
 
 7 Not checked
 =============

@@ -159,6 +159,7 @@ module btb_issue
   // -------------------------------------------------------------------------
 
   logic [2:0] credits;
+  logic       urgent_hold;
   logic       valid1;
   logic       valid2;
   logic       valid3;
@@ -166,13 +167,25 @@ module btb_issue
 
   assign flush_go         = flush & ~sweeping;
   assign taken_found      = taken & valid3;
-  assign free             = ~flush_go & ~(|urgent) & (credits != 3'd0);
+  assign free             = ~flush_go & ~urgent_hold & (credits != 3'd0);
   assign taken_go         = taken_found & free;
   assign held_go          = held & free;
   assign sequential_early = started & ~held & free;
   assign sequential_go    = sequential_early & ~taken_found;
   assign issue            = flush_go | taken_go | held_go | sequential_go;
   assign hold_target      = taken_found & ~taken_go;
+
+  // A bank's upd_urgent leaves a register on the far side of the spine, so
+  // the top registers the OR of the eight bits and holds issue in the next
+  // cycle. That cycle frees every bank's port. A bank still urgent in it
+  // (its port was taken by a flush lookup) holds issue again one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      urgent_hold <= 1'b0;
+    end else begin
+      urgent_hold <= (|urgent) & ~urgent_hold;
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Candidates
@@ -235,32 +248,32 @@ module btb_issue
     .lkp_set1        (lkp_set1)
   );
 
-  // Next sequential lookup, two blocks on
+  // Next sequential lookup, two blocks on. The register keeps the issued
+  // block, and the increment follows it in the next cycle, off the loop.
+  logic [45:6] sequential_from;
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      sequential_base <= {next_pc[45:7] + 1'b1, next_pc[6]};
+      sequential_from <= next_pc[45:6];
     end
   end
+
+  assign sequential_base = {sequential_from[45:7] + 1'b1, sequential_from[6]};
 
   // -------------------------------------------------------------------------
   // Lookup PC and tags in L1
   // -------------------------------------------------------------------------
 
   // The banks compare tags only after the SRAM read, so the PC and tags
-  // follow the address by one cycle from the lookup registers. A far
-  // target's region read and the tag fold then stay off the loop.
-  logic [TAG_W-1:0] tag0;
-  logic [TAG_W-1:0] tag1;
-
+  // follow the address by one cycle. The tags are formed in L1 from the
+  // lookup register, so the tag increment and fold stay off the loop.
   always_ff @(posedge clk) begin
     fetch_pc <= next_pc;
-    tag0     <= fold_tag(next_pc[45:17]);
-    tag1     <= next_tag(next_pc[45:6]);
   end
 
   assign lkp_pc   = fetch_pc;
-  assign lkp_tag0 = tag0;
-  assign lkp_tag1 = tag1;
+  assign lkp_tag0 = fold_tag(fetch_pc[45:17]);
+  assign lkp_tag1 = next_tag(fetch_pc[45:6]);
 
   // -------------------------------------------------------------------------
   // Lookup pipeline and squash

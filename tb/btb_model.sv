@@ -981,7 +981,7 @@ package btb_model_pkg;
     endfunction
 
     function bit urgent_possible(longint u);
-      for (longint v = u - 3; v < u; v++)
+      for (longint v = u - 4; v < u; v++)
         if (run_max.exists(v) && run_max[v] >= URGENT_RUN) return 1;
       return 0;
     endfunction
