@@ -43,6 +43,7 @@
     "top": "btb_tb",
     "files": [
       "rtl/btb_issue.sv",
+      "rtl/btb_lookup_tags.sv",
       "rtl/btb_record_queue.sv",
       "rtl/btb_region_table.sv",
       "rtl/btb_reset_sync.sv",

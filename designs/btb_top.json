@@ -8,6 +8,7 @@
     "rtl/btb_bank_select.sv",
     "rtl/btb_clock_gate.sv",
     "rtl/btb_issue.sv",
+    "rtl/btb_lookup_tags.sv",
     "rtl/btb_plru.sv",
     "rtl/btb_record_queue.sv",
     "rtl/btb_region_table.sv",

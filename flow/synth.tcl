@@ -35,8 +35,9 @@ hierarchy -check -top $design
 
 # The bank's taken-bit pick and the top's loop steering are mapped on their
 # own. Flat, their cones start at arrival zero like every other, and the
-# mapper trades their depth for area.
-setattr -mod -set keep_hierarchy 1 btb_bank_pick* btb_steer*
+# mapper trades their depth for area. The lookup tags keep their own
+# register, which a flat netlist merges with the lookup PC.
+setattr -mod -set keep_hierarchy 1 btb_bank_pick* btb_steer* btb_lookup_tags*
 
 # Coarse synthesis, flat below the top
 synth -top $design -flatten -noabc -run :fine

@@ -58,12 +58,6 @@ module btb_issue
     next_set = base[16:9] + {7'd0, &base[8:6]};
   endfunction
 
-  function automatic logic [TAG_W-1:0] next_tag(input logic [45:6] base);
-    logic [45:17] upper;
-    upper    = base[45:17] + {28'd0, &base[16:6]};
-    next_tag = fold_tag(upper);
-  endfunction
-
   function automatic logic [BANKS-1:0][1:0] steer(input logic [2:0] bank);
     steer              = '0;
     steer[bank]        = 2'b01;
@@ -265,15 +259,20 @@ module btb_issue
   // -------------------------------------------------------------------------
 
   // The banks compare tags only after the SRAM read, so the PC and tags
-  // follow the address by one cycle. The tags are formed in L1 from the
-  // lookup register, so the tag increment and fold stay off the loop.
+  // follow the address by one cycle. The tags are formed in L1 from a
+  // register of their own, so the tag increment and fold stay off the loop.
   always_ff @(posedge clk) begin
     fetch_pc <= next_pc;
   end
 
-  assign lkp_pc   = fetch_pc;
-  assign lkp_tag0 = fold_tag(fetch_pc[45:17]);
-  assign lkp_tag1 = next_tag(fetch_pc[45:6]);
+  assign lkp_pc = fetch_pc;
+
+  btb_lookup_tags u_tags (
+    .clk     (clk),
+    .next_pc (next_pc[45:6]),
+    .tag0    (lkp_tag0),
+    .tag1    (lkp_tag1)
+  );
 
   // -------------------------------------------------------------------------
   // Lookup pipeline and squash
