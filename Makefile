@@ -24,7 +24,7 @@ BUILD_ROOT  := $(BUILD)
 export FLOW_HOME SIGNOFF_MODE BUILD_ROOT
 
 .PHONY: FORCE ci ci-bank-function ci-top-function ci-layout all bank bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
-        top top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final \
+        top top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-repair top-final \
         report check ci clean-bank clean-top
 
 all: bank top
@@ -134,6 +134,7 @@ top-place:     $(BUILD)/btb_top/4_place.odb
 top-cts:       $(BUILD)/btb_top/5_cts.odb
 top-groute:    $(BUILD)/btb_top/5_1_groute.odb
 top-route:     $(BUILD)/btb_top/5_2_route.odb
+top-repair:    $(BUILD)/btb_top/5_3_repair.odb
 top-final:     $(BUILD)/btb_top/6_final.gds
 
 # The bank is hardened apart and stays a black box here
@@ -157,7 +158,10 @@ $(BUILD)/btb_top/5_1_groute.odb: $(BUILD)/btb_top/5_cts.odb flow/btb_top/groute.
 $(BUILD)/btb_top/5_2_route.odb: $(BUILD)/btb_top/5_1_groute.odb flow/btb_top/route.tcl $(TOP_DEPS)
 	$(call run_stage,$(ROUTER) flow/btb_top/route.tcl)
 
-$(BUILD)/btb_top/6_final.odb: $(BUILD)/btb_top/5_2_route.odb flow/btb_top/finish.tcl $(TOP_DEPS)
+$(BUILD)/btb_top/5_3_repair.odb: $(BUILD)/btb_top/5_2_route.odb flow/btb_top/repair.tcl $(TOP_DEPS)
+	$(call run_stage,$(ROUTER) flow/btb_top/repair.tcl)
+
+$(BUILD)/btb_top/6_final.odb: $(BUILD)/btb_top/5_3_repair.odb flow/btb_top/finish.tcl $(TOP_DEPS)
 	$(call run_stage,$(OPENROAD) flow/btb_top/finish.tcl)
 
 # Stream from the DEF, with the cells' and the bank's layouts. The kit has

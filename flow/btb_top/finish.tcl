@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-load_corners $build_dir/5_2_route.odb
+load_corners $build_dir/5_3_repair.odb
 
 # ============================================================================
 # Fill
