@@ -20,7 +20,7 @@ as open.
 ==========
 
 The next table holds every finding. Rows R1 to R9 come from the first review
-of the plan, rows S1 to S3 from a second reading, and rows F1 to F18 were found
+of the plan, rows S1 to S3 from a second reading, and rows F1 to F19 were found
 while the specification was written and in the runs that followed.
 
 ==== ============================================ ======== ============================================== ==============================================
@@ -102,9 +102,9 @@ F12  the bank's tree balances its four ungated    low      none yet; a chain of 
      synchronizer flops against the gated tree             131 uW a bank in both runs
      with delay buffers
 F13  with a minimum input delay of zero on the    low      the earliest lkp_sel and lkp_set* come from a  bank sign-off run 27: hold met at every
-     lookup address ports, the bank had to pad             top register through the next-lookup mux, so   corner; open: flat timing on a routed top
-     the SRAM address hold alone and failed it             their minimum input delay is 44 ps (spec
-     by 27.7 ps at FF (run 18)                             11.1); flat timing checks the real arrival
+     lookup address ports, the bank had to pad             top register through the next-lookup mux, so   corner; flat timing of run 50: hold met
+     the SRAM address hold alone and failed it             their minimum input delay is 44 ps (spec       on every path across a bank pin (+30.6
+     by 27.7 ps at FF (run 18)                             11.1); flat timing checks the real arrival     ps at FF)
 F14  with ideal clocks at placement, a path       medium   the loop is judged on the clock tree database  top clock tree runs 35 and 39
      from one bank to another gains the spread             with clocks propagated, and the placed figure
      of the bank view's clock sinks (372 ps to a           of a bank-to-bank path is taken as an estimate
@@ -127,10 +127,17 @@ F17  placement repair buffered 56 clock gate      medium   the gate outputs are 
      and their registers came out six tree
      levels deep (574 ps against a mean of 461
      ps, run 41)
-F18  the issue's free term waits for the banks'   high     none yet; the top would register the OR of     open: top clock tree run 45 (-72.1 ps on
-     upd_urgent, which a bank drives 424 ps                the eight urgent bits, so that a stall         the loop through upd_urgent)
-     after its clock pin, so the loop runs from            follows one cycle later
-     upd_urgent through the steering
+F18  the issue's free term waits for the banks'   high     the top registers the OR of the eight urgent   top run 50: no path from upd_urgent in
+     upd_urgent, which a bank drives 424 ps                bits and holds issue in the next cycle, never  the loop; bench, every run (window of the
+     after its clock pin, so the loop runs from            two cycles running, so an update waits at      urgent hold one cycle wider)
+     upd_urgent through the steering (-66.1 ps,            most nine cycles (spec 3.2, 5.3)
+     run 49)
+F19  the lookup tags were registered at the end   high     the tags are formed in L1 (spec 4.1), from a   top run 50 (from the lookup PC register):
+     of L0', behind the next-lookup mux, with              register of their own in a module that         -37.4 ps at global route; placement trial
+     the tag increment on the loop (-42.9 ps,              synthesis keeps apart, so that it is not       run 52 (own register): +40.4 ps on the
+     run 49); the sequential base added behind             merged with the lookup PC port register at     tags; bench, every run
+     the mux as well (-29.6 ps)                            the west edge; the sequential base adds in
+                                                           the next cycle
 ==== ============================================ ======== ============================================== ==============================================
 
 3 Raised and not changed

@@ -63,6 +63,10 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 47   top      e4957e0  groute    stopped   --          --     --       --    --           top_views_tree.rst
 48   top      b8c6e87  groute    -23.8     -124        -4.9   0        --    137,836 um2  top_views_tree.rst
 49   top      b8c6e87  route     -70.1     -3,671      -11.1  --       0     137,836 um2  top_views_tree.rst
+50   top      14c7724  repair    -108.8    -8,650      7.1    0        0     137,647 um2  top_repair_tags.rst
+51   top      trial    repair    -61.9     -3,766      9.5    --       0     137,869 um2  top_repair_tags.rst
+52   top      trial    placement -87.4     -7,254      --     --       --    137,181 um2  top_repair_tags.rst
+53   top      8e356f8  groute    -10.7     -41         -5.0   0        --    137,665 um2  top_repair_tags.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -78,7 +82,7 @@ use ideal clocks, under which a path from one bank to another reads about
 from a session with the slow corner alone; the flow's own report, with both
 corners loaded, read -165.3 ps. The pictures
 btb_bank_place.png and btb_top_place.png are of runs 24 and 44,
-btb_bank_route.png of run 27 and btb_top_route.png of run 49.
+btb_bank_route.png of run 27 and btb_top_route.png of run 50.
 
 Up to run 41 the top read bank views written without wire parasitics,
 which put the bank's outputs about 130 ps early and its internal clock
@@ -87,3 +91,10 @@ extracted parasitics. Runs 42 and 43 are tree trials on run 38's placement
 before repair, and their figures are from before repair. Runs 45, 48 and
 49 give the slow corner alone; the flow's two-corner reports read -102.5
 ps, -24.6 ps and -70.1 ps.
+
+Runs 50 to 53 give the flow's two-corner reports. Run 50 went from
+synthesis through the new repair stage to GDS in one flow run; its
+overflow is that of global route and its DRC count that of the router.
+Run 51 is the repair stage on run 49's routed database, run 52 a placement
+trial of the tag register before its commit, and run 53 the committed
+change, which the record leaves at global route.
