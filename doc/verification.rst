@@ -299,6 +299,12 @@ lookup may issue, or a test enable held low at the gate passes every run. The
 test enable is also 0 throughout functional mode, so only a shift-mode run can
 show it.
 
+Without redirects a bank is selected in at most two consecutive cycles, so
+only a burst of redirects raises upd_urgent in the runs, and the urgent hold
+then falls in the first cycle after the burst. No run holds issue for an
+update later than that, and the bench passes with the urgent window one
+cycle narrower as well.
+
 8 Running
 =========
 
