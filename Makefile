@@ -313,11 +313,13 @@ budgets:
 .PHONY: signoff scan-sim-bank scan-sim-top
 
 SIGNOFF_STEPS := fourstate scan-sim-bank scan-sim-top targets flat-timing budgets
+# Cores for each full signoff run; the top's DRC takes about 45 minutes at 12
+SIGNOFF_JOBS  ?= 8
 
 signoff: $(BUILD)/btb_bank/6_final.gds bank-views $(BUILD)/btb_top/6_final.gds
 	@failed=""; \
-	$(SIGNOFF) signoff/btb_bank.toml -j 4 --out $(CI_OUT)/btb_bank || failed="$$failed btb_bank"; \
-	$(SIGNOFF) signoff/btb_top.toml -j 4 --out $(CI_OUT)/btb_top || failed="$$failed btb_top"; \
+	$(SIGNOFF) signoff/btb_bank.toml -j $(SIGNOFF_JOBS) --out $(CI_OUT)/btb_bank || failed="$$failed btb_bank"; \
+	$(SIGNOFF) signoff/btb_top.toml -j $(SIGNOFF_JOBS) --out $(CI_OUT)/btb_top || failed="$$failed btb_top"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
