@@ -10,6 +10,9 @@
 #   of its threshold voltage.
 # 2 Clock leaves. Registers far from their leaf buffer get one of their
 #   own.
+# 3 Port registers late on the clock. The clock gates of two named groups
+#   of port registers take their SLVT version, which has the same shapes,
+#   so that no wire changes.
 #
 # The repair stage's own re-route leaves a few such pins: it times the nets
 # that it changes on placement estimates (run 54: a BUFx2 driving 166 um at
@@ -138,6 +141,88 @@ foreach net [$block getNets] {
   lappend split_leaves "[$net getName]:[llength $far]>$buffer"
 }
 utl::info FLW 144 "clock leaves split: [llength $split_leaves] $split_leaves"
+
+# ============================================================================
+# 3 Port registers late on the clock
+# ============================================================================
+
+# The sign-off of run 58 found the registers on port paths spread 65.4 ps
+# about their mean at SS against 5% of the period (55.6 ps), 45 of 1,067
+# over: the 44 bits of u_issue.pending_pc, which take redirect_pc and sit
+# behind one clock gate at 524 to 530 ps, and the last register of scan
+# chain 4, which drives scan_out[4], at 532 ps. The clock gate in front of
+# each group becomes SLVT. Tried on run 58's final database with its
+# extracted wires: 18.3 ps earlier for pending_pc and 17.7 ps for the
+# region register at SS; the setup slack of prd_taken into pending_pc went
+# from +21.1 to +2.8 ps and the worst hold slack stayed at +5.9 ps. The
+# buffer after the gate as well would have taken that setup to -1.0 ps.
+set late_port_registers {
+  {u_issue.pending_pc\[*\]_reg}
+  {u_region_table.region\[49\]\[13\]_reg}
+}
+
+# The clock gate in front of a register, through buffers only
+proc clock_gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver $it }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 146 "no clock gate in front of [$inst getName]"
+    }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      return $gate
+    }
+    if {![is_buffer $gate]} {
+      utl::error FLW 146 "[[$gate getMaster] getName] [$gate getName] in front of [$inst getName] is no buffer or clock gate"
+    }
+    set iterm [$gate findITerm [buffer_pin $gate input]]
+  }
+}
+
+proc latest_clock_arrival {insts} {
+  set latest 0
+  foreach inst $insts {
+    set arrival [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+set swapped_gates {}
+foreach pattern $late_port_registers {
+  set group {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend group $inst
+    }
+  }
+  if {![llength $group]} {
+    utl::error FLW 147 "no register matches $pattern"
+  }
+  set before [latest_clock_arrival $group]
+  set gates {}
+  foreach inst $group {
+    set gate [clock_gate_of $inst]
+    if {$gate ni $gates} { lappend gates $gate }
+  }
+  foreach gate $gates {
+    set master [[$gate getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
+    if {![same_shapes $master $faster]} {
+      utl::error FLW 148 "$faster has other shapes than $master"
+    }
+    $gate swapMaster [$db findMaster $faster]
+    lappend swapped_gates "[$gate getName] $master>$faster"
+  }
+  utl::info FLW 145 [format "port registers %s: %d behind %d clock gates, latest clock arrival %.1f ps before and %.1f ps after" \
+    $pattern [llength $group] [llength $gates] $before [latest_clock_arrival $group]]
+}
+utl::info FLW 149 "clock gates made SLVT: $swapped_gates"
 
 # ============================================================================
 # Places and wires
