@@ -138,13 +138,22 @@ cat "${netlists[@]}" | awk '/^[ \t]*[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(\);/ { prin
       grep -q "^module $cell(" "$out_dir/cells.v" || echo "module $cell (); endmodule"
     done > "$out_dir/physical.v"
 
+# Clock gates: every gate cell in the netlists, of any size or threshold
+# voltage, takes the behaviour of scripts/models/ICGx1_ASAP7_75t_R.v under
+# its own name (the top's change stage makes two gates SLVT)
+grep -ohE "^\s*ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " "${netlists[@]}" | tr -d ' \t' | sort -u \
+  | while read -r cell; do
+      sed "s/^module ICGx1_ASAP7_75t_R (/module $cell (/" scripts/models/ICGx1_ASAP7_75t_R.v
+    done > "$out_dir/clock_gates.v"
+[ "$(grep -c '^module ' "$out_dir/clock_gates.v")" -gt 0 ] || fail "no clock gate cell in the netlists"
+
 # ============================================================================
 # Simulation
 # ============================================================================
 
 verilator --binary --timing -j 4 --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
   --Mdir "$out_dir/obj" -I"$out_dir" +define+SCAN_TOP="$level" \
-  scripts/scan_tb.sv "$out_dir/cells.v" "$out_dir/physical.v" scripts/models/ICGx1_ASAP7_75t_R.v \
+  scripts/scan_tb.sv "$out_dir/cells.v" "$out_dir/physical.v" "$out_dir/clock_gates.v" \
   tb/models/fakeram_256x128.sv "${netlists[@]}" > "$out_dir/build.log" 2>&1 \
   || { tail -20 "$out_dir/build.log"; fail "verilator build, see $out_dir/build.log"; }
 
