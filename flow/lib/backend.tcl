@@ -422,13 +422,6 @@ proc destroy_wires {nets} {
 # every net on that pin's cell are then removed as well and the route runs
 # again, up to three times in all. The router's log of each attempt is
 # kept beside the report, where the pin is read from.
-#
-# A route can also end with violations that its own iterations no longer
-# reduce: run 59's bank repair stage kept 57, on M2 between the clock nets
-# of the tree's delay chain and the supply rails at the bank's clock pin,
-# through its last iterations. The wires of every signal net that the
-# report names are then removed and the route runs again, within the same
-# three routes. What is left after the third goes to the caller's count.
 proc detailed_route_changed {report_file} {
   set log_file [file rootname $report_file].log
   for {set attempt 1} {1} {incr attempt} {
@@ -436,16 +429,7 @@ proc detailed_route_changed {report_file} {
     set failed [catch {tee -file $log_file [list detailed_route \
       -output_drc $report_file -drc_report_iter_step 5 -verbose 1]} message]
     if {!$failed} {
-      set violations [route_violations $report_file]
-      if {$violations == 0 || $attempt == 3} {
-        return $attempt
-      }
-      set removed [destroy_wires [report_nets $report_file]]
-      if {$removed == 0} {
-        return $attempt
-      }
-      utl::warn FLW 154 "detailed route $attempt left $violations violations; the wires of the $removed nets named in them removed"
-      continue
+      return $attempt
     }
     if {$message ne "DRT-1231" || $attempt == 3} {
       error $message
@@ -471,27 +455,6 @@ proc detailed_route_changed {report_file} {
     set removed [destroy_wires $nets]
     utl::warn FLW 152 "detailed route $attempt stopped at $pin without access; $removed nets of [$inst getName] re-routed"
   }
-}
-
-# Signal nets named in a detailed router report, which must exist
-proc report_nets {report_file} {
-  if {![file exists $report_file]} {
-    utl::error FLW 71 "no router report $report_file"
-  }
-  set channel [open $report_file]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 153 "$report_file names net $name, which is not found"
-    }
-    if {![$net isSpecial] && $net ni $nets} {
-      lappend nets $net
-    }
-  }
-  return $nets
 }
 
 # Violations in a detailed router report, which must exist
