@@ -79,7 +79,9 @@ while {1} {
   set antennas [check_antennas -report_file $build_dir/reports/5_4_repair_antennas.rpt]
   utl::info FLW 72 "round $round: $added cells added, $resized resized, $moved moved, $rerouted nets re-routed, $drc routing and $antennas antenna violations after $attempts detailed routes"
   if {$drc || $antennas} {
-    utl::error FLW 73 "round $round left $drc routing and $antennas antenna violations"
+    # kept for a look at the violations, under a name no stage reads
+    write_db $build_dir/5_4_repair_failed.odb
+    utl::error FLW 73 "round $round left $drc routing and $antennas antenna violations; database in 5_4_repair_failed.odb"
   }
 
   # Routed timing

@@ -245,7 +245,9 @@ set drc      [route_violations $build_dir/reports/5_4_eco_drc.rpt]
 set antennas [check_antennas -report_file $build_dir/reports/5_4_eco_antennas.rpt]
 utl::info FLW 141 "eco: $drc routing and $antennas antenna violations after $attempts detailed routes"
 if {$drc || $antennas} {
-  utl::error FLW 142 "eco left $drc routing and $antennas antenna violations"
+  # kept for a look at the violations, under a name no stage reads
+  write_db $build_dir/5_4_eco_failed.odb
+  utl::error FLW 142 "eco left $drc routing and $antennas antenna violations; database in 5_4_eco_failed.odb"
 }
 
 check_supplies {VDD VSS}
