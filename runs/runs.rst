@@ -73,6 +73,8 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 57   top      trial    placement stopped   --          --     --       --    --           top_eco.rst
 58   top      88c9c48  eco       -66.4     -3,027      5.9    --       0     137,705 um2  top_eco.rst
 59   bank     trial    groute    -42.6     -2,864      5.0    0        --    9,125 um2    top_eco.rst
+60   top      5003efb  eco       -66.4     -3,026      5.9    --       0     137,705 um2  top_eco.rst
+61   bank     trial    repair    stopped   --          --     --       57    --           top_eco.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -88,7 +90,7 @@ use ideal clocks, under which a path from one bank to another reads about
 from a session with the slow corner alone; the flow's own report, with both
 corners loaded, read -165.3 ps. The pictures
 btb_bank_place.png and btb_top_place.png are of runs 24 and 44,
-btb_bank_route.png of run 27 and btb_top_route.png of run 54.
+btb_bank_route.png of run 27 and btb_top_route.png of run 60.
 
 Up to run 41 the top read bank views written without wire parasitics,
 which put the bank's outputs about 130 ps early and its internal clock
@@ -113,4 +115,8 @@ flow's two-corner reports after the engineering-change stage: run 56 with
 the taken-bit trunks re-wired as well, run 58 with the committed stage.
 Run 57 took run 54's power grid and built wide trunks at placement; it was
 stopped during placement. Run 59 is a bank trial from run 27's power grid
-to global route, with the prediction registers clocked later.
+to global route, with the prediction registers clocked later. Run 60 is
+run 58's repaired database through the change stage with its third step,
+which makes the clock gates of the late port registers SLVT. Run 61 is run
+59's routed bank through the repair stage; it stopped on 57 router
+violations, the count in its row.

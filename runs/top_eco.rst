@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. top_eco.rst : engineering change on the routed top, runs 56 to 59
+.. top_eco.rst : engineering change on the routed top, runs 56 to 61
 .. ===========================================================================
 
 ===================================================
-Engineering change on the routed top, runs 56 to 59
+Engineering change on the routed top, runs 56 to 61
 ===================================================
 
 1 Taken-bit trunks re-wired on the routed top (run 56, trial)
@@ -246,6 +246,117 @@ of hold at FF against -1.5 ps. Its repair stage then stopped in the second
 pass of its detailed route on router error DRT-1231, at
 u_plru.g_node[5].g_used.bits[179]_reg/D, as run 53's top repair stage had.
 The bank's repair stage now routes with the same retry as the top's
-(flow/btb_bank/repair.tcl); with it, run 59's repair stage was started
-again and had not finished when this record was written.
+(flow/btb_bank/repair.tcl). Run 59's repair stage, started again with it,
+went past the router error (two routes), but its detailed route then kept
+57 violations through its last iterations and the stage stopped on them
+(FLW-0073). Section 8 follows that up as run 61.
 
+
+7 Clock gates of the late port registers (run 60)
+=================================================
+
+Run 58's sign-off put 45 of the top's 1,067 port registers more than 5% of
+the period (55.6 ps) from their mean clock arrival at SS: the 44 bits of
+u_issue.pending_pc at 524 to 530 ps, which take redirect_pc and sit behind
+one clock gate, and u_region_table.region[49][13]_reg at 532.0 ps, the last
+register of scan chain 4, which drives scan_out[4]. Both groups lie under
+the tree's delay buffers delaybuf_8_clk and delaybuf_7_clk, and the
+region register under delaybuf_6_clk as well.
+
+Skipping a delay buffer would move a group by 30 to 40 ps, but the setup
+slack of u_bank7/prd_taken into pending_pc was +21.1 ps at SS, so the
+change has to be smaller. A separate session on run 58's final database
+with its extracted wires tried threshold swaps, which keep every shape and
+wire:
+
+=========================================== =============== ===============
+swap                                        pending_pc      prd_taken into
+                                            clock at SS     pending_pc, SS
+=========================================== =============== ===============
+none (run 58)                               --              +21.1 ps
+clock gate _22831_ RVT to SLVT              18.3 ps earlier +2.8 ps
+and the buffer after it, LVT to SLVT        22.1 ps earlier -1.0 ps
+=========================================== =============== ===============
+
+The region register's gate _22771_, RVT to SLVT, moved it 17.7 ps earlier.
+The worst hold slack stayed at +5.9 ps at FF.
+
+The change stage now makes the clock gate in front of each named group
+SLVT (step 3 of flow/btb_top/eco.tcl). It finds the gate by walking from
+each register's clock pin through buffers, stops if it meets anything
+else, and checks that the SLVT cell has the same shapes, so that no wire
+changes. Run 60 is run 58's repaired database through the stage with this
+step (5003efb): the same slew driver and clock leaf as run 58, both gates
+swapped, 4 nets changed, 0 routing and antenna violations, 44 minutes at 8
+threads.
+
+Full sign-off of run 60 (signoff run signoff/btb_top.toml -j 7 --record,
+bank run 27): OPEN on slack and levels only, 27 checks pass.
+
+========================================== ==========================================================
+item                                       run 60
+========================================== ==========================================================
+port skew func SS                          50.0 ps against 55.6 ps, 0 of 1,067 port registers over
+                                           (u_region_table.region[49][13]_reg at 516.1 ps, mean
+                                           466.1 ps); clocks passes
+setup func SS                              -65.9 ps, fetch_taken[26] into u_bank3; 104 of 7,180
+                                           endpoints, -2.991 ns in all
+prd_taken into pending_pc, SS              +2.6 ps (run 58: +21.1 ps)
+setup func TT, FF; shift                   +98.2 ps at TT, +187.7 ps at FF; shift +4,371.8 ps at SS
+hold, every corner and mode                +5.9 ps at FF, +13.9 ps at TT, +17.8 ps at SS (as run 58)
+DRC, LVS, electrical, IR, power, mutants   pass, with run 58's figures: DRC on 354 of 1,770 windows
+                                           (207,503 markers in the 15 rules that stock blocks break
+                                           too), IR 1.247% VDD and 1.250% VSS, 160.3 mW at TT (an
+                                           estimate), mutants 93.3% and 90%
+levels                                     open: the bank's own run is open on its setup
+========================================== ==========================================================
+
+The sign-off's DRC took 72 minutes at 7 cores.
+
+8 The bank trial's repair stage and the router (run 61)
+=======================================================
+
+Run 61 is run 59's routed bank (prediction registers three delay buffers
+later, 25 fF on prd_*; not committed) through the repair stage again. Its
+setup repair took the flow's figure from -50.1 ps to -60.3 ps at SS (the
+repair times the nets that it changes on placement estimates) and its
+hold repair added 329 buffers. The detailed route of the changed nets
+then went as follows, the same in every try:
+
+- Route 1 stops on router error DRT-1231 at
+  u_plru.g_node[5].g_used.bits[179]_reg/D; the retry removes the wires of
+  that cell's five nets.
+- Route 2 ends on 57 violations that its last iterations do not reduce:
+  30 of metal spacing and 12 end-of-line keep-outs on M2, 13 shorts, two of
+  cut or end-of-line spacing. 22 of them lie between clock nets of the
+  tree (the delay chain that CTS built at the bank's clock pin, the
+  register tree's root, gated roots) and the supply rails, the rest at
+  pins of cells that the repair added or moved.
+- A third route, tried with the wires of all 57 named nets removed, and
+  in a second try also with their wide-spacing rule taken off, ended on
+  the same 57.
+
+A separate session on run 59's routed database, stopped before the route,
+found no clock net among the nets that the repair changed: the clock
+wires that the router reports were not re-routed by the stage. The cause
+is not known. Run 27's configuration routes clean through the same stage
+(its repair stage again in the clean-clone run of runs/release.rst). The
+retry after violations was taken out again (4bd0a95), since it did not
+change the outcome, and the repair and change stages now write the
+failing database (5_4_repair_failed.odb and the like) before they stop,
+so that the violations can be read in the layout. A third run of run 61's
+repair stage was started to write that database.
+
+What the later clock costs at the top was read in a separate sta session
+on run 60's final database with its extracted wires: the worst path
+through any output of u_bank3 has -2.5 ps (its prediction into its own
+lkp_set0, round the loop) and through any output of u_bank4 +0.7 ps (into
+the record queue); u_bank7's prd_taken misses by 34.2 ps into the record
+queue. A later clock for the far banks at the top (u_bank3 and u_bank4
+share bank_clock_column_3) would therefore take from their outputs what it
+gives the taken bits. So the taken bits cannot be closed
+by the clock of the prediction registers alone, at either level: the
+trunk (346.5 ps against 280 ps planned) and the bank's select (325 ps from
+pin to register against 160 ps planned) are over the plan by about 230 ps
+together, and the clock can move at most a few tens of ps before the
+prediction outputs fail.

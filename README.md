@@ -10,16 +10,16 @@ clock reaches every bank.
 
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
-The picture shows the top as routed in run 58: run 54 with the
+The picture shows the top as routed in run 60: run 54 with the
 engineering-change stage. The design is not signed off. Both levels are
 routed and streamed to GDS and have had a full sign-off run, and each is
 open only on items listed in `signoff/pending`. The bank (run 27) misses
-setup at SS by 85.3 ps on the taken bits. The top (run 58, commit 88c9c48)
-misses setup by 66.5 ps at SS on the taken bits into the far banks, and 45
-port registers are over the skew limit at SS; its data and clock slew pass
-since the engineering-change stage. Hold, DRC and LVS pass at the top.
-Flat timing and the bank budgets fail on the same paths
-(runs/top_eco.rst). The RTL is frozen (below).
+setup at SS by 85.3 ps on the taken bits. The top (run 60, commit 5003efb)
+misses setup by 65.9 ps at SS on the taken bits into the far banks and is
+open on the check of levels, since the bank is open; its data slew, clock
+slew and port-register skew pass since the engineering-change stage. Hold,
+DRC and LVS pass at the top. Flat timing and the bank budgets fail on the
+same paths (runs/top_eco.rst). The RTL is frozen (below).
 
 ## Targets and results
 
@@ -34,24 +34,25 @@ so every figure that includes it is an estimate.
 | taken prediction to next lookup | 3 cycles | 3 cycles (asserted in every bench run) | met |
 | record latency | 5 cycles, far 6 | 4 cycles (asserted in every bench run) | met |
 | bank cells after synthesis | 42,000 | 26,194 (WAYS 7, signoff of run 27) | met |
-| top cells after synthesis | 27,000 | 14,018 (commit `8e356f8`, signoff of run 58) | met |
+| top cells after synthesis | 27,000 | 14,018 (commit `8e356f8`, signoff of run 60) | met |
 | bank setup WNS, routed | 0 ps | -85.3 ps at SS, fetch_taken into prd_target; the prediction registers are clocked 60 ps ahead of the mean (signoff, run 27) | open |
 | bank hold WNS, routed | 0 ps | +10.0 ps, worst of all corners and modes (signoff, run 27) | met |
 | bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass, 0 antenna violations (run 27) | met |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
-| top setup WNS | 0 ps (bar -56 ps placed) | -66.5 ps routed at SS, fetch_taken[26] into u_bank3 (346.5 ps from port to pin on the taken-bit trunk), 104 endpoints, TNS -3.027 ns (signoff, run 58, commit `88c9c48`) | open |
-| top hold WNS | 0 ps | +5.9 ps at FF, worst of every corner and mode (signoff, run 58, after the engineering-change stage) | met |
-| top DRC, LVS | clean | 0 router violations, DRC passes (354 of 1,770 windows, 207,509 markers in the 15 rules that stock blocks break too) and LVS passes (signoff, run 58) | met |
+| top setup WNS | 0 ps (bar -56 ps placed) | -65.9 ps routed at SS, fetch_taken[26] into u_bank3 (346.5 ps from port to pin on the taken-bit trunk), 104 endpoints, TNS -2.991 ns (signoff, run 60, commit `5003efb`) | open |
+| top hold WNS | 0 ps | +5.9 ps at FF, worst of every corner and mode (signoff, run 60, after the engineering-change stage) | met |
+| top port-register skew | 5% of the period, 55.6 ps | 50.0 ps at SS, 0 of 1,067 port registers over (signoff, run 60; run 58: 65.4 ps, 45 over) | met |
+| top DRC, LVS | clean | 0 router violations, DRC passes (354 of 1,770 windows, 207,503 markers in the 15 rules that stock blocks break too) and LVS passes (signoff, run 60) | met |
 | bank utilization | 54% | 54.2% routed, 3,411 um2 of cells and 5,618 um2 of SRAM in a 16,660 um2 core (signoff, run 27) | met |
-| top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 58, `make targets`) | met |
-| SLVT share | 28% | bank 26.00% (run 27), top 19.61% (run 58), routed (`make targets`) | met |
-| idle over full-load standard-cell power | 15% | 12.87%, 4.64 mW over 36.1 mW (`make targets`, routed bank run 27 and top run 58, typical corner; an estimate) | met |
-| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 27); top 1.25% VDD, 1.25% VSS (signoff, run 58); summed 1.70% (`make targets`) | met |
+| top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 60, `make targets`) | met |
+| SLVT share | 28% | bank 26.00% (run 27), top 19.62% (run 60), routed (`make targets`) | met |
+| idle over full-load standard-cell power | 15% | 12.87%, 4.64 mW over 36.1 mW (`make targets`, routed bank run 27 and top run 60, typical corner; an estimate) | met |
+| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 27); top 1.25% VDD, 1.25% VSS (signoff, run 60); summed 1.70% (`make targets`) | met |
 | no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`); both resets at time zero leave one (review F7) | met, one listed miss |
-| scan chains shift | every chain | bank: six chains of 42 to 463 flops (run 27); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 58, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
-| flat timing, eight contexts | no negative slack | setup -105.6 ps at SS (394 endpoints, the taken bits into u_bank3 and u_bank4), hold met at every corner (run 58 with bank run 27, `make flat-timing`) | open |
+| scan chains shift | every chain | bank: six chains of 42 to 463 flops (run 27); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 60, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
+| flat timing, eight contexts | no negative slack | setup -105.4 ps at SS (395 endpoints, TNS -14,517 ps, the taken bits into u_bank3 and u_bank4), hold met at every corner, +5.9 ps at FF (run 60 with bank run 27, `make flat-timing`) | open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
-| mutants caught | 85%, control 70% | bank 96.7% / 95% (signoff, run 27), top 93.3% / 90% (signoff, run 58) | met |
+| mutants caught | 85%, control 70% | bank 96.7% / 95% (signoff, run 27), top 93.3% / 90% (signoff, run 60) | met |
 
 ## Closed and open
 
@@ -63,9 +64,9 @@ F18, F19); the self-checking bench with its reference model; synthesis,
 placement, clock tree, routing, a timing repair stage after routing and an
 engineering-change stage on the routed database at the top, and GDS of
 both levels; the full sign-off of the bank (run 27, run again on the
-current RTL) and of the top (run 58: run 54's lookup tags from their own
+current RTL) and of the top (run 60: run 54's lookup tags from their own
 register and repeated trunk for each taken bit, then the change stage,
-which cleared the data slew and clock slew misses); bank timing views with
+which cleared the data slew, clock slew and port-register skew misses); bank timing views with
 the extracted parasitics read back; the four-state run, scan shift
 simulation of every chain at both levels, flat timing and bank budgets on
 the routed levels; CI with mutants and coverage. A rebuild of the bank
@@ -76,15 +77,16 @@ from a clean clone of commit 9385e98 gave the same netlist and the same
 placement, tree, global route and router reports as run 27 and was stopped in the
 repair stage.
 
-Open: the taken bits into the far banks (-66.5 ps at the top, -85.3 ps
-inside the bank on the same path, -105.6 ps flat; review F20); the skew of
-45 port registers at SS (run 58); the bank budgets; `make signoff` as one
-command from a clean checkout, which has not been run (the bank takes
-about 3 hours to its views here and the top about 3 hours more, longer
-together with the sign-off than one working session); the late change. The
-repair stages of run 53 (top) and run 59 (bank trial) stopped on a router
-error; the repair stages of both levels and the top's change stage now
-route again after it, tried so far with a stand-in for the router only.
+Open: the taken bits into the far banks (-65.9 ps at the top, -85.3 ps
+inside the bank on the same path, -105.4 ps flat; review F20); the bank
+budgets; `make signoff` as one command from a clean checkout, which has
+not yet run to its end (the bank takes about 2 hours to its views here and
+the top about 3 hours more, longer together with the sign-off runs than
+one working session; see runs/release.rst); the late change. The repair
+stages of run 53 (top) and of the bank trials 59 and 61 stopped on the
+router; the repair stages of both levels and the top's change stage now
+route again after router error DRT-1231 and after violations that the
+router no longer reduces (runs/top_eco.rst, section 8).
 
 ## RTL freeze
 
@@ -93,7 +95,9 @@ From here an RTL change needs a reason from a report, a review or a failing
 test. The taken bits (review F20) are left to the layout and the
 constraints: the prediction registers' clock inside the bank, the bank's
 output load on prd_*, and repair of the top's prediction paths
-(runs/top_eco.rst, section 5).
+(runs/top_eco.rst, section 5). Runs 59 to 61 show that the clock alone
+cannot close them: the far banks' prediction outputs have no slack to
+give at the top (section 8).
 
 At freeze:
 
