@@ -136,8 +136,9 @@ shift through every chain), `make targets` (SLVT share, utilization,
 channels, aspect, idle power ratio, summed IR drop), `make flat-timing`
 (both routed levels linked with each bank's parasitics) and `make budgets`
 (each bank copy's port timing against the bank's budgets). `make signoff`
-rebuilds every level to GDS, runs `signoff` at both levels and then every
-one of these checks; it takes hours and is not part of CI.
+rebuilds every level to GDS, runs `signoff` at both levels (on
+`SIGNOFF_JOBS` cores, 8 by default) and then every one of these checks;
+it takes about 7 hours here and is not part of CI (runs/release.rst).
 
 ## Contents
 
