@@ -41,6 +41,8 @@ top floorplan, grid       19 s
 top placement             576 s      report the same as run 58
 top clock tree            1,084 s    report the same as run 58
 top global route          556 s      report the same as run 58
+top detailed route        3,349 s    database the same as run 58's, byte for byte
+top repair                3,571 s    database the same as run 58's, byte for byte
 ========================= ========== ====================================================
 
 The fast and typical Liberty views hold the same arcs with the same
@@ -51,12 +53,13 @@ line. The GDS files were not compared beyond their size and header.
 3 Where it stands
 =================
 
-The top's detailed route had started when this record was written; the
-repair and change stages, the sign-off runs of both levels and the
-project's checks were still to come. With the stage times of runs 58 and
-60 (route 59 minutes, repair 54, change 44, sign-off of the top 72 minutes
-at 7 cores), the whole run takes about 7 hours on this machine, more than
-is left of a working session after it starts. It is to be taken on by
+The top's change stage had started when this record was written; the
+finish, the sign-off runs of both levels and the project's checks were
+still to come. The bank took 2.1 hours to its
+views and the top 2.6 hours to its repaired database; with run 60's change
+stage (44 minutes) and top sign-off (72 minutes at 7 cores) the whole run
+takes about 7.5 hours on this machine, more than is left of a working
+session after it starts. It is to be taken on by
 ``make signoff`` in the same clone, which starts again at the first stage
 without a finished database. Its figures are to be read against runs 27
 and 58 when it ends.

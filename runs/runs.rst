@@ -75,6 +75,7 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 59   bank     trial    groute    -42.6     -2,864      5.0    0        --    9,125 um2    top_eco.rst
 60   top      5003efb  eco       -66.4     -3,026      5.9    --       0     137,705 um2  top_eco.rst
 61   bank     trial    repair    stopped   --          --     --       57    --           top_eco.rst
+62   bank     trial    repair    -52.7     -2,564      8.4    --       0     --           top_eco.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -119,4 +120,5 @@ to global route, with the prediction registers clocked later. Run 60 is
 run 58's repaired database through the change stage with its third step,
 which makes the clock gates of the late port registers SLVT. Run 61 is run
 59's routed bank through the repair stage; it stopped on 57 router
-violations, the count in its row.
+violations, the count in its row. Run 62 is run 61 with the pin access
+points found again before the re-route, which routed clean.

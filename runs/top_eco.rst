@@ -337,15 +337,41 @@ then went as follows, the same in every try:
   the same 57.
 
 A separate session on run 59's routed database, stopped before the route,
-found no clock net among the nets that the repair changed: the clock
-wires that the router reports were not re-routed by the stage. The cause
-is not known. Run 27's configuration routes clean through the same stage
-(its repair stage again in the clean-clone run of runs/release.rst). The
-retry after violations was taken out again (4bd0a95), since it did not
-change the outcome, and the repair and change stages now write the
-failing database (5_4_repair_failed.odb and the like) before they stop,
-so that the violations can be read in the layout. A third run of run 61's
-repair stage was started to write that database.
+found no clock net among the nets that the repair changes, so the stage
+does not remove their wires. The router re-routed them all the same: in
+the failing database that the stage now writes (5_4_repair_failed.odb,
+from a third run of run 61's repair stage), ``delaynet_3_`` has 17 wire
+entries against 18 after the route stage, ``delaynet_6_`` 21 against 20 and
+clknet_0_clk_regs 47 against 42, and no cell that the repair added, moved
+or resized lies within 0.6 um of the first five violations. The router
+stops at the same time on a pin of an unchanged register (DRT-1231).
+Both point at the pin access points that the global route stage stores
+(pin_access in flow/btb_bank/grt.tcl) and that the repair stage does not
+compute again after its cells move. Run 27's configuration routes clean
+through the same stage (its repair stage again in the clean-clone run of
+runs/release.rst). The retry after violations was taken out again
+(4bd0a95), since it did not change the outcome.
+
+Run 62 is run 61 with one more line in the repair stage, not committed:
+pin_access after the legalization, before the changed nets are re-routed.
+Its detailed route started from more violations (5,612 after the first
+pass against 1,065) and ended on 0 in one route, with no DRT-1231; the
+re-route broke no endpoint, so one round was enough (56 minutes at 4
+threads). The flow's report of the repaired bank:
+
+=========================== ================= ============== ============
+stage                       setup at SS       hold at FF     hold at SS
+=========================== ================= ============== ============
+run 27, repair              -85.4 / -6,681    +9.9           +22.2
+run 62, route (run 59)      -50.1 / -2,338    -3.0           +9.5
+run 62, repair              -52.7 / -2,564    +8.4           +20.9
+=========================== ================= ============== ============
+
+The line is not committed, because the bank of record (run 27) was built
+without it and the committed flow has to rebuild that bank; with the
+prediction registers' later clock, which is not committed either, it goes
+into the next bank and top runs together. Run 62 was not taken on to its
+views or sign-off.
 
 What the later clock costs at the top was read in a separate sta session
 on run 60's final database with its extracted wires: the worst path

@@ -84,9 +84,10 @@ not yet run to its end (the bank takes about 2 hours to its views here and
 the top about 3 hours more, longer together with the sign-off runs than
 one working session; see runs/release.rst); the late change. The repair
 stages of run 53 (top) and of the bank trials 59 and 61 stopped on the
-router; the repair stages of both levels and the top's change stage now
-route again after router error DRT-1231 and after violations that the
-router no longer reduces (runs/top_eco.rst, section 8).
+router; the repair and change stages route again after router error
+DRT-1231, and the bank trial routed clean once its pin access points were
+found again before the re-route (run 62, not committed; runs/top_eco.rst,
+section 8).
 
 ## RTL freeze
 
@@ -138,7 +139,7 @@ channels, aspect, idle power ratio, summed IR drop), `make flat-timing`
 (each bank copy's port timing against the bank's budgets). `make signoff`
 rebuilds every level to GDS, runs `signoff` at both levels (on
 `SIGNOFF_JOBS` cores, 8 by default) and then every one of these checks;
-it takes about 7 hours here and is not part of CI (runs/release.rst).
+it takes about 7.5 hours here and is not part of CI (runs/release.rst).
 
 ## Contents
 
