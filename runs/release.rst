@@ -43,6 +43,8 @@ top clock tree            1,084 s    report the same as run 58
 top global route          556 s      report the same as run 58
 top detailed route        3,349 s    database the same as run 58's, byte for byte
 top repair                3,571 s    database the same as run 58's, byte for byte
+top change stage          3,082 s    database the same as run 58's, byte for byte
+top final                 538 s      database the same as run 58's, byte for byte
 ========================= ========== ====================================================
 
 The fast and typical Liberty views hold the same arcs with the same
@@ -53,9 +55,9 @@ line. The GDS files were not compared beyond their size and header.
 3 Where it stands
 =================
 
-The top's change stage had started when this record was written; the
-finish, the sign-off runs of both levels and the project's checks were
-still to come. The bank took 2.1 hours to its
+The top's GDS was being written when this record was written; the
+sign-off runs of both levels and the project's checks were still to
+come. The bank took 2.1 hours to its
 views and the top 2.6 hours to its repaired database; with run 60's change
 stage (44 minutes) and top sign-off (72 minutes at 7 cores) the whole run
 takes about 7.5 hours on this machine, more than is left of a working
