@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+min = 16720
+max = 16808

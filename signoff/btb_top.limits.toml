@@ -78,3 +78,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_blocks_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 167960
+max = 168805
