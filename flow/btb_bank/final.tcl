@@ -8,7 +8,7 @@ source $flow_dir/lib/spares.tcl
 source $flow_dir/lib/vt.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_4_repair.odb $both_corners $sdc
+load_stage $build_dir/5_4_repair.odb $both_corners $sdc {} $build_dir/5_4_repair.spef
 
 # ============================================================================
 # Threshold flavours
@@ -16,9 +16,6 @@ load_stage $build_dir/5_4_repair.odb $both_corners $sdc
 
 # Repair leaves the SLVT share just over its limit of 28%. Cells with 60 ps
 # of setup slack on the routed parasitics go to LVT until 26% remain.
-foreach corner $both_corners {
-  read_spef -corner $corner $build_dir/5_4_repair.spef
-}
 recover_slvt 60 26
 
 # ============================================================================

@@ -5,8 +5,14 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/lib/backend.tcl
 
+# ============================================================================
+# Extracted parasitics
+# ============================================================================
+
 set ::clock_tree_built 1
-load_stage $build_dir/5_3_route.odb $both_corners $sdc
+set spef $build_dir/5_3_route.spef
+extract_routed $build_dir/5_3_route.odb $spef
+load_stage $build_dir/5_3_route.odb $both_corners $sdc {} $spef
 set_layers
 set_parasitic_estimates
 free_scan_controls {test_mode scan_en}
@@ -16,16 +22,6 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # choices. Vt swaps and some rebuffering ignore the list (over 200 cells
 # here), and final.tcl moves SLVT cells with slack back to LVT.
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
-
-# ============================================================================
-# Extracted parasitics
-# ============================================================================
-
-set spef $build_dir/5_3_route.spef
-extract_routed $build_dir/5_3_route.odb $spef
-foreach corner $both_corners {
-  read_spef -corner $corner $spef
-}
 report_corners $build_dir/reports/5_4_repair_input.rpt
 
 # ============================================================================

@@ -7,7 +7,7 @@
 #
 # 1 Data slew. Each buffer smaller than BUFx6f that drives a pin over the
 #   repair limit at the slow corner, on extracted wires, becomes a BUFx6f
-#   of its threshold voltage.
+#   of its threshold voltage. A stronger one gets a repeater on its wire.
 # 2 Clock leaves. Registers far from their leaf buffer get one of their
 #   own.
 # 3 Port registers late on the clock. The clock gates of two named groups
@@ -23,15 +23,12 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib backend.tcl]
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-load_corners $build_dir/5_3_repair.odb
+load_corners $build_dir/5_3_repair.odb 1 $build_dir/5_3_repair.spef
 set_layers
 set_parasitic_estimates
 set_dont_use $dont_use_cells
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach corner $route_corners {
-  read_spef -corner $corner $build_dir/5_3_repair.spef
 }
 report_corners "eco input" $build_dir/reports/5_4_eco_input.rpt
 
@@ -80,18 +77,39 @@ foreach pin_name [slew_violators] {
     utl::warn FLW 138 "slew at $pin_name: driver [$inst getName] ($master) is no free buffer, left"
     continue
   }
-  # sized up only: a strong buffer that misses is held back by its wire
   set size [regexp -inline {^BUFx[0-9a-z]+} $master]
   set rank [lsearch {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} $size]
-  if {$rank < 0 || $rank >= 5} {
-    utl::warn FLW 143 "slew at $pin_name: driver [$inst getName] is $master already, left"
+  if {$rank < 0} {
+    utl::warn FLW 143 "slew at $pin_name: driver [$inst getName] is $master, left"
+    continue
+  }
+
+  # A strong buffer that misses is held back by its wire, which gets a
+  # repeater halfway to the pin for the loads beyond it (run 63: 320.4 ps
+  # at the far end of a BUFx16f's wire).
+  if {$rank >= 5} {
+    lassign [[$inst findITerm [buffer_pin $inst output]] getAvgXY] ok driver_x driver_y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+    set reach [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+    set far {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+      if {2 * (abs($x - $driver_x) + abs($y - $driver_y)) > $reach} {
+        lappend far $load
+      }
+    }
+    set location [list [ord::dbu_to_microns [expr {($driver_x + $pin_x) / 2}]] \
+                       [ord::dbu_to_microns [expr {($driver_y + $pin_y) / 2}]]]
+    set repeater [get_full_name [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt \
+      -net [get_nets -of_objects $pin] -load_pins $far -location $location -buffer_name eco_repeater_]]
+    lappend resized_drivers "[$inst getName] +$repeater for [llength $far] loads"
     continue
   }
   set bigger BUFx6f_ASAP7_75t_$vt
   $inst swapMaster [$db findMaster $bigger]
   lappend resized_drivers "[$inst getName] $master>$bigger"
 }
-utl::info FLW 139 "slew: [llength $resized_drivers] drivers sized up: $resized_drivers"
+utl::info FLW 139 "slew: [llength $resized_drivers] drivers sized up or repeated: $resized_drivers"
 
 # ============================================================================
 # 2 Clock leaves
@@ -235,6 +253,8 @@ unlock $locked
 check_placement -verbose
 global_connect
 
+# Access points again for the new and resized cells, as in repair
+pin_access
 set changed [changed_nets $snapshot]
 set rerouted [destroy_wires $changed]
 utl::info FLW 140 "[llength $changed] nets changed, $rerouted wires removed, [llength [moved_cells $snapshot]] cells moved"

@@ -4,7 +4,8 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-load_corners $build_dir/5_4_eco.odb
+# The SDC is read after the final SPEF, below
+load_views $build_dir/5_4_eco.odb
 
 # ============================================================================
 # Fill
@@ -33,8 +34,7 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner $route_corners {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+read_corner_spef $build_dir/6_final.spef
+read_top_constraints 1
 report_parasitic_annotation
 report_corners "final" $build_dir/reports/6_final.rpt

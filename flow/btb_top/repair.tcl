@@ -7,22 +7,18 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib backend.tcl]
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
-load_corners $build_dir/5_2_route.odb
-set_layers
-set_parasitic_estimates
-set_dont_use $dont_use_cells
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
 # ============================================================================
 # Extracted parasitics
 # ============================================================================
 
 set spef $build_dir/5_2_route.spef
 extract_routed $build_dir/5_2_route.odb $spef
-foreach corner $route_corners {
-  read_spef -corner $corner $spef
+load_corners $build_dir/5_2_route.odb 1 $spef
+set_layers
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 report_corners "route" $build_dir/reports/5_3_repair_input.rpt
 
@@ -46,8 +42,10 @@ while {1} {
   set snapshot [netlist_snapshot]
 
   # Repair
+  # Slew keeps 5% below the flow's limit, so that a re-routed net timed on
+  # estimates does not end at sign-off's limit (run 63: 320.4 ps at 320).
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 5
   repair_routed_timing $repair_setup_margin $repair_hold_margin
   set expected [violating_endpoints]
 
@@ -71,6 +69,10 @@ while {1} {
   set moved [llength [moved_cells $snapshot]]
 
   # Re-route
+  # The access points stored at global route are stale where cells moved,
+  # and the router then stops on DRT-1231 or keeps violations at them
+  # (run 64: 312 violations after one retry).
+  pin_access
   set rerouted [destroy_wires [changed_nets $snapshot]]
   global_route -end_incremental -resistance_aware \
     -congestion_report_file $build_dir/reports/5_3_repair_congestion.rpt

@@ -110,9 +110,19 @@ set cell_gds        [lmap vt $vt_list { string cat $platform_dir/gds/asap7sc7p5t
 set layer_map       $platform_dir/KLayout/asap7.lyt
 
 # Session of a stage at both corners, each with the bank's view of it.
-# The SDC propagates clocks once the tree is built.
-proc load_corners {odb {tree_built 1}} {
-  global platform_dir route_corners bank_libs sdc
+# A routed stage reads its SPEF ahead of the SDC, because the SDC picks the
+# register nearest the mean clock arrival as the port-delay reference, and
+# sign-off picks it on extracted wires.
+proc load_corners {odb {tree_built 1} {spef ""}} {
+  load_views $odb
+  if {$spef ne ""} {
+    read_corner_spef $spef
+  }
+  read_top_constraints $tree_built
+}
+
+proc load_views {odb} {
+  global platform_dir route_corners bank_libs
   read_db $odb
   source $platform_dir/liberty_suppressions.tcl
   define_corners {*}$route_corners
@@ -121,6 +131,18 @@ proc load_corners {odb {tree_built 1}} {
       read_liberty -corner $corner $lib
     }
   }
+}
+
+proc read_corner_spef {spef} {
+  global route_corners
+  foreach corner $route_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The SDC propagates clocks once the tree is built
+proc read_top_constraints {tree_built} {
+  global sdc
   set ::clock_tree_built $tree_built
   read_constraints $sdc
   free_scan_controls

@@ -213,9 +213,17 @@ proc check_supplies {nets {stage placed}} {
 # Stages
 # ============================================================================
 
-proc load_stage {odb corners sdc {extra_libs {}}} {
+# A routed stage reads its SPEF ahead of the SDC, because the SDC picks the
+# register nearest the mean clock arrival as the port-delay reference, and
+# sign-off picks it on extracted wires.
+proc load_stage {odb corners sdc {extra_libs {}} {spef ""}} {
   read_db $odb
   read_libs $corners $extra_libs
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef
+    }
+  }
   read_constraints $sdc
 }
 
