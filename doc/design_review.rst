@@ -80,10 +80,11 @@ F5   the banks cannot see a squash, so squashed   low      accepted and specifie
 F6   a core reset in mid-handshake may repeat a   low      harmless, since the value is the ring          handshake run: CTRL write with a core reset in
      CTRL transfer                                         register's; four-phase handshakes restart from each cycle of its handshake
                                                            the live side
-F7   with both resets falling at time zero, the   low      none yet; silicon settles once the ring side   four-state run with +start_together fails
-     core leaves reset before the ring side, and           is reset, so it is a simulation hazard         (listed miss)
-     the STATUS handshake keeps an unknown
-     acknowledge in four-state simulation
+F7   with both resets falling at time zero, the   low      the ring reset also clears the core side of    four-state run with +start_together (make
+     core leaves reset before the ring side, and           both handshakes through a synchronizer on clk  fourstate): no unknown control bit in 3,000
+     the STATUS handshake keeps an unknown                 (spec 7.2, 7.3, 8.4); silicon settled before   cycles; a core reset alone after the ring
+     acknowledge in four-state simulation                  from any start state, so it was a simulation   side ran against an unreset core still leaves
+                                                           hazard                                         one there (silicon settles; open)
 F8   the top's arrays are clocked in every cycle  medium   synthesis maps the top's arrays to flops       targets check (make targets): see runs/
      while the front end is stalled, so idle               before clock gating (spec 9.2): 78 gates; the   idle_power.rst for the figures
      power is 44% of full load against 15%                 stall run holds the idle inputs (verification

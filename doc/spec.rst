@@ -390,8 +390,13 @@ register holds its reset value until the ring node sends it again (Section 8.4).
 ring_rst_n is taken through a two-flop synchronizer on ring_clk and
 distributed through one register stage. A ring reset clears the ring data
 registers (a packet in flight is lost), SCRATCH, CTRL and the ring side of
-both handshakes. Lookups and updates go on. After the reset each node sends
-CTRL to the core domain again, which returns the core copy to its reset value.
+both handshakes. Each bank and the top also take the distributed ring reset
+through a two-flop synchronizer on clk, which clears the core side of both
+handshakes two or three clk cycles after the ring side and holds it clear
+until two or three clk cycles after the ring reset ends (Section 8.4). The
+core copy of CTRL is then at its reset value. Lookups and updates go on.
+After the reset each node sends CTRL to the core domain again, and the core
+side sends STATUS again.
 
 7.3 Minimum lengths
 -------------------
@@ -400,8 +405,18 @@ The next table gives each reset's minimum length at its pin. A reset must be
 low at two rising edges of its clock so that the synchronizer sees it even when
 the first edge is metastable. Every register behind the distribution stage
 resets at one enabled edge, and the bank's clock gate is opened by rst itself.
-Two more cycles of margin give four. Neither reset needs the other clock,
-since every handshake is restarted from the domain that stays up.
+Two more cycles of margin give four. A core reset needs no ring_clk, since the
+ring side sends CTRL again when the core asks for it. A ring reset needs clk,
+because it also clears the core side of both handshakes, and the cleared
+STATUS request must pass the ring side's synchronizer before the ring side
+leaves reset. With every synchronizer's first edge metastable and each crossing at
+its bound of 0.9 clk periods (1.0 ns), the distributed ring reset is high at
+three rising edges of ring_clk. The core side is clear 5.4 ns after the ring
+reset rises, its cleared request reaches the ring side's synchronizer 3.6 ns
+before the second of the three edges, the synchronizer holds it at the third,
+and the acknowledge takes it at the first edge out of reset. Both sides of both
+handshakes therefore leave reset known even when the core reset ends before the
+ring reset acts, as it does when both resets fall together.
 
 =========== ========================== =================================
 reset       minimum low time           in the other clock
@@ -473,6 +488,13 @@ starts when the counter changes and after a core reset, and then asks the ring
 side for CTRL. The data of a handshake is held in a register from the request
 until the acknowledge.
 
+Each reset clears its own domain's side of both handshakes, and a ring reset
+also clears the core side through a synchronizer on clk (Section 7.2). A
+STATUS request that the core raised against a ring side that was not reset
+yet is thereby withdrawn, and a CTRL copy taken from such a ring side returns
+to its reset value. STATUS is sent again once the ring reset ends, with the
+request for CTRL.
+
 A CTRL write is in the core copy within 6 ring_clk and 6 clk cycles after its
 data byte enters the node. STATUS follows the counter within the same time,
 once the counter stops changing.
@@ -504,8 +526,9 @@ Each bank gates clk at its root with one integrated clock gate. Its enable is
 the OR of these terms: rst, lkp_wake, upd_valid, the L1 and L2 valid bits, a
 pending pseudo-LRU write, the update engine's busy state, the sweep, the
 synchronized CTRL request, the core-side CTRL acknowledge, a pending STATUS
-send, the STATUS request and the synchronized STATUS acknowledge. The two synchronizers that feed the
-enable are the only registers on the ungated clock. The top sets lkp_wake for
+send, the STATUS request, the synchronized STATUS acknowledge and the
+synchronized ring reset. The three synchronizers that feed the enable are the
+only registers on the ungated clock. The top sets lkp_wake for
 every cycle in which it may issue. The register also takes redirect_valid
 from the pin, so in the cycle after a redirect, when the flush lookup issues,
 lkp_wake is high and a stalled bank finds its clock running.

@@ -323,6 +323,7 @@ module btb_bank
     .clk_free   (clk),
     .clk        (gclk),
     .rst        (rst),
+    .ring_rst   (ring_rst),
     .ctrl_req   (ctrl_req),
     .ctrl_data  (ctrl_data),
     .ctrl_ack   (ctrl_ack),

@@ -6,6 +6,7 @@ module btb_ring_core (
   input  logic       clk_free,
   input  logic       clk,
   input  logic       rst,
+  input  logic       ring_rst,
   input  logic       ctrl_req,
   input  logic [2:0] ctrl_data,
   output logic       ctrl_ack,
@@ -23,8 +24,9 @@ module btb_ring_core (
 
   logic ctrl_req_sync;
   logic stat_ack_sync;
+  logic ring_rst_sync;
 
-  // These two run on the free clock because they feed the clock gate
+  // These three run on the free clock because they feed the clock gate
   btb_sync #(.WIDTH(1)) u_ctrl_req_sync (
     .clk (clk_free),
     .d   (ctrl_req),
@@ -37,6 +39,25 @@ module btb_ring_core (
     .q   (stat_ack_sync)
   );
 
+  btb_sync #(.WIDTH(1)) u_ring_reset_sync (
+    .clk (clk_free),
+    .d   (ring_rst),
+    .q   (ring_rst_sync)
+  );
+
+  // -------------------------------------------------------------------------
+  // Side reset
+  // -------------------------------------------------------------------------
+
+  logic side_rst;
+
+  // A ring reset clears this side too, so both handshakes start from known
+  // ends even when the core left its reset before the ring side was reset:
+  // the core leads STATUS and would otherwise keep the request it raised
+  // against the unreset acknowledge, and the CTRL copy would keep the value
+  // it took from the unreset request.
+  assign side_rst = rst | ring_rst_sync;
+
   // -------------------------------------------------------------------------
   // CTRL handshake, core side
   // -------------------------------------------------------------------------
@@ -46,7 +67,7 @@ module btb_ring_core (
   assign ctrl_accept = ctrl_req_sync & ~ctrl_ack;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (side_rst) begin
       ctrl_ack <= 1'b0;
     end else begin
       ctrl_ack <= ctrl_req_sync;
@@ -54,7 +75,7 @@ module btb_ring_core (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (side_rst) begin
       ctrl_value <= 2'b11;
     end else if (ctrl_accept) begin
       ctrl_value <= ctrl_data[1:0];
@@ -74,7 +95,7 @@ module btb_ring_core (
   assign stat_start    = ~stat_req & ~stat_ack_sync & (status_asked | refresh_pending | count_changed);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (side_rst) begin
       stat_req        <= 1'b0;
       stat_data       <= 9'h000;
       status_asked    <= 1'b0;
@@ -93,6 +114,7 @@ module btb_ring_core (
   // Clock gate term
   // -------------------------------------------------------------------------
 
-  assign wake = ctrl_req_sync | ctrl_ack | stat_req | stat_ack_sync | status_asked | refresh_pending | count_changed;
+  assign wake = ctrl_req_sync | ctrl_ack | stat_req | stat_ack_sync | status_asked | refresh_pending | count_changed
+              | ring_rst_sync;
 
 endmodule

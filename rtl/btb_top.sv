@@ -122,6 +122,7 @@ module btb_top
     .clk_free   (clk),
     .clk        (clk),
     .rst        (rst),
+    .ring_rst   (ring_rst),
     .ctrl_req   (ctrl_req),
     .ctrl_data  (ctrl_data),
     .ctrl_ack   (ctrl_ack),

@@ -82,6 +82,12 @@ from   = ["ctrl_ack_reg", "ctrl_req_reg", "stat_ack_reg", "stat_req_reg"]
 reason = "four-phase request and acknowledge of the CTRL and STATUS handshakes, two flops on the receiving clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["ring_rst_reg"]
+to     = ["u_ring_core.u_ring_reset_sync.meta_reg"]
+reason = "distributed ring reset into a two-flop synchronizer on clk, which clears the core side of both handshakes (spec 7.2)"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["ctrl_data[*]_reg"]
 to     = ["ctrl_value[*]_reg", "u_ring_core.status_asked_reg"]

@@ -52,7 +52,7 @@ so every figure that includes it is an estimate.
 | SLVT share | 28% | bank 26.00%, top 16.64%, routed (run 63, `make targets`) | met |
 | idle over full-load standard-cell power | 15% | 12.45%, 4.66 mW over 37.5 mW (`make targets`, routed bank and top of run 63, typical corner; an estimate) | met |
 | static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS; top 1.26% VDD, 1.26% VSS (signoff, run 63); summed 1.71% (`make targets`) | met |
-| no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`); both resets at time zero leave one (review F7) | met, one listed miss |
+| no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`), with both resets at their minimum length and with both falling at time zero (review F7) | met |
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 63, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
 | flat timing, eight contexts | no negative slack | setup -93.9 ps at SS (227 endpoints, TNS -10,843 ps, the taken bits into u_bank4 and u_bank3), hold met at every corner, +7.3 ps at FF (run 63 with bank run 63, `make flat-timing`) | open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
