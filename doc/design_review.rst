@@ -21,7 +21,8 @@ as open.
 
 The next table holds every finding. Rows R1 to R9 come from the first review
 of the plan, rows S1 to S3 from a second reading, and rows F1 to F20 were found
-while the specification was written and in the runs that followed.
+while the specification was written and in the runs that followed. Rows L1 to
+L11 were found while the late change (specification Section 12) was written.
 
 ==== ============================================ ======== ============================================== ==============================================
 id   failing case                                 severity fix or reason for none                         cover
@@ -146,6 +147,60 @@ F20  the taken-bit budget assumes 50 ps for each  high     none yet in the RTL, 
      kit's extraction rules hold one width a               trunk on M6 (run 64; runs/prd_clock.rst)
      layer, so a wide trunk is not credited
      (runs 54, 56)
+L1   the plan changes the merge logic of one way, high     the change is made on the new word of the      open: directed test D11 (every way of a set in
+     but the merge places the new word at four             written way (new_body, new_target), or at all  each bank); equivalence of the changed netlist
+     word positions of the write row, for ways 0           four positions if synthesis folded the select  with the patched RTL
+     to 3 and 4 to 6; a change at one position             into them (spec 12.5)
+     applies the rule to one or two ways only
+L2   the plan gates the target write enable, but  high     no write enable changes; a first miss writes   open: D1, D2
+     the metadata and target SRAMs of a half               the target row back as it was read, through
+     share one write enable, so a first miss               the merge (spec 12.5)
+     would write nothing: the mark is never set
+     and no indirect target is ever replaced
+L3   with only the field kept, a first miss whose high     a class difference counts as a wrong target,   open: D4
+     class differs writes the request's class              and a first miss keeps type, class and field
+     over the old field, so the entry predicts             together on one select (spec 12.3, 12.5)
+     neither target (a near offset read as a far
+     pointer)
+L4   a mark patched onto the merged or registered high     the mark enters new_body bit 0 ahead of the    open: D11 (the probe after a first miss still
+     word, behind the parity tree, leaves the              parity XOR, so every write recomputes parity   hits), D1
+     parity wrong; lookups and updates then take           over it (spec 12.2, 12.5)
+     the entry as invalid and the branch is lost
+L5   with a first miss leaving the hysteresis as  medium   a first miss sets hysteresis 1, the baseline   open: D2
+     it was, a correct resolution at hysteresis 3          rewrite value, so a marked entry has
+     causes no write (need_write has no mark               hysteresis 1 and the next correct resolution
+     term), so the mark outlives it and a later            is a write that clears the mark; need_write
+     single wrong target replaces the target               unchanged (spec 12.2, 12.3)
+L6   the baseline keeps the spare bits on a       high     every write for a taken resolution other than  open: D3, D5
+     rewrite, so a change that only sets the mark          a first miss writes the mark clear (spec 12.3
+     leaves it set after a replacement and after           rows 3 to 5, 12.5)
+     a type rewrite, and from the second
+     replacement on every wrong target replaces
+     at once
+L7   the frozen model and bench hold the baseline medium   the model's update rules take rows 2 and 3 and open until the patch
+     rule; after the patch the updates run's               a mark per entry with the patch, and the bench
+     indirect mid to far rewrite, its step of              gains +test=late (spec 12.6)
+     every rule in every way and the random runs'
+     alternate indirect targets expect a one-step
+     replacement and fail
+L8   the select of type, class and field (36      medium   none yet; the change is timed on the routed    open: bank sign-off after the change
+     bits) now follows same, a 36-bit compare              bank before it is taken (spec 12.5)
+     behind the way select, and bit 0 enters the
+     parity tree behind first; both end at the
+     write registers in the engine's EVAL cycle,
+     a path with no figure yet
+L9   a first far wrong target allocates a region  low      accepted: the queue allocates before the       open: D15, D16
+     entry in the top although the bank keeps the          bank's state is known (spec 5.1); a second
+     old target, and the allocation may replace a          equal target finds the region, so repeated
+     region that other far entries still point at          targets allocate no more than in the baseline
+L10  a marked entry has hysteresis 1, so one      low      accepted: the branch is allocated again at its open: D10
+     not-taken conditional resolution that hits            next taken resolution (spec 12.3)
+     it (a partial-tag alias) invalidates it,
+     where a baseline entry at 3 survived two
+L11  the spare-gate budget: the change takes an   low      none yet                                       open: count when the change is made on the
+     estimated 15 to 20 of the 36 spare gates,                                                            netlist
+     and the select nets of the routed netlist
+     have not been counted
 ==== ============================================ ======== ============================================== ==============================================
 
 3 Raised and not changed

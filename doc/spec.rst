@@ -89,6 +89,10 @@ spare        3:0    written as zero at allocation, kept on every other write
 
 An entry whose parity is wrong is treated as invalid by lookups and updates.
 
+ECO (Section 12): spare bit 0 is the first-miss mark of an indirect entry. It
+is covered by the parity bit like every other bit. Spare bits 3:1 keep the rule
+of the table.
+
 2.4 Target field
 ----------------
 
@@ -292,6 +296,10 @@ first rule that fits.
 case                                       action
 ========================================== ====================================================
 taken, miss                                allocate a victim: valid, hysteresis 1, spare zero
+ECO: taken hit, indirect, target differs   ECO, Section 12.3 rows 2 and 3: entry and resolution
+                                           both indirect, class or field differs; the first
+                                           such resolution keeps the target and sets the
+                                           mark, the second rewrites class and field
 taken, hit, type, class or field differs   rewrite type, class and field, hysteresis 1
 taken, hit, all equal                      hysteresis +1, saturating at 3
 not taken, resolution conditional, hit     hysteresis -1; the entry is invalidated at zero
@@ -301,7 +309,9 @@ any other case                             no change
 The victim is the lowest invalid way, else the way that the pseudo-LRU tree
 names. A resolution that changes nothing causes no write. A write carries both
 rows that hold the way and recomputes its parity. Spare bits are kept on every
-write except an allocation.
+write except an allocation. ECO: spare bit 0 is the exception; a write for a
+taken resolution sets or clears it as Section 12.3 gives, and only the writes
+of not-taken resolutions keep it.
 
 A region entry is allocated only for a taken resolution with a far target.
 When it replaces an entry that other far entries still point at, those entries
@@ -337,6 +347,12 @@ flush and taken prediction in one cycle         the flush wins
 redirect during a core reset                    not taken (redirect_ready is low)
 redirect during the sweep                       the newest is held and issues after the sweep
 region entry replaced while entries point at it those entries predict the new region until rewritten
+ECO: the same, for an indirect far entry        it predicts the new region until two consecutive taken
+                                                resolutions rewrite it (Section 12.4)
+ECO: consecutive wrong targets of one entry     the second reads the first's mark and replaces the target
+                                                (Section 12.4)
+ECO: lookup after a first wrong target          the old target; only the second wrong target's write
+                                                changes it (Section 12.4)
 ring access to a core register in core reset    the ring side completes; the core copy is written after reset
 =============================================== ==============================================================
 
@@ -684,7 +700,304 @@ mode.
 12 Late change
 ==============
 
-After sign-off, indirect entries will replace their target only after two
-consecutive wrong-target resolutions. Spare bit 0 will mark the first miss.
-The change touches only the merge of one way and the target write enable, and
-is made on the routed bank with spare gates.
+12.1 Scope
+----------
+
+After sign-off, indirect entries replace their target only after two
+consecutive wrong-target resolutions. The change is made as an ECO on the
+routed bank, with the spare gates of Section 10.1. It is a change to the
+frozen design: rtl/, the reference model and the testbench describe the
+baseline until the change is applied to them as a patch. This section gives
+the rule of the changed design. Sections 2.3, 5.2 and 5.4 refer here in rows
+and sentences marked ECO wherever the change alters an outcome. The top, the
+bank ports, the lookup pipeline, the pseudo-LRU, the sweep and the ring do not
+change.
+
+12.2 First-miss mark
+--------------------
+
+Spare bit 0 of the metadata word (bit 0 of the word) is the first-miss mark.
+An indirect entry's first wrong-target resolution sets it, and the next
+wrong-target resolution of the same entry finds it set and replaces the target.
+The mark records that a miss happened, not which target missed.
+
+The next table lists what writes the mark. Nothing else does.
+
+=========================================== ============================================
+event                                       mark
+=========================================== ============================================
+first wrong-target resolution (row 2)       set
+second wrong-target resolution (row 3)      cleared, with the new target written
+correct-target resolution (row 5)           cleared
+type rewrite, either direction (row 4)      cleared
+allocation of the way (row 1)               zero, with every spare bit
+post-reset sweep (Section 7.1)              zero, with every row
+not-taken resolution (rows 6 and 7)         kept
+resolution dropped by an update enable      kept, since the resolution is not applied
+lookup                                      kept, since a lookup writes no SRAM
+ring access, ring reset                     kept, since the ring reaches no entry
+=========================================== ============================================
+
+The ring cannot write entries: its registers are ID, SCRATCH, CTRL and STATUS
+(Section 8.3). A CTRL write reaches the mark only through the update enable,
+which drops whole resolutions.
+
+Spare bits 3:1 keep the baseline rule, zero at allocation and kept on every
+other write, so they stay zero.
+
+The parity bit is the XOR of the other 31 bits (Section 2.3), so it covers the
+mark. Every write recomputes the parity from the new word, mark included, as
+Section 5.2 already requires. A write that changed the mark but not the parity
+would leave the word invalid to lookups and updates, and the branch would be
+lost.
+
+One property follows from the rows of Section 12.3: a valid word with the mark
+set is an indirect entry with hysteresis 1. Row 2 sets the mark with
+hysteresis 1. Only rows 6 and 7 keep a set mark, and row 6 at hysteresis 1
+invalidates the entry. Every other row that writes the word clears the mark.
+Conditional, jump and call entries therefore always hold a clear mark. Their
+rules are those of the baseline, and their spare bits stay as they are (all
+zero). An invalidated word may keep its mark, but it is never matched, and the
+allocation that reuses the way writes its spare bits as zero.
+
+12.3 Update rules
+-----------------
+
+A resolution hits entry E as in Section 5.2: E is valid with right parity, its
+tag and slot match, and no lower way matches. A wrong-target resolution of E
+is taken, hits E, has type indirect while E has type indirect, and differs
+from E in class or target field. A correct-target resolution is taken, hits,
+and has type, class and field all equal to E's.
+
+The class is part of the target. For one branch the class follows from the
+target (Section 2.4), so a class change is a target change, and an indirect
+branch that alternates between a near and a far target is a case the rule is
+made for. A type difference is not a wrong target: the entry holds another
+branch (a partial-tag alias) or the code has changed, and the entry is
+rewritten at once as in the baseline.
+
+The next table replaces the table of Section 5.2 in the changed design. The
+bank applies the first row that fits.
+
+=== ============================================ ===============================================
+row case                                         action
+=== ============================================ ===============================================
+1   taken, miss                                  allocate a victim: valid, hysteresis 1, spare
+                                                 bits zero (mark clear)
+2   taken, hit, entry and resolution indirect,   first wrong target: keep type, class and field;
+    class or field differs, mark clear           hysteresis 1; set the mark
+3   taken, hit, entry and resolution indirect,   second wrong target: write the resolution's
+    class or field differs, mark set             class and field; hysteresis 1; clear the mark
+4   taken, hit, type, class or field differs     rewrite type, class and field, hysteresis 1;
+                                                 clear the mark
+5   taken, hit, all equal                        hysteresis +1, saturating at 3; clear the mark
+6   not taken, resolution conditional, hit       hysteresis -1; the entry is invalidated at
+                                                 zero; mark kept
+7   any other case                               no change
+=== ============================================ ===============================================
+
+Rows 1, 6 and 7 are the baseline's. Row 4 is the baseline rewrite: an indirect
+entry reaches it only through a type difference, and conditional, jump and
+call entries reach it as before. Row 5 is the baseline raise with the mark
+cleared. Rows 2 and 3 are new. The paragraphs below settle the cases where the
+rows meet the rest of the design.
+
+Writes. Rows 1 to 4 and 6 always write the word, and row 5 writes it below
+hysteresis 3, each with both rows of the way's half (metadata and target) and
+the parity recomputed. Row 2 always changes the word, since it
+sets the mark and the parity with it, so it is a write even when the
+hysteresis was already 1. Its target row is written back as it was read. The
+rule of Section 5.2 that a resolution that changes nothing causes no write
+still holds: row 5 at hysteresis 3 changes nothing and writes nothing, and the
+mark is clear there (Section 12.2).
+
+Hysteresis. Row 2 sets the hysteresis to 1 from any value. An indirect entry
+at the limit 3 that meets a wrong target therefore drops to 1 and keeps its
+target. A correct-target resolution next raises it to 2 and clears the mark. A
+wrong target next replaces the target, with hysteresis 1. The value 1 is the
+one the baseline rewrite already writes, and it makes the correct-target
+resolution after a first miss always a write (1 to 2), which is what clears
+the mark (Section 12.5). An indirect entry's hysteresis matters only to row 6.
+
+Consecutive. Misses are counted per entry, over the resolutions that the bank
+applies to that entry. Resolutions of other entries of the same set do not
+break the count: each read-modify-write writes the words of the other ways
+back as it read them, so the mark stays in its word. The mark is kept per entry
+because the rule is about one branch's target: a count per set would let
+unrelated branches of the set cancel each other's misses, and the engine
+changes only the word of the way it writes. A not-taken resolution of type
+indirect (row 7) and a resolution dropped by an update enable (Section 5.3)
+neither break nor continue the count. A not-taken conditional resolution that
+hits a marked entry (row 6) invalidates it, since its hysteresis is 1. A mark
+does not age.
+
+Targets. The two wrong targets need not be equal. With A stored, the wrong
+targets B and then C leave C. A wrong target after a replacement is a first
+miss again.
+
+Reallocation. An entry that is victimised between two misses takes its mark
+with it. The next taken resolution of the branch misses and allocates it with
+the resolution's target at once (row 1), mark clear, so its next wrong target
+is a first miss.
+
+Type rewrite. An indirect entry rewritten to another type (row 4) loses its
+mark. A later indirect resolution rewrites it back with its target at once
+(row 4), mark clear.
+
+Far targets. The resolution queue matches a far target against the region
+table, and allocates a region entry on a miss, before the bank sees the update
+(Section 5.1). A first wrong target that is far can therefore allocate a region
+entry although the bank keeps the old target. An indirect far entry whose
+region entry has been replaced predicts the new region's upper bits until two
+consecutive taken resolutions rewrite it: the first finds its field (the
+pointer) different and sets the mark, and the second replaces the target.
+
+Lookups. A lookup predicts the stored target. After its first wrong target an
+indirect entry still predicts its old target, and it goes on doing so until the
+write of its second wrong target. A lookup issued after that write predicts the
+new target, and the bound of Section 5.4 applies (the write within 32 cycles
+of the transfer on an idle path). No prediction field carries the mark, so no
+port shows it.
+
+12.4 Order
+----------
+
+The bank takes one update at a time. upd_ready rises only once the engine is
+idle again after its write, so an update reads the row that the one before it
+wrote (Section 5.4). The next table gives the outcome wherever the change meets
+other requests.
+
+=============================================== ==============================================================
+requests                                        outcome
+=============================================== ==============================================================
+two resolutions of one entry back to back       the second is taken after the first's write and reads its
+                                                mark: wrong then wrong replaces the target; wrong then
+                                                correct keeps the old target, hysteresis 2, mark clear;
+                                                correct then wrong keeps the old target, hysteresis 1, mark
+                                                set
+wrong targets of one entry with resolutions of  still consecutive; the writes of the other ways carry the
+other entries of its set between them           marked word back as read
+allocation that victimises a marked entry       the mark leaves with the entry; the branch is allocated
+                                                again with its resolution's target
+lookup of the set between a first miss's read   the old target either way; a first miss changes no
+and write, or after it                          predicted field
+lookup of the set between a second miss's read  the old target; a lookup issued after the write predicts
+and write                                       the new target
+miss whose read or write waits on lookups       only the time of the write changes; the engine holds the
+(upd_urgent)                                    row it read, and nothing else writes the bank's SRAMs
+                                                meanwhile, so the outcome is the same; the top holds issue
+                                                for one cycle as in Section 5.3
+resolution in flight at a core reset            lost with the reset; the sweep writes zero to every row and
+                                                so clears every mark
+sweep and resolutions                           they never meet: the bank holds upd_ready low until the
+                                                sweep has ended, so every read follows its last write
+update enable clear, bank or top                the resolution is dropped whole and counts neither way; the
+                                                mark stays as it was
+update enable switching as an update is taken   the update is applied whole (mark, class and target
+                                                together) or dropped whole
+ring access or ring reset during a miss         no effect on any entry
+region entry replaced, indirect far entry       the entry predicts the new region until two consecutive
+pointing at it                                  taken resolutions rewrite it
+pseudo-LRU                                      rows 2 and 3 are not allocations and write no tree bit;
+                                                lookup touches go on as in Section 6
+=============================================== ==============================================================
+
+12.5 Implementation in the update engine
+----------------------------------------
+
+The change lies in btb_update_engine, in the new word of the written way
+(new_body and new_target), and in no other module. Rows 2 and 3 are cases of
+the baseline rewrite term (req_taken & hit & ~same). With the engine's names,
+row 2 is::
+
+    first = req_taken & hit & ~same & (old_type == 2'd3) & (req_type == 2'd3)
+            & ~old_spare[0]
+
+The new word changes in two places, and its parity with them.
+
+========================== ================================== ==========================================
+field of the new word      baseline                           changed design
+========================== ================================== ==========================================
+type, class, target field  the request's when req_taken,      the request's when req_taken & ~first,
+                           else the old word's                else the old word's (under first the two
+                                                              types are equal)
+spare bit 0                zero when allocate, else the old   first when req_taken, else the old bit
+                           bit                                (allocate implies ~first)
+parity                     ^new_body                          the same logic, over the new bit 0
+========================== ================================== ==========================================
+
+The hysteresis logic does not change: for a taken hit that is not all equal it
+already gives 1, which rows 2 to 4 need. Valid, tag, slot and spare bits 3:1 do
+not change. need_write does not change: rows 2 and 3 fall under the baseline
+rewrite term, and row 5 after a mark falls under the raise term, because a
+marked entry has hysteresis 1 and a mark at hysteresis 3 cannot occur (Section
+12.2). The sequence, the port requests, the SRAM write enables, fill_alloc, the
+pseudo-LRU and the whole top do not change.
+
+The plan's target write enable is not touched. The metadata and target SRAMs
+of a half share one write enable (sram_we in btb_bank), so gating it for row 2
+would also drop the metadata write that sets the mark. The engine holds the
+whole target row it read, and row 2 writes it back unchanged.
+
+The plan's merge logic of one way is the new word of the written way, which
+every word position of the merge takes. If synthesis has folded the select
+into each word position (as chosen & req_taken), the change must be made at
+all four positions, which serve ways 0 to 3 and 4 to 6. Either way it must act
+on every way. The mark enters the word ahead of the parity tree (new_body bit
+0), never on the merged or registered word.
+
+The change takes an estimated 15 to 20 of the 36 spare gates: the six-input
+term first from the rewrite term, the gated select, and the multiplexer of bit
+0. The count holds only once the change is made on the netlist. The select of
+type, class and field now follows same, a 36-bit compare behind the way
+select, instead of the request register, and bit 0 enters the parity tree
+behind first. Both paths end at write_meta and write_target in the engine's
+EVAL cycle, and their timing is not yet known (design review L8).
+
+12.6 Directed tests
+-------------------
+
+The testbench must have the directed tests of the next table, in a run of
+their own (+test=late). Each works on one branch at PC *p*. A probe is a lookup
+of *p*'s block, issued at least 33 cycles after the last transfer on an idle
+path, with taken bits that make the entry the prediction. A, B, C, D and J are
+targets of one class unless the table says otherwise. "A; B" means taken
+resolutions of type indirect sent in that order, each followed by a probe. The
+expected outcome is the probed pred_target, or no taken branch at *p*.
+
+==== ========================================================= ================================================
+id   stimulus                                                  expected probes
+==== ========================================================= ================================================
+D1   A; B; B                                                   A, A, B
+D2   A; A; A (hysteresis 3); B; A; B; B                        A, A, A, A, A, A, B: the correct A clears the
+                                                               mark
+D3   A; B; C; D; D                                             A, A, C, C, D: the replacement clears the mark
+D4   near A; far F; far F, and the same for near to mid, mid   A, A, F: class and field are kept together
+     to far and far to near
+D5   A; B; jump J; indirect C; D                               A, A, J, C, C: type rewrites act at once and
+                                                               clear the mark
+D6   A in a set with six other branches; B; a resolution       A, A, A, B: the other ways' writes keep the
+     that hits each other entry; B                             mark
+D7   A in a full set; B; allocations that make A's way the     A, A, no branch, B, B: the mark left with the
+     victim (tree order as in the victims run); B; C           entry
+D8   A; then B and B in consecutive cycles, under redirects    lookups of p show A up to the second write and
+     on p's bank that raise upd_urgent; on a second branch q,  B from then on, never A after B; final probes
+     A; then B, A, B in consecutive cycles                     B at p and A at q
+D9   A; B; not-taken resolution of type indirect at p; B       A, A, A, B: the not-taken resolution keeps the
+                                                               mark
+D10  A; B; not-taken conditional resolution at p; B            A, A, no branch (hysteresis 1 invalidated), B
+                                                               (allocated)
+D11  D1 and D2 in every way 0 to 6 of one set in each bank     as D1 and D2 in every way; the probe after a
+                                                               first miss hits, so the parity is right
+D12  a conditional, a jump and a call, each with a class       each rewritten by one taken resolution, also at
+     change and a field change, at hysteresis 1 and 3          hysteresis 3, as in the baseline
+D13  A; B; bank CTRL bit 1 clear; B; bit 1 set; B, then the    A, A, A, B: the dropped resolution does not
+     same with the top's CTRL bit 1; each CTRL write given     count
+     time to cross (Section 8.4)
+D14  A; B; core reset; A; C                                    A, A, no branch, A, A: the sweep cleared the
+                                                               mark
+D15  far A in region R; 64 far resolutions of other branches   A's pointer with the new region's bits after
+     that replace R's table entry; A; A                        the 64 and after the first A, then A
+D16  near A; far F in a region not in the table; read the      A, A, F; STATUS counts one allocation for the
+     top's STATUS; far F; read STATUS                          first F and none for the second
+==== ========================================================= ================================================
