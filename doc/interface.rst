@@ -66,9 +66,10 @@ pred_class         out   2      0 near, 1 mid, 2 far
 pred_target        out   44     predicted target PC
 ================== ===== ====== =================================================
 
-ECO (Section 4): for an indirect branch, pred_target keeps the stored target
-after one wrong-target resolution and changes only once the second consecutive
-one has been written.
+ECO (Section 4): when taken indirect resolutions with another target hit an
+indirect entry, pred_target keeps the stored target after the first and
+changes once the second consecutive one has been written. Section 4 gives the
+other cases, among them a far target whose region entry is replaced.
 
 2.4 Resolution
 --------------
@@ -84,9 +85,11 @@ resolve_type       in    2      0 conditional, 1 jump, 2 call, 3 indirect
 resolve_taken      in    1      the branch was taken
 ================== ===== ====== =================================================
 
-ECO (Section 4): a taken indirect resolution whose target differs from the one
-stored for its branch replaces that target only when it is the second wrong
-target in a row for that entry. Section 4 lists what ends a row.
+ECO (Section 4): a taken indirect resolution that hits an indirect entry with
+another target replaces that target only when it is the second such
+resolution in a row for that entry. Resolutions of other types, and indirect
+resolutions that hit a conditional, jump or call entry, rewrite the entry at
+once as before. Section 4 lists what ends a row.
 
 2.5 Control ring
 ----------------
@@ -178,19 +181,22 @@ consecutive wrong-target resolutions (specification Section 12). No port,
 width, direction or timing changes at either level, and no register changes.
 This section gives the outcomes that the ports show differently.
 
-A wrong-target resolution is a taken resolution of type indirect, at the PC of
-an indirect entry, whose target differs from the stored one (in class or in
-target field). A correct-target resolution is a taken resolution whose type
-and target equal the stored ones. The next table gives, for one indirect
-branch at one PC, what the prediction records of later lookups of its block
-show as pred_target. "A; B" stands for taken indirect resolutions with targets
-A and then B.
+A wrong-target resolution is a taken resolution of type indirect that hits an
+indirect entry and differs from it in class or target field. A resolution
+hits an entry when its bank, set, slot and partial tag match, so a branch at
+another PC with the same four (an alias) counts as the entry's branch. A
+correct-target resolution is a taken resolution whose type and target equal
+the stored ones. The next table gives, for one indirect branch at one PC,
+what the prediction records of later lookups of its block show as
+pred_target. "A; B" stands for taken indirect resolutions with targets A and
+then B.
 
 ============================================ =====================================================
 resolutions of the branch                    pred_target of a later lookup
 ============================================ =====================================================
 A (allocated)                                A, as in the baseline
-A; B                                         A (baseline: B)
+A; B                                         A (baseline: B), unless a region allocation
+                                             replaces a far A's region (last two rows)
 A; B; B                                      B, from the first lookup issued after the second B's
                                              write; earlier lookups show A
 A; B; C                                      C (the second wrong target replaces, whatever it is)
@@ -198,45 +204,58 @@ A; B; C; D                                   C (D is a first wrong target again)
 A; B; A; B                                   A (the correct A ends the run of misses)
 A; A; A (hysteresis 3); B                    A; a second B then gives B
 A; B; other branches' resolutions; B         B (the count is per entry)
-A; B; not-taken indirect resolution; B       B (a not-taken indirect resolution does not count)
+A; B; alias with target A; B                 A (the alias's A is a correct target and ends the
+                                             run, and the last B is a first wrong target)
+A; B; not-taken indirect, jump or call       B (only taken resolutions of another type end the
+resolution; B                                run)
 A; B; not-taken conditional at the same PC   no taken branch at the PC (the entry is invalidated)
 A; B; taken jump or call at the same PC      the jump's or call's target at once (a type change)
 A; B; taken indirect after a type change     its target at once
 A; B; the entry victimised; B                B, allocated at once; a following C still shows B
 A; B; update enable clear; B; enable set; B  B after the last: a dropped resolution does not count
 A; B; core reset; A; C                       A (the sweep clears the first miss)
-far A whose region entry was replaced; A; A  the replacing region's bits after the first A, A
-                                             after the second
+far A whose region entry was replaced; A; A  the replacing region's upper bits with A's low bits
+                                             until at most two A have been written; one is
+                                             enough when the first allocates A's region again
+                                             at the entry's pointer
+far A; far B in a new region whose           the new region's upper bits with A's low bits,
+allocation replaces A's region entry; B      neither A nor B (baseline: B), until the second B's
+                                             write, then B
 ============================================ =====================================================
 
-A row of wrong targets ends at a correct-target resolution, at the
-replacement itself, at a type change, when the entry is victimised or
-invalidated, and at a core reset. Resolutions of other branches, not-taken
-indirect resolutions and dropped resolutions do not end it, and it does not
-end with time.
+A run of wrong targets ends at a correct-target resolution, at the
+replacement itself, at a taken resolution of another type, when the entry is
+victimised or invalidated, and at a core reset. Resolutions that do not hit
+the entry, not-taken resolutions of type indirect, jump or call, and dropped
+resolutions do not end it, and it does not end with time.
 
 Conditional, jump and call entries behave as in the baseline: a taken
-resolution with another target rewrites them at once.
+resolution with another target rewrites them at once. So do resolutions of
+type call, including indirect calls that the core reports as calls.
 
-Timing of a replacement. The second wrong target's update is written as any
-update is (specification Section 5.4): within 32 cycles of its transfer when
-the queue ahead of it is empty and its bank has no other update waiting. A
-lookup issued after the write shows the new target, and a lookup issued before
-it shows the old one. A first wrong target changes nothing that a lookup shows.
-Two resolutions of one entry are applied in order, the second reading the
-first's result, however close together they are sent.
+Timing of a replacement. The second wrong target's update is written within
+the bound of specification Section 5.4, which also names what delays it
+(updates ahead of it and flush lookups on its bank). A lookup issued after the
+write shows the new target. A lookup issued before it shows the stored
+fields, which a first wrong target does not change. For a far entry they are
+read through the region table, which a region allocation can change first
+(last two rows of the table). Two resolutions of one entry are applied in
+order, the second reading the first's result, however close together they are
+sent.
 
 Registers. No ring register shows the first-miss mark, and the ring cannot
-read or write entries. A bank's STATUS counts taken predictions as before; an
+read or write entries. A bank's STATUS counts taken predictions as before. An
 indirect entry is taken after a first wrong target as before it. The top's
-STATUS counts region allocations as before: a far wrong target that misses the
-region table allocates an entry when it passes the resolution queue, even when
-it is a first wrong target and the bank keeps the old target. A second,
-identical far target then finds the region and allocates nothing. CTRL bit 1
-clear drops resolutions whole (specification Section 5.3), and a dropped
-resolution is not counted as a wrong or a correct target.
+STATUS counts region allocations as before. A far target that misses the
+region table allocates an entry when it passes the resolution queue, also
+when it is a first wrong target and the bank keeps the old target, and also
+when the bank's CTRL bit 1 is clear and the bank drops the update. A second,
+identical far target then finds the region and allocates nothing, even when
+it is sent in the next cycle. With the top's CTRL bit 1 clear, resolutions are
+dropped as they enter the queue and allocate nothing. A dropped resolution is
+not counted as a wrong or a correct target.
 
 Bank ports. The upd_* ports carry the same values as before. upd_ready and
-upd_urgent keep their timing: a first wrong target is a read-modify-write like
-any rewrite. prd_type, prd_class and prd_target show the stored entry, which
-after a first wrong target is the old one.
+upd_urgent keep their timing, since a first wrong target is a read-modify-write
+like any rewrite. prd_type, prd_class and prd_target show the stored entry,
+which after a first wrong target is the old one.

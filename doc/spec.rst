@@ -282,8 +282,12 @@ Resolutions enter a queue of four entries at the south edge. resolve_ready is
 low during a core reset and the sweep, and while the queue is full. The head
 is prepared in two stages: its bank, set, tag, slot and offset are computed, and
 a taken far target is matched against the region table, which allocates the
-next entry on a miss. The update is then offered to its bank, which takes it
-when its upd_ready is high. Updates leave the queue in order.
+next entry on a miss. One resolution is matched and allocated in one cycle,
+and the table is written at the end of that cycle, before the next resolution
+is matched. Two equal far targets in a row therefore allocate one entry, even
+when they are sent in consecutive cycles. The update is then offered to its
+bank, which takes it when its upd_ready is high. Updates leave the queue in
+order.
 
 5.2 Update rules
 ----------------
@@ -315,8 +319,9 @@ of not-taken resolutions keep it.
 
 A region entry is allocated only for a taken resolution with a far target.
 When it replaces an entry that other far entries still point at, those entries
-predict the new region's upper bits until a taken resolution rewrites them
-(their field then differs).
+predict the new region's upper bits until their next taken resolution, which
+rewrites the field or allocates the region again at the same pointer. ECO: an
+indirect entry can need two such resolutions (Section 12.3).
 
 5.3 SRAM port
 -------------
@@ -327,9 +332,11 @@ eight cycles it raises upd_urgent. The top registers the OR of the eight
 bits and issues no lookup in the next cycle, so the access takes place after
 at most nine cycles. The top never holds issue in two consecutive cycles. A
 flush lookup still issues in the cycle of a hold, so redirects in consecutive
-cycles can keep the access waiting longer. A bank with CTRL bit 1 clear takes updates and
-drops them. A top with CTRL bit 1 clear takes resolutions and drops them as they
-enter the queue. Resolutions already queued are still sent.
+cycles can keep the access waiting longer. A bank with CTRL bit 1 clear takes
+updates and drops them, after the resolution queue has allocated any region
+entry that they need. A top with CTRL bit 1 clear takes resolutions and drops
+them as they enter the queue, before any allocation. Resolutions already
+queued are still sent.
 
 5.4 Order
 ---------
@@ -339,7 +346,7 @@ The next table gives the outcome wherever requests meet on one resource.
 =============================================== ==============================================================
 requests                                        outcome
 =============================================== ==============================================================
-lookup and update on a bank's SRAM port         the lookup wins; the update waits, at most nine cycles
+lookup and update on a bank's SRAM port         the lookup wins; the update waits (Section 5.3)
 two updates to one set                          applied in resolution order, each reading the other's result
 lookup between an update's read and its write   the lookup sees the row before the write
 pseudo-LRU from a lookup and an allocation      both are applied, the allocation last
@@ -347,20 +354,24 @@ flush and taken prediction in one cycle         the flush wins
 redirect during a core reset                    not taken (redirect_ready is low)
 redirect during the sweep                       the newest is held and issues after the sweep
 region entry replaced while entries point at it those entries predict the new region until rewritten
-ECO: the same, for an indirect far entry        it predicts the new region until two consecutive taken
-                                                resolutions rewrite it (Section 12.4)
+ECO: the same, for an indirect far entry        it predicts the new region until at most two consecutive
+                                                taken resolutions rewrite it (Section 12.3)
 ECO: consecutive wrong targets of one entry     the second reads the first's mark and replaces the target
                                                 (Section 12.4)
-ECO: lookup after a first wrong target          the old target; only the second wrong target's write
-                                                changes it (Section 12.4)
+ECO: lookup after a first wrong target          the stored fields, which only the second wrong target's
+                                                write changes; a far entry's region can still be replaced
+                                                meanwhile (Section 12.3)
 ring access to a core register in core reset    the ring side completes; the core copy is written after reset
 =============================================== ==============================================================
 
-A resolution's update is written within 32 cycles of its transfer when the
-queue ahead of it is empty and its bank has no other update waiting. The bank
-alone can take 21 of them: nine blocked cycles for the read, nine for the
-write, and three for the engine. A lookup
-issued after that sees it.
+A resolution's update is written within 32 cycles of the latest of three
+events: its transfer, the write bound of the resolution ahead of it in the
+queue, and the last flush lookup that selects its bank while it waits. This
+time is the update's write bound, and a lookup issued after it sees the
+update. The bank alone can take 21 of the 32 cycles: nine blocked cycles for
+the read, nine for the write, and three for the engine. The flush lookups
+count because one issues even in a hold cycle (Section 5.3), so redirects to
+the bank in consecutive cycles can delay the write without limit.
 
 6 Pseudo-LRU
 ============
@@ -705,76 +716,64 @@ mode.
 
 After sign-off, indirect entries replace their target only after two
 consecutive wrong-target resolutions. The change is made as an ECO on the
-routed bank, with the spare gates of Section 10.1. It is a change to the
-frozen design: rtl/, the reference model and the testbench describe the
-baseline until the change is applied to them as a patch. This section gives
-the rule of the changed design. Sections 2.3, 5.2 and 5.4 refer here in rows
-and sentences marked ECO wherever the change alters an outcome. The top, the
-bank ports, the lookup pipeline, the pseudo-LRU, the sweep and the ring do not
-change.
+routed bank with the spare gates of Section 10.1. The frozen RTL (rtl/), the
+reference model and the testbench describe the baseline until the change is
+applied to them as a patch. Sections 2.3, 5.2 and 5.4 refer here in rows and sentences marked
+ECO. The top, the bank ports, the lookup pipeline, the pseudo-LRU, the sweep
+and the ring do not change.
 
 12.2 First-miss mark
 --------------------
 
-Spare bit 0 of the metadata word (bit 0 of the word) is the first-miss mark.
-An indirect entry's first wrong-target resolution sets it, and the next
-wrong-target resolution of the same entry finds it set and replaces the target.
-The mark records that a miss happened, not which target missed.
+Spare bit 0 of the metadata word is the first-miss mark. An indirect entry's
+first wrong-target resolution sets it, and the next wrong-target resolution
+of the same entry finds it set and replaces the target. The mark records that
+a miss happened, not which target missed, because the word has no room for a
+second target. Any second wrong target therefore replaces the stored one,
+whether or not it equals the first.
 
-The next table lists what writes the mark. Nothing else does.
+The rows of Section 12.3 set and clear the mark. Apart from them, only the
+sweep writes it (as zero, with every row). Lookups, ring accesses and
+resolutions dropped by an update enable leave it as it was, and the ring
+cannot reach an entry, since its registers are ID, SCRATCH, CTRL and STATUS
+(Section 8.3). Spare bits 3:1 keep the baseline rule and stay zero.
 
-=========================================== ============================================
-event                                       mark
-=========================================== ============================================
-first wrong-target resolution (row 2)       set
-second wrong-target resolution (row 3)      cleared, with the new target written
-correct-target resolution (row 5)           cleared
-type rewrite, either direction (row 4)      cleared
-allocation of the way (row 1)               zero, with every spare bit
-post-reset sweep (Section 7.1)              zero, with every row
-not-taken resolution (rows 6 and 7)         kept
-resolution dropped by an update enable      kept, since the resolution is not applied
-lookup                                      kept, since a lookup writes no SRAM
-ring access, ring reset                     kept, since the ring reaches no entry
-=========================================== ============================================
+The parity bit covers the mark. In the frozen RTL the lookup's and the update
+engine's parity checks take the XOR of all 32 bits, and the engine computes
+the parity over new_body, bit 0 included, so neither check changes. Row 2 sets
+bit 0 and writes hysteresis 1, so it changes the parity bit when it starts from
+hysteresis 1 or 2, and keeps it from hysteresis 3, where bits 6 and 0 both
+change. With tag and slot zero, for example, 0x8000_0620 and 0x8000_0640
+become 0x8000_0631, and so does 0x8000_0670, whose parity bit was already set.
+A row 2 write that kept the old parity bit would therefore leave an invalid
+word only from hysteresis 1 or 2.
 
-The ring cannot write entries: its registers are ID, SCRATCH, CTRL and STATUS
-(Section 8.3). A CTRL write reaches the mark only through the update enable,
-which drops whole resolutions.
-
-Spare bits 3:1 keep the baseline rule, zero at allocation and kept on every
-other write, so they stay zero.
-
-The parity bit is the XOR of the other 31 bits (Section 2.3), so it covers the
-mark. Every write recomputes the parity from the new word, mark included, as
-Section 5.2 already requires. A write that changed the mark but not the parity
-would leave the word invalid to lookups and updates, and the branch would be
-lost.
-
-One property follows from the rows of Section 12.3: a valid word with the mark
-set is an indirect entry with hysteresis 1. Row 2 sets the mark with
-hysteresis 1. Only rows 6 and 7 keep a set mark, and row 6 at hysteresis 1
-invalidates the entry. Every other row that writes the word clears the mark.
-Conditional, jump and call entries therefore always hold a clear mark. Their
-rules are those of the baseline, and their spare bits stay as they are (all
-zero). An invalidated word may keep its mark, but it is never matched, and the
+A valid word with the mark set is an indirect entry with hysteresis 1. Row 2
+sets the mark with hysteresis 1, row 7 writes nothing, row 6 at hysteresis 1
+invalidates the entry, and every other row clears the mark. Conditional, jump
+and call entries therefore always hold a clear mark and follow the baseline
+rules. An invalidated word may keep its mark, but it is never matched, and the
 allocation that reuses the way writes its spare bits as zero.
 
 12.3 Update rules
 -----------------
 
 A resolution hits entry E as in Section 5.2: E is valid with right parity, its
-tag and slot match, and no lower way matches. A wrong-target resolution of E
-is taken, hits E, has type indirect while E has type indirect, and differs
-from E in class or target field. A correct-target resolution is taken, hits,
-and has type, class and field all equal to E's.
+tag and slot match, and no lower way matches. A branch at another PC with E's
+bank, set, slot and partial tag (an alias) also hits E and counts as E's branch,
+because the bank cannot tell the two apart. A wrong-target resolution of E is
+taken, has type indirect while E has type indirect, and differs from E in
+class or target field. A correct-target resolution is taken and equals E in
+type, class and field.
 
-The class is part of the target. For one branch the class follows from the
-target (Section 2.4), so a class change is a target change, and an indirect
-branch that alternates between a near and a far target is a case the rule is
-made for. A type difference is not a wrong target: the entry holds another
-branch (a partial-tag alias) or the code has changed, and the entry is
-rewritten at once as in the baseline.
+The class is part of the target, since for one branch it follows from the
+target (Section 2.4). An indirect branch that alternates between a near and a
+far target is a case the rule is made for. A type difference is not a wrong
+target: the entry holds another branch or the code has changed, and it is
+rewritten at once as in the baseline. The rule follows resolve_type. An
+indirect call reported as type call is rewritten at once like any call,
+because the bank cannot tell it from a direct call, and one reported as type
+indirect follows the rule.
 
 The next table replaces the table of Section 5.2 in the changed design. The
 bank applies the first row that fits.
@@ -796,76 +795,68 @@ row case                                         action
 7   any other case                               no change
 === ============================================ ===============================================
 
-Rows 1, 6 and 7 are the baseline's. Row 4 is the baseline rewrite: an indirect
-entry reaches it only through a type difference, and conditional, jump and
-call entries reach it as before. Row 5 is the baseline raise with the mark
-cleared. Rows 2 and 3 are new. The paragraphs below settle the cases where the
-rows meet the rest of the design.
+Rows 1, 6 and 7 are the baseline's. Row 4 is the baseline rewrite, which an
+indirect entry reaches only through a type difference, and row 5 is the
+baseline raise with the mark cleared.
 
 Writes. Rows 1 to 4 and 6 always write the word, and row 5 writes it below
-hysteresis 3, each with both rows of the way's half (metadata and target) and
-the parity recomputed. Row 2 always changes the word, since it
-sets the mark and the parity with it, so it is a write even when the
-hysteresis was already 1. Its target row is written back as it was read. The
-rule of Section 5.2 that a resolution that changes nothing causes no write
-still holds: row 5 at hysteresis 3 changes nothing and writes nothing, and the
-mark is clear there (Section 12.2).
+hysteresis 3. Each write carries both rows of the way's half and recomputes
+the parity. Row 2 always changes the word, because it sets the mark, so it is
+a write even at hysteresis 1, and it writes its target row back as it was
+read. Row 5 at hysteresis 3 writes nothing, and the mark is clear there.
 
-Hysteresis. Row 2 sets the hysteresis to 1 from any value. An indirect entry
-at the limit 3 that meets a wrong target therefore drops to 1 and keeps its
-target. A correct-target resolution next raises it to 2 and clears the mark. A
-wrong target next replaces the target, with hysteresis 1. The value 1 is the
-one the baseline rewrite already writes, and it makes the correct-target
-resolution after a first miss always a write (1 to 2), which is what clears
-the mark (Section 12.5). An indirect entry's hysteresis matters only to row 6.
+Hysteresis. Rows 2 and 3 set the hysteresis to 1 from any value, as the
+baseline rewrite does. An indirect entry at 3 that meets a wrong target
+therefore drops to 1 and keeps its target, and the correct-target resolution
+after a first miss is always a write (1 to 2), which clears the mark. An
+indirect entry's hysteresis matters only to row 6.
 
-Consecutive. Misses are counted per entry, over the resolutions that the bank
-applies to that entry. Resolutions of other entries of the same set do not
-break the count: each read-modify-write writes the words of the other ways
-back as it read them, so the mark stays in its word. The mark is kept per entry
-because the rule is about one branch's target: a count per set would let
-unrelated branches of the set cancel each other's misses, and the engine
-changes only the word of the way it writes. A not-taken resolution of type
-indirect (row 7) and a resolution dropped by an update enable (Section 5.3)
-neither break nor continue the count. A not-taken conditional resolution that
-hits a marked entry (row 6) invalidates it, since its hysteresis is 1. A mark
-does not age.
+Count. Misses are counted per entry, over the resolutions that the bank
+applies to it, because the rule concerns one branch's target and the engine
+writes only the word of its own way. Resolutions of other entries of the set
+do not break the count, since each read-modify-write writes the other ways'
+words back as it read them. A run of wrong targets ends at a correct-target
+resolution, at the replacement (the next wrong target is a first miss again),
+at a taken resolution of another type (row 4, in either direction), when the
+entry is victimised or invalidated, and at a core reset. A victimised branch
+is allocated again at its next taken resolution with that target (row 1), and
+a marked entry is invalidated by its first not-taken conditional resolution
+(row 6). Not-taken resolutions of type jump, call or indirect (row 7) and
+resolutions dropped by an update enable neither end nor continue a run, and a
+mark does not age.
 
-Targets. The two wrong targets need not be equal. With A stored, the wrong
-targets B and then C leave C. A wrong target after a replacement is a first
-miss again.
+Far targets. A far entry's target is read through the region table, and the
+resolution queue allocates a region entry before the bank sees the update
+(Section 5.1). A region allocation can therefore change what a far entry
+predicts while its fields stay as they are. When the region entry that a far
+indirect entry points at is replaced, the entry predicts the new region's
+upper bits with its own low bits, and at most two consecutive taken
+resolutions of the branch correct it. The first suffices when it finds the
+mark set (row 3), or when it allocates its region again at the entry's
+pointer, which makes the field equal (row 5). Otherwise the first sets the
+mark (row 2) and the second rewrites the entry (row 3).
 
-Reallocation. An entry that is victimised between two misses takes its mark
-with it. The next taken resolution of the branch misses and allocates it with
-the resolution's target at once (row 1), mark clear, so its next wrong target
-is a first miss.
+The replacing allocation can be the resolution's own. A far wrong target in a
+new region replaces the entry's own region when the allocation pointer stands
+at the entry's pointer. After a first wrong target the entry then predicts
+neither the old target nor the new one, until its next taken resolution
+rewrites it (row 3, since the mark is set). After a second wrong target the
+same holds from the allocation to the bank's write.
 
-Type rewrite. An indirect entry rewritten to another type (row 4) loses its
-mark. A later indirect resolution rewrites it back with its target at once
-(row 4), mark clear.
-
-Far targets. The resolution queue matches a far target against the region
-table, and allocates a region entry on a miss, before the bank sees the update
-(Section 5.1). A first wrong target that is far can therefore allocate a region
-entry although the bank keeps the old target. An indirect far entry whose
-region entry has been replaced predicts the new region's upper bits until two
-consecutive taken resolutions rewrite it: the first finds its field (the
-pointer) different and sets the mark, and the second replaces the target.
-
-Lookups. A lookup predicts the stored target. After its first wrong target an
-indirect entry still predicts its old target, and it goes on doing so until the
-write of its second wrong target. A lookup issued after that write predicts the
-new target, and the bound of Section 5.4 applies (the write within 32 cycles
-of the transfer on an idle path). No prediction field carries the mark, so no
-port shows it.
+Lookups. A lookup predicts the stored fields, with a far entry's upper bits
+read from the region table. A first wrong target changes no stored field, so
+the entry goes on predicting its old target, except where a region
+allocation intervenes as above. A lookup issued after the second wrong
+target's write bound (Section 5.4) predicts the new target. No prediction
+field carries the mark.
 
 12.4 Order
 ----------
 
 The bank takes one update at a time. upd_ready rises only once the engine is
 idle again after its write, so an update reads the row that the one before it
-wrote (Section 5.4). The next table gives the outcome wherever the change meets
-other requests.
+wrote. The next table gives the outcome wherever the change meets other
+requests.
 
 =============================================== ==============================================================
 requests                                        outcome
@@ -875,29 +866,25 @@ two resolutions of one entry back to back       the second is taken after the fi
                                                 correct keeps the old target, hysteresis 2, mark clear;
                                                 correct then wrong keeps the old target, hysteresis 1, mark
                                                 set
-wrong targets of one entry with resolutions of  still consecutive; the writes of the other ways carry the
-other entries of its set between them           marked word back as read
-allocation that victimises a marked entry       the mark leaves with the entry; the branch is allocated
-                                                again with its resolution's target
-lookup of the set between a first miss's read   the old target either way; a first miss changes no
-and write, or after it                          predicted field
-lookup of the set between a second miss's read  the old target; a lookup issued after the write predicts
+lookup of the set between a first miss's read   the stored fields; a far entry's region may have been
+and write, or after it                          replaced by the resolution's own allocation (Section 12.3)
+lookup of the set between a second miss's read  the stored fields; a lookup issued after the write predicts
 and write                                       the new target
 miss whose read or write waits on lookups       only the time of the write changes; the engine holds the
 (upd_urgent)                                    row it read, and nothing else writes the bank's SRAMs
-                                                meanwhile, so the outcome is the same; the top holds issue
-                                                for one cycle as in Section 5.3
+                                                meanwhile
 resolution in flight at a core reset            lost with the reset; the sweep writes zero to every row and
                                                 so clears every mark
 sweep and resolutions                           they never meet: the bank holds upd_ready low until the
-                                                sweep has ended, so every read follows its last write
-update enable clear, bank or top                the resolution is dropped whole and counts neither way; the
-                                                mark stays as it was
-update enable switching as an update is taken   the update is applied whole (mark, class and target
-                                                together) or dropped whole
+                                                sweep has ended
+top's update enable clear                       the resolution is dropped as it enters the queue, allocates
+                                                no region entry and counts neither way
+bank's update enable clear                      the bank drops the update whole and it counts neither way;
+                                                the queue has already allocated its region entry, if a far
+                                                target needed one, and the top's STATUS counts it
+bank's update enable switching as an update is  the update is applied whole (mark, class and target
+taken                                           together) or dropped whole
 ring access or ring reset during a miss         no effect on any entry
-region entry replaced, indirect far entry       the entry predicts the new region until two consecutive
-pointing at it                                  taken resolutions rewrite it
 pseudo-LRU                                      rows 2 and 3 are not allocations and write no tree bit;
                                                 lookup touches go on as in Section 6
 =============================================== ==============================================================
@@ -913,7 +900,8 @@ row 2 is::
     first = req_taken & hit & ~same & (old_type == 2'd3) & (req_type == 2'd3)
             & ~old_spare[0]
 
-The new word changes in two places, and its parity with them.
+The new word changes in two places, and its parity with them, as the next
+table shows.
 
 ========================== ================================== ==========================================
 field of the new word      baseline                           changed design
@@ -926,13 +914,12 @@ spare bit 0                zero when allocate, else the old   first when req_tak
 parity                     ^new_body                          the same logic, over the new bit 0
 ========================== ================================== ==========================================
 
-The hysteresis logic does not change: for a taken hit that is not all equal it
-already gives 1, which rows 2 to 4 need. Valid, tag, slot and spare bits 3:1 do
-not change. need_write does not change: rows 2 and 3 fall under the baseline
-rewrite term, and row 5 after a mark falls under the raise term, because a
-marked entry has hysteresis 1 and a mark at hysteresis 3 cannot occur (Section
-12.2). The sequence, the port requests, the SRAM write enables, fill_alloc, the
-pseudo-LRU and the whole top do not change.
+The hysteresis logic does not change, since for a taken hit that is not all
+equal it already gives 1. Valid, tag, slot and spare bits 3:1 do not change.
+need_write does not change either: rows 2 and 3 fall under the rewrite term,
+and row 5 after a mark under the raise term, because a marked entry has
+hysteresis 1 (Section 12.2). The sequence, the port requests, the SRAM write
+enables, fill_alloc, the pseudo-LRU and the whole top stay as they are.
 
 The plan's target write enable is not touched. The metadata and target SRAMs
 of a half share one write enable (sram_we in btb_bank), so gating it for row 2
@@ -942,9 +929,9 @@ whole target row it read, and row 2 writes it back unchanged.
 The plan's merge logic of one way is the new word of the written way, which
 every word position of the merge takes. If synthesis has folded the select
 into each word position (as chosen & req_taken), the change must be made at
-all four positions, which serve ways 0 to 3 and 4 to 6. Either way it must act
-on every way. The mark enters the word ahead of the parity tree (new_body bit
-0), never on the merged or registered word.
+all four positions, which serve ways 0 to 3 and 4 to 6. The mark enters the
+word ahead of the parity tree (new_body bit 0), never on the merged or
+registered word.
 
 The change takes an estimated 15 to 20 of the 36 spare gates: the six-input
 term first from the rewrite term, the gated select, and the multiplexer of bit
@@ -959,11 +946,16 @@ EVAL cycle, and their timing is not yet known (design review L8).
 
 The testbench must have the directed tests of the next table, in a run of
 their own (+test=late). Each works on one branch at PC *p*. A probe is a lookup
-of *p*'s block, issued at least 33 cycles after the last transfer on an idle
-path, with taken bits that make the entry the prediction. A, B, C, D and J are
-targets of one class unless the table says otherwise. "A; B" means taken
-resolutions of type indirect sent in that order, each followed by a probe. The
-expected outcome is the probed pred_target, or no taken branch at *p*.
+of *p*'s block with taken bits that make the entry the prediction, issued
+after the write bound (Section 5.4) of every resolution sent before it. When
+each resolution is sent at least 33 cycles after the one before and no
+redirect other than a probe's comes between them, that is 33 cycles after the
+last transfer. A, B, C, D and J are targets of one class unless the table
+says otherwise. "A; B" means taken resolutions of type indirect sent in that
+order, each followed by a probe. In D15 and D17 the resolutions of other
+branches are taken far jumps in other sets. The expected outcome is the
+probed pred_target, or no taken branch at *p*. "Q with A's low bits" means
+the upper bits of region Q with bits 27:2 of A.
 
 ==== ========================================================= ================================================
 id   stimulus                                                  expected probes
@@ -971,7 +963,9 @@ id   stimulus                                                  expected probes
 D1   A; B; B                                                   A, A, B
 D2   A; A; A (hysteresis 3); B; A; B; B                        A, A, A, A, A, A, B: the correct A clears the
                                                                mark
-D3   A; B; C; D; D                                             A, A, C, C, D: the replacement clears the mark
+D3   A; B; C; D; D                                             A, A, C, C, D: the second wrong target replaces
+                                                               whatever it is, and the replacement clears the
+                                                               mark
 D4   near A; far F; far F, and the same for near to mid, mid   A, A, F: class and field are kept together
      to far and far to near
 D5   A; B; jump J; indirect C; D                               A, A, J, C, C: type rewrites act at once and
@@ -980,15 +974,19 @@ D6   A in a set with six other branches; B; a resolution       A, A, A, B: the o
      that hits each other entry; B                             mark
 D7   A in a full set; B; allocations that make A's way the     A, A, no branch, B, B: the mark left with the
      victim (tree order as in the victims run); B; C           entry
-D8   A; then B and B in consecutive cycles, under redirects    lookups of p show A up to the second write and
-     on p's bank that raise upd_urgent; on a second branch q,  B from then on, never A after B; final probes
-     A; then B, A, B in consecutive cycles                     B at p and A at q
-D9   A; B; not-taken resolution of type indirect at p; B       A, A, A, B: the not-taken resolution keeps the
-                                                               mark
+D8   A; then B and B in consecutive cycles, with redirects to  the last redirect's lookup shows A (no write
+     p's block in every cycle for 40 cycles from the first     while the redirects run); then lookups of p show
+     B's transfer (upd_urgent rises, and a flush lookup takes  A up to the second write and B from then on,
+     each hold cycle); on a second branch q in another bank,   never A after B; final probes B at p and A at q
+     A; then B, A, B in consecutive cycles
+D9   A; B; not-taken resolutions of type indirect, jump and    A, A, A, A, A, B: not-taken resolutions other
+     call at p; B                                              than conditional ones keep the mark
 D10  A; B; not-taken conditional resolution at p; B            A, A, no branch (hysteresis 1 invalidated), B
                                                                (allocated)
 D11  D1 and D2 in every way 0 to 6 of one set in each bank     as D1 and D2 in every way; the probe after a
-                                                               first miss hits, so the parity is right
+                                                               first miss hits, so the parity is right, with
+                                                               row 2 written from hysteresis 1 (D1), 3 and 2
+                                                               (D2)
 D12  a conditional, a jump and a call, each with a class       each rewritten by one taken resolution, also at
      change and a field change, at hysteresis 1 and 3          hysteresis 3, as in the baseline
 D13  A; B; bank CTRL bit 1 clear; B; bit 1 set; B, then the    A, A, A, B: the dropped resolution does not
@@ -996,8 +994,21 @@ D13  A; B; bank CTRL bit 1 clear; B; bit 1 set; B, then the    A, A, A, B: the d
      time to cross (Section 8.4)
 D14  A; B; core reset; A; C                                    A, A, no branch, A, A: the sweep cleared the
                                                                mark
-D15  far A in region R; 64 far resolutions of other branches   A's pointer with the new region's bits after
-     that replace R's table entry; A; A                        the 64 and after the first A, then A
-D16  near A; far F in a region not in the table; read the      A, A, F; STATUS counts one allocation for the
-     top's STATUS; far F; read STATUS                          first F and none for the second
+D15  core reset; far A in a new region R (index 0); 64         A; Q with A's low bits after the 64 and after
+     resolutions of other branches, each in a new region, the  the first A (R returns at index 1, so the field
+     last of which replaces R at index 0 with region Q; A; A   differs); A after the second A
+D16  near A; far F in a new region; far F; then on a second    A, A, F at p; A, G, G, G at q; STATUS counts
+     branch q, near A; far G and G in consecutive cycles, in   one allocation for the first F and none for the
+     a new region; far H at q with q's bank CTRL bit 1 clear,  second, one for the two G, one for H and none
+     and far K at q with the top's CTRL bit 1 clear, H and K   for K
+     in new regions; the top's STATUS read after each step
+D17  core reset; far A in a new region R (index 0); 63         A, A, S with A's low bits (baseline B), B; in
+     resolutions of other branches, each in a new region       the second case A, A, A, then a lookup issued
+     (allocation pointer back at 0); far B in a new region S,  two cycles after C's transfer shows C's region
+     with B[27:2] unlike A[27:2]; B. Then the same up to the   with A's low bits, and the probe shows C
+     63, with near B as the first wrong target and far C in a
+     new region as the second, the queue and bank otherwise
+     idle
+D18  A; B; taken indirect with target A at an alias of p       A, A, A, A, B: the alias counts as p's branch
+     (another PC with p's set, slot and partial tag); B; B     and ends the run
 ==== ========================================================= ================================================
