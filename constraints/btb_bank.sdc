@@ -154,3 +154,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_limit
 # ring_clk into clk synchronizers, no hold across the asynchronous edge
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ring_rst also enters a synchronizer on clk, which clears the core side of
+# the ring handshakes. Its input delay of 0.40 ring_clk periods is counted
+# in that path too, so its bound adds the input delay to the crossing's.
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst] -to [get_clocks clk] [expr {0.40 * $ring_period + $crossing_limit}]

@@ -88,9 +88,12 @@ change.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8e356f8, the last commit that changed `rtl/`.
-From here an RTL change needs a reason from a report, a review or a failing
-test. The taken bits (review F20) are left to the layout and the
+The RTL was frozen at commit 8e356f8. From there an RTL change needs a
+reason from a report, a review or a failing test. One change has followed,
+for the four-state run with both resets falling together, which failed: the
+ring reset now also clears the core side of both ring handshakes (review F7,
+commit bb8d4b2). Runs up to 66 use the netlists of the frozen RTL, and runs
+from 67 on include the change. The taken bits (review F20) are left to the layout and the
 constraints: the prediction registers' clock inside the bank, the bank's
 output load on prd_*, repair of the top's prediction paths and the trunks'
 layer (runs/top_eco.rst, section 5, and runs/prd_clock.rst).
