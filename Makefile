@@ -341,3 +341,60 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen LEVEL=$$level $(OPENROAD) flow/lib/picture.tcl \
 	    > $(BUILD)/$$level/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
 	done
+
+# ============================================================================
+# Late change
+# ============================================================================
+
+# rtl/ and tb/ stay frozen. The change is made on a copy under $(ECO_SRC),
+# with eco/rtl.patch and, once it exists, eco/tb.patch. A patch that needs
+# fuzz or an offset fails like one that is rejected, since either means the
+# frozen sources moved under it.
+.PHONY: eco-src eco-check eco-cells
+
+ECO_SRC   := $(BUILD)/eco/src
+ECO_PATCH := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
+
+define eco_apply
+	@echo "== $(ECO_SRC) $(1)"
+	@out=$$($(ECO_PATCH) -d $(ECO_SRC) < $(1) 2>&1); status=$$?; echo "$$out"; \
+	if [ $$status -ne 0 ] || echo "$$out" | grep -qi "offset\|fuzz\|reject\|fail"; then \
+	  echo "eco-src: $(1) does not apply cleanly"; rm -rf $(ECO_SRC); exit 1; fi
+endef
+
+eco-src:
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)
+	$(call eco_apply,eco/rtl.patch)
+	$(if $(wildcard eco/tb.patch),$(call eco_apply,eco/tb.patch))
+
+# Formal checks of the changed engine, bounded from reset: the rule table,
+# the mark invariant, and the frozen engine alongside. ECO_RTL=rtl runs them
+# on the frozen engine, where the table check must fail.
+ECO_RTL   ?= $(ECO_SRC)/rtl
+ECO_CHECK := $(BUILD)/eco/checks
+
+eco-check: eco-src
+	@rm -rf $(ECO_CHECK)
+	@mkdir -p $(ECO_CHECK)/src
+	@cp rtl/btb_pkg.sv eco/checks/*.sv $(ECO_CHECK)/src
+	@cp eco/checks/eco_engine.sby $(ECO_CHECK)
+	@cp $(ECO_RTL)/btb_update_engine.sv $(ECO_CHECK)/src
+	@sed 's/^module btb_update_engine$$/module btb_update_engine_frozen/' rtl/btb_update_engine.sv \
+	  > $(ECO_CHECK)/src/btb_update_engine_frozen.sv
+	@grep -q '^module btb_update_engine_frozen$$' $(ECO_CHECK)/src/btb_update_engine_frozen.sv
+	cd $(ECO_CHECK) && timeout 1800 sby -j 1 -f eco_engine.sby
+
+# Engine alone through flow/synth.tcl, frozen and changed, at the bank's size
+ECO_CELLS := $(BUILD)/eco/cells
+
+eco-cells: eco-src
+	@for side in frozen changed; do \
+	  dir=rtl; [ $$side = changed ] && dir=$(ECO_SRC)/rtl; \
+	  mkdir -p $(ECO_CELLS)/$$side; \
+	  env DESIGN=btb_update_engine RTL_DIR=$$dir OUT_DIR=$(ECO_CELLS)/$$side CLOCK_PERIOD_PS=1111 \
+	    SYNTH_PARAMS="WAYS=7" $(YOSYS) -c flow/synth.tcl > $(ECO_CELLS)/$$side/synth.log 2>&1 || \
+	    { tail -20 $(ECO_CELLS)/$$side/synth.log; exit 1; }; \
+	  echo "$$side: $$(grep -m1 -E '^ +[0-9]+ +[0-9.]+ +cells$$|Number of cells' $(ECO_CELLS)/$$side/synth_stat.txt)"; \
+	done
