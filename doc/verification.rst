@@ -316,3 +316,119 @@ The bench is built with Verilator from the project root::
 
 ICG_MODEL is a model of ICGx1_ASAP7_75t_R, which sign-off supplies from the
 kit. Each run appends +period_ns=1.111 to its plusargs entry.
+
+9 Late change
+=============
+
+9.1 Model and run
+-----------------
+
+The late change (specification Section 12) reaches the bench as
+eco/tb.patch, which is applied with ``patch -p1`` to a copy of the
+repository together with the RTL patch. tb/ itself stays at the baseline.
+With the patch the model keeps a first-miss mark with every entry and applies
+the rule table of specification Section 12.3 in place of Section 5.2. The
+stimulus of the existing runs is unchanged. Those that send a second target
+for an indirect branch (all but ring and victims) judge the new rule through
+the model.
+
+The patch adds the run +test=late, which the copy lists as the twelfth
+plusargs entry of designs/btb_top.json and designs/btb_bank.json. Every test
+works on branches in sets that no other test of the run uses, with the taken
+bits all one. After each step of resolutions the bench waits until the model
+holds every update as written (Section 2.1), then looks up each branch by a
+redirect to its PC and compares the record of that lookup with the outcome
+that the table gives. This comparison is made by the run itself, apart from
+the model, on pred_taken, pred_block, pred_slot, pred_type, pred_class and
+pred_target. The model still checks every record of the run.
+
+The next table lists the tests. A to D are indirect targets of one class, and
+"A; B" stands for taken indirect resolutions, each followed by a lookup.
+
+==== ===================================================== ==========================================
+test stimulus                                              expected lookups
+==== ===================================================== ==========================================
+D1   A; B; B                                               A, A, B
+D2   A; A; A; B; A; B; B                                   A, A, A, A, A, A, B
+D3   A; B; C; D; D                                         A, A, C, C, D
+D4   A; F; F for near to far, near to mid, mid to far and  A, A, F, with class and target together
+     far to near
+D5   A; B; jump J; C; D                                    A, A, J, C, C
+D6   A with six other branches in its set; B; each other   A, A, A, B
+     branch resolved again; B
+D7   A in way 0 of a full set; B; lookups of three other   A, A, the others' targets, no branch, B, B
+     ways so that the tree names way 0; one allocation;
+     B; C
+D8   A at p and at q in one bank; B, B at p, then B, A, B  records of p show A or B, never A after B;
+     at q, each sent in consecutive cycles under eight      every record of q shows A; final lookups B
+     bursts of ten redirects onto the bank                  at p and A at q
+D9   A; B; not-taken indirect B; B                         A, A, A, B
+D10  A; B; not-taken conditional; B                        A, A, no branch, B
+D11  D1 and D2 in ways 0 to 6 of one set each, in every    as D1 and D2
+     bank
+D12  conditional, jump and call, each with a class change  the new target after one resolution
+     and a field change, at hysteresis 1 and 3
+D13  A; B; update enable clear; B; enable set; B, for a    A, A, A, B
+     bank and for the top, 120 cycles after each write
+D14  A; B; core reset; A; C                                A, A, no branch, A, A
+D15  far A; 64 new regions, the last taking A's table      A's pointer with the last region's bits
+     entry; A; A                                           twice, then A
+D16  near A; far F in a new region; F, with the top's      A, A, F; STATUS one higher after the first
+     STATUS read after A and after each F                  F and unchanged after the second
+X1   A; B; A; B; B                                         A, A, A, A, B
+X2   A, then B and B, or B and A, or A and B sent back to  B; A, then C gives A; A, then C gives C
+     back
+X3   A with six other branches in its set; B, each other   B
+     branch rewritten and B again in one step
+==== ===================================================== ==========================================
+
+Each miss is printed as a BENCH FAIL line that names the test, and the run
+ends with one line per test giving its checks and misses. +fail_limit=N
+raises the limit of 25 failed checks, so that every miss of a run is listed.
+
+9.2 Results on the frozen RTL
+-----------------------------
+
+The patch was applied to a copy of rtl/ and tb/ at commit 00959ef, with the
+late run added to both design files, and the bench was run by sign-off at
+both levels. No RTL patch of the change was available, so the patched
+design has not been run. Each level failed ten of its twelve runs, ring and
+victims being the two that pass. The late run alone was then repeated at
+seed 1 with +fail_limit=5000, which gave the misses of the next table. A test
+misses wherever the baseline rule and the changed rule give different
+outcomes. D12 expects the baseline outcome, and X3 replaces the target under
+both rules, so neither misses.
+
+==== ======= ====== ===========================================================
+test checks  missed where
+==== ======= ====== ===========================================================
+D1   3       1      second lookup shows B
+D2   7       2      lookups after the first and the second B
+D3   5       2      lookups after B and D
+D4   12      4      second lookup of each class pair
+D5   5       2      lookups after B and D
+D6   4       2      lookups after the first B and after the other branches
+D7   8       2      lookups after B and after C
+D8   20      7      six records of q in the bursts and its final lookup
+D9   4       2      lookups after B and after the not-taken B
+D10  4       1      lookup after B
+D11  560     168    the D1 and D2 misses in all 112 branches
+D12  36      0
+D13  8       4      lookups after B and after the dropped B, in both passes
+D14  5       2      lookups after B and after C
+D15  4       1      lookup after the first A
+D16  5       1      lookup after the first F
+X1   5       2      lookups after each single B
+X2   8       2      C after B, A; the lookup after A, B
+X3   2       0
+==== ======= ====== ===========================================================
+
+Each kind of check in the run was also seen to fail once, on copies of the
+run with a fault put into its own stimulus: a lookup expected to miss after
+the allocation was left out, a tree that does not name way 0, a record
+missing, the old target after the new one, fewer than four records in the
+bursts, a STATUS read that never came back, a STATUS count that did not
+rise after the first far target, and one that rose after the second.
+
+Mutants and coverage of the new logic need the patched RTL and have not been
+run.
