@@ -731,6 +731,44 @@ bank's chain is 580 um from the east edge, its scan_out reached the port
 about 800 ps after the mean clock in run 41, and nothing samples it in func
 mode.
 
+11.4 Taken bits into the far banks
+----------------------------------
+
+The path from fetch_taken into a far bank's prediction registers crosses
+both levels, so its budget is judged in flat timing. The next table gives
+its parts at SS in func mode for fetch_taken[4] into u_bank4's
+prd_target[20] register, as flat timing measured them on run 63, and the
+figures that close it with 10 ps of slack. Times are arrivals after the
+launching clock edge at the clock port.
+
+=========================================== ============ ============ ==============
+part                                        run 63 (ps)  run 64 (ps)  to close (ps)
+=========================================== ============ ============ ==============
+top clock reference (mean register arrival) 499.5                     499.5
+input delay                                 390.0                     390.0
+port to bank pin (port buffer and trunk)    388.1        344.5        320
+bank input buffers                          62.3                      45
+pick to prediction register                 232.3                     210
+arrival                                     1,572.2                   1,464.5
+prediction register clock                   437.2                     437.2
+required (period, uncertainty, setup)       1,478.3                   1,478.3
+slack                                       -93.9                     +13.8
+=========================================== ============ ============ ==============
+
+Run 64 held the trunks on M6 (runs/prd_clock.rst), and its figure is the
+top's own report of the routed trunk. A further 24 ps comes from the bank's
+fetch_taken pins at the west end of its edge, 37 um nearer the port (run
+67). The bank's part is closed by its placement. The pick, its input
+buffers and the prediction registers are fenced just inside the pins
+(runs/taken_cone.rst), which in trial 66a took the pick path 36 ps closer
+at global route. The prediction registers' clock stays where run 63 put it,
+because the paths that leave them had 7 ps of slack at the top.
+
+Note that the banks' registers are clocked about 40 ps before the top's
+mean (the prediction register above at 437.2 ps against 499.5 ps), so
+every path from the top into a bank starts 40 to 60 ps behind. The bank
+budgets of Section 11.5 are taken from flat timing for that reason.
+
 12 Late change
 ==============
 

@@ -64,6 +64,11 @@ set gate_cluster_size 10
 set macro_clock_pins  {clk}
 set late_registers    {prd_*_reg}
 
+# Fence of the taken-bit cone at placement: rows above the pin edge and
+# cell density inside
+set cone_rows     48
+set cone_density  0.6
+
 # Repair margins
 set setup_margin  10
 set hold_margin   5

@@ -59,7 +59,9 @@ proc slew_violators {} {
   return $pins
 }
 
+# One change for each driver, however many of its pins are over
 set resized_drivers {}
+set handled_drivers {}
 foreach pin_name [slew_violators] {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
@@ -72,6 +74,8 @@ foreach pin_name [slew_violators] {
     continue
   }
   set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst in $handled_drivers} continue
+  lappend handled_drivers $inst
   set master [[$inst getMaster] getName]
   if {![regexp {^BUF[^_]*_ASAP7_75t_(\w+)$} $master -> vt] || [$inst isDoNotTouch]} {
     utl::warn FLW 138 "slew at $pin_name: driver [$inst getName] ($master) is no free buffer, left"
