@@ -342,9 +342,6 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen LEVEL=$$level $(OPENROAD) flow/lib/picture.tcl \
 	    > $(BUILD)/$$level/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
 	done
-	@[ -f $(BUILD)/btb_top/5_1_groute.odb ] || { echo "no global route of btb_top"; exit 1; }
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/btb_top/congestion.tcl \
-	  > $(BUILD)/btb_top/logs/congestion.log 2>&1 || { tail -20 $(BUILD)/btb_top/logs/congestion.log; exit 1; }
 
 # ============================================================================
 # Late change

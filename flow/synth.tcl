@@ -36,8 +36,9 @@ hierarchy -check -top $design
 # The bank's taken-bit pick and the top's loop steering are mapped on their
 # own. Flat, their cones start at arrival zero like every other, and the
 # mapper trades their depth for area. The lookup tags keep their own
-# register, which a flat netlist merges with the lookup PC.
-setattr -mod -set keep_hierarchy 1 btb_bank_pick* btb_steer* btb_lookup_tags*
+# register, which a flat netlist merges with the lookup PC. The bank's
+# lookup stage is mapped apart as well, against its own target below.
+setattr -mod -set keep_hierarchy 1 btb_bank_pick* btb_steer* btb_lookup_tags* btb_bank_lookup*
 
 # Coarse synthesis, flat below the top
 synth -top $design -flatten -noabc -run :fine
@@ -84,6 +85,15 @@ close $channel
 set liberty_args {}
 foreach lib [platform_libs slow] {
   lappend liberty_args -liberty $lib
+}
+# lkp_pc enters the bank's lookup stage at 0.55 T, so the 40-bit increment
+# of its base has less than half the period. Mapped against the whole
+# period it became a chain of 19 AND gates, 470 ps from the pin (run 67).
+# The stage is mapped first against 0.40 T, and the second pass leaves its
+# cells as they are.
+if {$design eq "btb_bank"} {
+  abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraint_file -D [expr {round(0.40 * $period_ps)}] btb_bank_lookup*
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
   -constr $constraint_file -D $period_ps
