@@ -324,26 +324,35 @@ kit. Each run appends +period_ns=1.111 to its plusargs entry.
 -----------------
 
 The late change (specification Section 12) reaches the bench as
-eco/tb.patch, which is applied with ``patch -p1`` to a copy of the
-repository together with the RTL patch. tb/ itself stays at the baseline.
-With the patch the model keeps a first-miss mark with every entry and applies
-the rule table of specification Section 12.3 in place of Section 5.2. The
-stimulus of the existing runs is unchanged. Those that send a second target
-for an indirect branch (all but ring and victims) judge the new rule through
-the model.
+eco/tb.patch. make eco-src applies it with eco/rtl.patch to a copy of rtl/
+and tb/, and rejects a patch that needs fuzz or an offset. tb/ itself stays
+at the baseline. The patch is a unified diff of the frozen tb/ against an
+edited copy (``diff -ruN a/tb b/tb``, time stamps removed). With it the model
+keeps a first-miss mark with every entry and applies the rule table of
+specification Section 12.3 in place of Section 5.2. The stimulus of the
+existing runs is unchanged, and those that send a second target for an
+indirect branch (all but ring and victims) judge the new rule through the
+model.
 
-The patch adds the run +test=late, which the copy lists as the twelfth
-plusargs entry of designs/btb_top.json and designs/btb_bank.json. Every test
-works on branches in sets that no other test of the run uses, with the taken
-bits all one. After each step of resolutions the bench waits until the model
-holds every update as written (Section 2.1), then looks up each branch by a
-redirect to its PC and compares the record of that lookup with the outcome
-that the table gives. This comparison is made by the run itself, apart from
-the model, on pred_taken, pred_block, pred_slot, pred_type, pred_class and
-pred_target. The model still checks every record of the run.
+The patch adds the run +test=late. Every test works on branches in sets that
+no other test of the run uses, with the taken bits all one. After each step of
+resolutions the bench waits until the model holds every update as written
+(Section 2.1), which is the write bound of specification Section 5.4, then
+looks up each branch by a redirect to its PC. The run compares the record of
+that lookup with the outcome in the table below, apart from the model, on
+pred_taken, pred_block, pred_slot, pred_type, pred_class and pred_target. The
+model still checks every record of the run.
+
+D8, D16 and D17 depend on exact timing, so the bench logs the cycle of every
+resolution and redirect transfer and checks its own stimulus: the resolutions
+of a step sent back to back, the redirects of D8 in 40 consecutive cycles, and
+the lookup of D17 issued two cycles after its resolution. Stimulus that does
+not land as planned fails the test.
 
 The next table lists the tests. A to D are indirect targets of one class, and
-"A; B" stands for taken indirect resolutions, each followed by a lookup.
+"A; B" stands for taken indirect resolutions, each followed by a lookup. In
+D15 and D17, "Q+A" is the upper bits of region Q with the low 26 bits of A's
+field.
 
 ==== ===================================================== ==========================================
 test stimulus                                              expected lookups
@@ -359,10 +368,11 @@ D6   A with six other branches in its set; B; each other   A, A, A, B
 D7   A in way 0 of a full set; B; lookups of three other   A, A, the others' targets, no branch, B, B
      ways so that the tree names way 0; one allocation;
      B; C
-D8   A at p and at q in one bank; B, B at p, then B, A, B  records of p show A or B, never A after B;
-     at q, each sent in consecutive cycles under eight      every record of q shows A; final lookups B
-     bursts of ten redirects onto the bank                  at p and A at q
-D9   A; B; not-taken indirect B; B                         A, A, A, B
+D8   A at p and at q, four banks apart; B, B at p and B,   the record of the 40th redirect shows A;
+     A, B at q in five consecutive cycles; redirects to p  later records of p show A up to the second
+     in the 40 cycles from the first transfer, then 16     write and B from then on; final lookups B
+     more five cycles apart                                at p and A at q
+D9   A; B; not-taken indirect, jump and call B; B          A, A, A, A, A, B
 D10  A; B; not-taken conditional; B                        A, A, no branch, B
 D11  D1 and D2 in ways 0 to 6 of one set each, in every    as D1 and D2
      bank
@@ -371,10 +381,18 @@ D12  conditional, jump and call, each with a class change  the new target after 
 D13  A; B; update enable clear; B; enable set; B, for a    A, A, A, B
      bank and for the top, 120 cycles after each write
 D14  A; B; core reset; A; C                                A, A, no branch, A, A
-D15  far A; 64 new regions, the last taking A's table      A's pointer with the last region's bits
-     entry; A; A                                           twice, then A
-D16  near A; far F in a new region; F, with the top's      A, A, F; STATUS one higher after the first
-     STATUS read after A and after each F                  F and unchanged after the second
+D15  core reset; far A (region R at index 0); 64 new       A, Q+A, Q+A, A
+     regions, the last (Q) taking index 0; A; A
+D16  near A; far F in a new region; F; then at q near A;   A, A, F at p; A, G, G, G at q; top STATUS
+     far G, G in consecutive cycles; far H with q's bank   up by 1, 0, 0, 1, 1 and 0 over the six
+     update enable clear; far K with the top's update      steps after the first
+     enable clear; STATUS read after each step
+D17  core reset; far A (index 0); 63 new regions; far B    A, A, S+A, B
+     in a new region S with other low bits; B
+     the same to the 63; near B; far C in a new region,    A, A, A, then C's region+A two cycles
+     looked up two cycles after its transfer               after the transfer, C
+D18  far A; far B; far A at an alias of p (p's set, slot   A, A, A, A, B
+     and partial tag); B; B
 X1   A; B; A; B; B                                         A, A, A, A, B
 X2   A, then B and B, or B and A, or A and B sent back to  B; A, then C gives A; A, then C gives C
      back
@@ -386,18 +404,77 @@ Each miss is printed as a BENCH FAIL line that names the test, and the run
 ends with one line per test giving its checks and misses. +fail_limit=N
 raises the limit of 25 failed checks, so that every miss of a run is listed.
 
-9.2 Results on the frozen RTL
+The new checks were each seen to fail once, on copies of the run with a fault
+put into its own expectation or stimulus: 39 redirects in D8 where 40 were
+expected, the 40th record of D8 expected to show B, the targets of the D8
+stream swapped (15 records with the old target after the new), more stream
+records required than the run makes, the resolutions of D16 expected one
+cycle later, and STATUS expected not to count the first F and to count K.
+
+9.2 Results on the changed design
+---------------------------------
+
+Both patches were applied by make eco-src at commit c3842c2 with this
+eco/tb.patch. Sign-off ran the function checks on copies of the two
+configurations, held in the build folder, whose design files name the
+patched sources and list +test=late as the twelfth run::
+
+    signoff run COPY/btb_bank.toml --only lock,design,bench,mutants,coverage -j 2 --out OUT
+    signoff run COPY/btb_top.toml --only lock,design,bench,mutants,coverage -j 2 --out OUT
+
+lock had no lock file to compare in this setting and is N/A. The next table
+gives the verdict of each run at each level.
+
+========================== ====== ======
+run                        bank   top
+========================== ====== ======
++test=workload             pass   pass
++test=stall                pass   pass
++test=resets               pass   pass
++test=handshake            pass   pass
++test=flush                pass   pass
++test=backpressure         pass   pass
++test=updates              pass   pass
++test=ring                 pass   pass
++test=random +seed=1       pass   pass
++test=random +seed=2       pass   pass
++test=victims              pass   pass
++test=late                 pass   pass
+========================== ====== ======
+
+The late run passes all 735 of its checks at both levels. The twelve runs
+of the bank level took 15.4 s of simulation together, against the 40 s that
+the design file allows. Coverage passed at both levels.
+
+The next table compares the mutant and coverage figures of the changed design
+with those of the frozen design.
+
+======= ============================ ============================ ============ ============
+level   mutants, all (frozen)        mutants, control (frozen)    lines        branches
+======= ============================ ============================ ============ ============
+bank    96.7 %, 29 of 30 (96.7 %)    95 %, 19 of 20 (95 %)        100 %        100 %
+top     not finished                 not finished                 100 %        100 %
+======= ============================ ============================ ============ ============
+
+The bank's two survivors are its root clock gate enable stuck at 1, in
+btb_clock_gate and in gate_enable of btb_bank, which changes only power
+(Section 7). The bank's draw holds no mutant of the new terms first and
+replace in btb_update_engine, so none of them was judged. The new terms are
+covered by lines and branches, and the bank's engine mutants 12 (the target
+row read) and 108 (write_alloc) were caught in the late run. The top's
+mutant run had not finished when this was written.
+
+9.3 Results on the frozen RTL
 -----------------------------
 
-The patch was applied to a copy of rtl/ and tb/ at commit 00959ef, with the
-late run added to both design files, and the bench was run by sign-off at
-both levels. No RTL patch of the change was available, so the patched
-design has not been run. Each level failed ten of its twelve runs, ring and
-victims being the two that pass. The late run alone was then repeated at
-seed 1 with +fail_limit=5000, which gave the misses of the next table. A test
-misses wherever the baseline rule and the changed rule give different
-outcomes. D12 expects the baseline outcome, and X3 replaces the target under
-both rules, so neither misses.
+eco/tb.patch was also applied alone to a copy of rtl/ and tb/, and the late
+run was built with Verilator as in Section 8 and run at seed 1 with
++fail_limit=5000. It fails with 206 of its 735 checks missed, and the model
+flags the same 206 records. A test misses wherever the baseline rule and the
+changed rule give different outcomes. D12 expects the baseline outcome, X3
+replaces the target under both rules, and the STATUS counts of D16 come from
+the top, which the change leaves alone, so none of them miss. The next table
+gives the misses.
 
 ==== ======= ====== ===========================================================
 test checks  missed where
@@ -409,26 +486,24 @@ D4   12      4      second lookup of each class pair
 D5   5       2      lookups after B and D
 D6   4       2      lookups after the first B and after the other branches
 D7   8       2      lookups after B and after C
-D8   20      7      six records of q in the bursts and its final lookup
-D9   4       2      lookups after B and after the not-taken B
+D8   23      1      final lookup of q shows B
+D9   6       4      lookups after B and after each not-taken resolution
 D10  4       1      lookup after B
 D11  560     168    the D1 and D2 misses in all 112 branches
 D12  36      0
 D13  8       4      lookups after B and after the dropped B, in both passes
 D14  5       2      lookups after B and after C
-D15  4       1      lookup after the first A
-D16  5       1      lookup after the first F
+D15  4       1      lookup after the first A shows A
+D16  14      1      lookup after the first F shows F
+D17  11      3      lookup after the first far B shows B; lookups after near
+                    B and two cycles after C's transfer show near B
+D18  5       2      lookups after each first B
 X1   5       2      lookups after each single B
 X2   8       2      C after B, A; the lookup after A, B
 X3   2       0
 ==== ======= ====== ===========================================================
 
-Each kind of check in the run was also seen to fail once, on copies of the
-run with a fault put into its own stimulus: a lookup expected to miss after
-the allocation was left out, a tree that does not name way 0, a record
-missing, the old target after the new one, fewer than four records in the
-bursts, a STATUS read that never came back, a STATUS count that did not
-rise after the first far target, and one that rose after the second.
-
-Mutants and coverage of the new logic need the patched RTL and have not been
-run.
+The model part of the patch is the one whose earlier sign-off runs on the
+frozen RTL failed ten of the twelve runs at each level, ring and victims
+being the two that passed. The other eleven runs and the sign-off bench were
+not repeated on the frozen RTL with this patch.

@@ -73,13 +73,15 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
  
    localparam int PR_ALWAYS  = 0;
    localparam int PR_NEVER   = 1;
-@@ -141,6 +140,13 @@
+@@ -141,6 +140,15 @@
    bit          res_from_far = 0;
    longint      n_redirects  = 0;
  
-+  // records and top STATUS reads seen by the late run
++  // records, transfer cycles and top STATUS reads seen by the late run
 +  record_t     rec_log[$];
 +  bit          rec_logging  = 0;
++  longint      res_sent[$];
++  longint      rd_sent[$];
 +  logic [7:0]  top_status   = '0;
 +  int          status_reads = 0;
 +  bit          status_next  = 0;
@@ -87,15 +89,17 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
    // =========================================================================
    // Port properties
    // =========================================================================
-@@ -342,6 +348,7 @@
+@@ -342,6 +350,9 @@
                 s.resolve_ready, pc_str(s.resolve_pc), s.resolve_taken, s.resolve_type);
      sb.step(cyc, s);
      checks_on = sb.active;
 +    if (rec_logging && sb.active && s.pred_valid && s.pred_ready) rec_log.push_back(s.rec);
++    if (rec_logging && resolve_valid && s.resolve_ready && !wild && res_q.size() > 0) res_sent.push_back(cyc);
++    if (rec_logging && redirect_valid && s.redirect_ready) rd_sent.push_back(cyc);
  
      // transfers of this cycle
      if (redirect_valid && s.redirect_ready) begin
-@@ -418,6 +425,11 @@
+@@ -418,6 +429,11 @@
      if (cyc >= trace_from && cyc <= trace_to)
        $display("ring %0d core %0d rst %0d out %02h/%0d", rcyc, cyc, ring_rst_n, smp_ring_data, smp_ring_frame);
      rsb.sample(rcyc, smp_ring_data, smp_ring_frame);
@@ -107,7 +111,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
  
      if (ring_wild) begin
        b.data  = $urandom();
-@@ -2029,6 +2041,649 @@
+@@ -2029,6 +2045,791 @@
    endtask
  
    // =========================================================================
@@ -262,36 +266,47 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    end
 +  endtask
 +
-+  // Bursts of ten redirects onto the bank, each followed by a lookup of pc
-+  // that is left to make its record
-+  task automatic late_storm(pc_t pc, pc_t others[$]);
-+    for (int round = 0; round < 8; round++) begin
-+      longint f = cyc + 3;
-+      for (int i = 0; i < 10; i++) redirect_at(f + i, others[i % others.size()]);
-+      redirect_at(f + 10, pc);
-+      cycles(22);
-+    end
-+  endtask
-+
-+  // Every record of pc in the log shows the old target, or the new one once turned
-+  function automatic void late_stream(string id, pc_t pc, pc_t old_target, pc_t new_target, bit turn);
-+    bit changed = 0;
-+    int n       = 0;
++  // Every record of pc in the log shows the old target, or the new one and
++  // then never the old one again
++  function automatic void late_stream(string id, pc_t pc, pc_t old_target, pc_t new_target, int least);
++    bit    changed = 0;
++    int    n       = 0;
++    string want    = pc_str(old_target);
++    if (new_target != old_target) want = {want, " or ", pc_str(new_target)};
 +    late_case(id);
 +    foreach (rec_log[i]) begin
 +      record_t r = rec_log[i];
 +      if (r.pc != pc) continue;
 +      n++;
 +      late_probes[id]++;
-+      if (!r.taken || r.block || r.slot != pc[3:0] ||
-+          !(r.target == old_target || (turn && r.target == new_target)))
-+        late_miss(id, $sformatf("lookup in the storm %s, expected target %s%s", rec_str(r),
-+                                pc_str(old_target), turn ? $sformatf(" or %s", pc_str(new_target)) : ""));
-+      else if (r.target == new_target && turn) changed = 1;
++      if (!r.taken || r.block || r.slot != pc[3:0] || r.kind != INDIRECT ||
++          !(r.target == old_target || r.target == new_target))
++        late_miss(id, $sformatf("lookup %s, expected target %s", rec_str(r), want));
++      else if (r.target == new_target && new_target != old_target) changed = 1;
 +      else if (changed)
-+        late_miss(id, $sformatf("lookup in the storm %s, the old target after the new one", rec_str(r)));
++        late_miss(id, $sformatf("lookup %s, the old target after the new one", rec_str(r)));
 +    end
-+    if (n < 4) late_miss(id, $sformatf("%0d records of %s in the storm, expected 4 or more", n, pc_str(pc)));
++    if (n < least) late_miss(id, $sformatf("%0d records of %s, expected %0d or more", n, pc_str(pc), least));
++  endfunction
++
++  // Logged transfers against n consecutive cycles from first
++  function automatic void late_cycles(string id, string what, longint sent[$], longint first, int n);
++    late_probes[id]++;
++    if (sent.size() != n || sent[0] != first || sent[n - 1] != first + n - 1)
++      late_miss(id, $sformatf("%0d %s sent, from cycle %0d to %0d, expected %0d from cycle %0d", sent.size(),
++                              what, sent.size() > 0 ? sent[0] : -1, sent.size() > 0 ? sent[$] : -1, n, first));
++  endfunction
++
++  // Another PC with p's bank, set, slot and partial tag
++  function automatic pc_t alias_of(pc_t p);
++    pc_t a = p;
++    a[43:31] = p[43:31] ^ 13'h0A5;
++    a[30:15] = p[30:15] ^ 16'h00A5;
++    return a;
++  endfunction
++
++  function automatic pc_t far_target(logic [7:0] region);
++    return {4'b0101, region, 6'($urandom()), 26'($urandom())};
 +  endfunction
 +
 +  task automatic read_top_status(output logic [7:0] v);
@@ -303,8 +318,18 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    v = top_status;
 +  endtask
 +
++  // Top STATUS after a step against the allocations it should count
++  task automatic late_count(string id, ref logic [7:0] count, input int added, input string step);
++    logic [7:0] now;
++    read_top_status(now);
++    late_probes[id]++;
++    if (now - count != 8'(added))
++      late_miss(id, $sformatf("top STATUS %0d after %s, expected %0d", now, step, 8'(count + added)));
++    count = now;
++  endtask
++
 +  // -------------------------------------------------------------------------
-+  // Single branches (D1 to D6, D9, D10, D12) and the added sequences
++  // Single branches (D1 to D6, D9, D10, D12, D18) and the added sequences
 +  // -------------------------------------------------------------------------
 +  task automatic late_singles();
 +    late_seq    list[$];
@@ -312,6 +337,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    pc_t        t[5];
 +    int         pairs[4][2] = '{'{0, 2}, '{0, 1}, '{1, 2}, '{2, 0}};
 +    logic [1:0] kinds[3]    = '{COND, JUMP, CALL};
++    logic [1:0] unconds[3]  = '{INDIRECT, JUMP, CALL};
 +    pc_t        others[6];
 +    res_t       q[$];
 +
@@ -398,10 +424,23 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    foreach (t[i]) t[i] = late_target(s.pc, 0, i);
 +    add_indirect(s, t[0], t[0]);
 +    add_indirect(s, t[1], t[0]);
-+    q.delete();
-+    q.push_back(taken_res(s.pc, t[1]));
-+    q[0].taken = 1'b0;
-+    add_step(s, q, hit_of(t[0]));
++    foreach (unconds[k]) begin
++      q.delete();
++      q.push_back(taken_res(s.pc, t[1], unconds[k]));
++      q[0].taken = 1'b0;
++      add_step(s, q, hit_of(t[0]));
++    end
++    add_indirect(s, t[1], t[1]);
++    list.push_back(s);
++
++    // far A and B, so that the alias resolves to exactly A's class and field
++    s    = late_new("D18", late_pc());
++    t[0] = far_target(8'hBB);
++    t[1] = far_target(8'hBC);
++    add_indirect(s, t[0], t[0]);
++    add_indirect(s, t[1], t[0]);
++    add_one(s, taken_res(alias_of(s.pc), t[0]), hit_of(t[0]));
++    add_indirect(s, t[1], t[0]);
 +    add_indirect(s, t[1], t[1]);
 +    list.push_back(s);
 +
@@ -539,19 +578,18 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +  endtask
 +
 +  // -------------------------------------------------------------------------
-+  // D8: back-to-back resolutions while redirects hold the bank
++  // D8: a miss held off the SRAM port by redirects to its own block
 +  // -------------------------------------------------------------------------
 +  task automatic late_urgent();
-+    int  bank = $urandom_range(7);
-+    pc_t p    = late_pc(bank);
-+    pc_t q    = late_pc(bank);
-+    pc_t tp[2];
-+    pc_t tq[2];
-+    pc_t others[$];
-+    pc_t both[$];
++    int     bank = $urandom_range(7);
++    pc_t    p    = late_pc(bank);
++    pc_t    q    = late_pc((bank + 4) % 8);
++    pc_t    tp[2];
++    pc_t    tq[2];
++    pc_t    both[$];
++    longint first;
 +    foreach (tp[i]) tp[i] = late_target(p, 0, i);
 +    foreach (tq[i]) tq[i] = late_target(q, 0, i);
-+    for (int i = 0; i < 4; i++) others.push_back(late_pc(bank) & ~44'hF);
 +    late_case("D8");
 +
 +    resolve(p, tp[0], INDIRECT, 1'b1);
@@ -564,21 +602,33 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    late_check("D8", p, hit_of(tp[0]));
 +    late_check("D8", q, hit_of(tq[0]));
 +
++    // B, B at p and B, A, B at q back to back, p's block redirected in
++    // every cycle for 40 cycles from the first transfer, then once every
++    // five cycles while both writes go in
++    @(stepped);
++    first = cyc + 2;
 +    resolve(p, tp[1], INDIRECT, 1'b1);
 +    resolve(p, tp[1], INDIRECT, 1'b1);
-+    rec_log.delete();
-+    late_storm(p, others);
-+    late_stream("D8", p, tp[0], tp[1], 1'b1);
-+    settle();
-+    late_probe("D8", p, hit_of(tp[1]));
-+
 +    resolve(q, tq[1], INDIRECT, 1'b1);
 +    resolve(q, tq[0], INDIRECT, 1'b1);
 +    resolve(q, tq[1], INDIRECT, 1'b1);
++    for (int i = 0; i < 40; i++) redirect_at(first + i, p);
++    for (int i = 1; i <= 16; i++) redirect_at(first + 39 + 5 * i, p);
 +    rec_log.delete();
-+    late_storm(q, others);
-+    late_stream("D8", q, tq[0], tq[1], 1'b0);
++    res_sent.delete();
++    rd_sent.delete();
++
++    // the last record before the first spaced redirect is the 40th lookup's
++    cycles(int'(first + 44 - cyc));
++    late_stream("D8", p, tp[0], tp[0], 1);
++    rec_log.delete();
++    cycles(90);
++    late_cycles("D8", "resolutions", res_sent, first, 5);
++    late_cycles("D8", "redirects", rd_sent[0:39], first, 40);
++    late_stream("D8", p, tp[0], tp[1], 12);
++
 +    settle();
++    late_probe("D8", p, hit_of(tp[1]));
 +    late_probe("D8", q, hit_of(tq[0]));
 +  endtask
 +
@@ -647,18 +697,23 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +  // D15: region entry of an indirect far entry replaced
 +  // -------------------------------------------------------------------------
 +  task automatic late_region();
-+    pc_t p = late_pc();
-+    pc_t a = {4'b0101, 8'hFF, 6'($urandom()), 26'($urandom())};
++    pc_t p;
++    pc_t a = far_target(8'hFF);
 +    pc_t last;
 +    pc_t moved;
++
++    // A's region at index 0
++    core_reset(5);
++    cycles(300);
++    p = late_pc();
 +    resolve(p, a, INDIRECT, 1'b1);
 +    settle();
 +    late_probe("D15", p, hit_of(a));
 +
-+    // 64 new regions, the last one taking A's table entry
++    // 64 new regions, the last one taking index 0, so A's returns at index 1
 +    for (int i = 0; i < 64; i++) begin
 +      pc_t x = late_pc();
-+      last = {4'b0101, 8'(i), 6'($urandom()), 26'($urandom())};
++      last = far_target(8'(i));
 +      resolve(x, last, JUMP, 1'b1);
 +    end
 +    settle();
@@ -673,35 +728,125 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +  endtask
 +
 +  // -------------------------------------------------------------------------
-+  // D16: a far first miss still allocates its region
++  // D17: a far miss whose own allocation replaces the entry's region
++  // -------------------------------------------------------------------------
++  task automatic late_own_region();
++    for (int pass = 0; pass < 2; pass++) begin
++      pc_t    p;
++      pc_t    a = far_target(8'hEE);
++      pc_t    b;
++      pc_t    c;
++      longint first;
++
++      // A's region at index 0, then 63 more bring the pointer back to it
++      core_reset(5);
++      cycles(300);
++      p = late_pc();
++      resolve(p, a, INDIRECT, 1'b1);
++      settle();
++      late_probe("D17", p, hit_of(a));
++      for (int i = 0; i < 63; i++) begin
++        pc_t x = late_pc();
++        resolve(x, far_target(8'(i)), JUMP, 1'b1);
++      end
++      settle();
++      late_probe("D17", p, hit_of(a));
++
++      if (pass == 0) begin
++        b = {4'b0101, 8'hDD, 6'($urandom()), ~a[25:0]};
++        resolve(p, b, INDIRECT, 1'b1);
++        settle();
++        late_probe("D17", p, hit_of({b[43:26], a[25:0]}));
++        resolve(p, b, INDIRECT, 1'b1);
++        settle();
++        late_probe("D17", p, hit_of(b));
++      end else begin
++        b = late_target(p, 0, 1);
++        c = far_target(8'hCC);
++        resolve(p, b, INDIRECT, 1'b1);
++        settle();
++        late_probe("D17", p, hit_of(a));
++
++        // the lookup issues two cycles after C's transfer, ahead of the write
++        @(stepped);
++        first = cyc + 2;
++        resolve(p, c, INDIRECT, 1'b1);
++        redirect_at(first + 1, p);
++        rec_log.delete();
++        res_sent.delete();
++        rd_sent.delete();
++        cycles(12);
++        late_cycles("D17", "resolutions", res_sent, first, 1);
++        late_cycles("D17", "redirects", rd_sent, first + 1, 1);
++        late_check("D17", p, hit_of({c[43:26], a[25:0]}));
++        settle();
++        late_probe("D17", p, hit_of(c));
++      end
++    end
++  endtask
++
++  // -------------------------------------------------------------------------
++  // D16: region allocations of far misses and of dropped resolutions
 +  // -------------------------------------------------------------------------
 +  task automatic late_status();
-+    pc_t        p = late_pc();
-+    pc_t        a = late_target(p, 0, 0);
-+    pc_t        f = {4'b0110, 14'($urandom()), 26'($urandom())};
-+    logic [7:0] count[3];
++    pc_t        p    = late_pc();
++    pc_t        q    = late_pc();
++    int         node = 1 + int'(pc_bank(q));
++    pc_t        a    = late_target(p, 0, 0);
++    pc_t        f    = {4'b0110, 2'd0, 12'($urandom()), 26'($urandom())};
++    pc_t        g    = {4'b0110, 2'd1, 12'($urandom()), 26'($urandom())};
++    pc_t        h    = {4'b0110, 2'd2, 12'($urandom()), 26'($urandom())};
++    pc_t        k    = {4'b0110, 2'd3, 12'($urandom()), 26'($urandom())};
++    logic [7:0] count;
++    longint     first;
++
 +    resolve(p, a, INDIRECT, 1'b1);
 +    settle();
 +    late_probe("D16", p, hit_of(a));
-+    read_top_status(count[0]);
-+
++    read_top_status(count);
 +    resolve(p, f, INDIRECT, 1'b1);
 +    settle();
 +    late_probe("D16", p, hit_of(a));
-+    read_top_status(count[1]);
-+
++    late_count("D16", count, 1, "the first F");
 +    resolve(p, f, INDIRECT, 1'b1);
 +    settle();
 +    late_probe("D16", p, hit_of(f));
-+    read_top_status(count[2]);
++    late_count("D16", count, 0, "the second F");
 +
-+    late_probes["D16"] += 2;
-+    if (count[1] - count[0] != 8'd1)
-+      late_miss("D16", $sformatf("top STATUS %0d then %0d, expected one allocation for the first far target",
-+                                 count[0], count[1]));
-+    if (count[2] != count[1])
-+      late_miss("D16", $sformatf("top STATUS %0d then %0d, expected none for the second far target",
-+                                 count[1], count[2]));
++    a = late_target(q, 0, 0);
++    resolve(q, a, INDIRECT, 1'b1);
++    settle();
++    late_probe("D16", q, hit_of(a));
++    late_count("D16", count, 0, "near A at q");
++
++    // G and G in consecutive cycles
++    @(stepped);
++    first = cyc + 2;
++    resolve(q, g, INDIRECT, 1'b1);
++    resolve(q, g, INDIRECT, 1'b1);
++    res_sent.delete();
++    settle();
++    late_cycles("D16", "resolutions", res_sent, first, 2);
++    late_probe("D16", q, hit_of(g));
++    late_count("D16", count, 1, "the two G");
++
++    ctrl_write(node, 8'h01);
++    cycles(120);
++    resolve(q, h, INDIRECT, 1'b1);
++    settle();
++    late_probe("D16", q, hit_of(g));
++    late_count("D16", count, 1, "H with the bank's update enable clear");
++    ctrl_write(node, 8'h03);
++    cycles(120);
++
++    ctrl_write(0, 8'h01);
++    cycles(120);
++    resolve(q, k, INDIRECT, 1'b1);
++    settle();
++    late_probe("D16", q, hit_of(g));
++    late_count("D16", count, 0, "K with the top's update enable clear");
++    ctrl_write(0, 8'h03);
++    cycles(120);
 +  endtask
 +
 +  // -------------------------------------------------------------------------
@@ -745,6 +890,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    late_ways();
 +    late_enables();
 +    late_region();
++    late_own_region();
 +    late_status();
 +    late_reset();
 +
@@ -757,7 +903,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
    // Main
    // =========================================================================
    initial begin
-@@ -2037,6 +2692,7 @@
+@@ -2037,6 +2838,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("trace_from=%d", trace_from));
      void'($value$plusargs("trace_to=%d", trace_to));
@@ -765,7 +911,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
      void'($urandom(seed));
      half_ns     = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
      cycle_limit = 50000;
-@@ -2121,6 +2777,7 @@
+@@ -2121,6 +2923,7 @@
        "ring":         run_ring();
        "random":       run_random();
        "victims":      run_victims();
