@@ -453,16 +453,19 @@ with those of the frozen design.
 level   mutants, all (frozen)        mutants, control (frozen)    lines        branches
 ======= ============================ ============================ ============ ============
 bank    96.7 %, 29 of 30 (96.7 %)    95 %, 19 of 20 (95 %)        100 %        100 %
-top     not finished                 not finished                 100 %        100 %
+top     93.3 %, 28 of 30 (93.3 %)    90 %, 18 of 20 (90 %)        100 %        100 %
 ======= ============================ ============================ ============ ============
 
 The bank's two survivors are its root clock gate enable stuck at 1, in
 btb_clock_gate and in gate_enable of btb_bank, which changes only power
-(Section 7). The bank's draw holds no mutant of the new terms first and
-replace in btb_update_engine, so none of them was judged. The new terms are
-covered by lines and branches, and the bank's engine mutants 12 (the target
-row read) and 108 (write_alloc) were caught in the late run. The top's
-mutant run had not finished when this was written.
+(Section 7). The top's four survivors lie outside the update engine: a bank
+clock gate's test enable stuck at 0, the tag select of a bank's L1 stuck at
+block 1, and two issue terms (wake and started). The
+draw of neither level holds a mutant of the new terms first and replace in
+btb_update_engine, so none of them was judged, and no test was added for
+them. The new terms are covered by lines and branches, and the bank's engine
+mutants 12 (the target row read) and 108 (write_alloc) were caught in the
+late run.
 
 9.3 Results on the frozen RTL
 -----------------------------
