@@ -24,7 +24,9 @@ of the plan, rows S1 to S3 from a second reading, and rows F1 to F20 were found
 while the specification was written and in the runs that followed. Rows L1 to
 L11 were found while the late change (specification Section 12) was written.
 Their fix column starts with "settled" where the fix is complete in the
-specification and only the cover waits for the patch. Rows R-L1 to R-L6 and
+specification. A cover named "late run" is a case of the +test=late run of
+the patched bench, which passes at both levels on the patched copy
+(verification plan, Section 9.2). Rows R-L1 to R-L6 and
 A-1 to A-7 come from a reading of the late change by a reader who had no part
 in it, given only the requirements, specification Section 12 and interface
 Section 4. R-L rows are faults, and A rows are cases that the text allowed to
@@ -160,33 +162,33 @@ L1   the plan changes the merge logic of one way, high     settled: the change i
      word positions of the write row, for ways 0           all four positions if synthesis folded the     with the patched RTL
      to 3 and 4 to 6; a change at one position             select into them (spec 12.5)
      applies the rule to one or two ways only
-L2   the plan gates the target write enable, but  high     settled: no write enable changes; a first miss open: D1, D2
+L2   the plan gates the target write enable, but  high     settled: no write enable changes; a first miss late run D1, D2
      the metadata and target SRAMs of a half               writes the target row back as it was read,
      share one write enable, so a first miss               through the merge (spec 12.5)
      would write nothing: the mark is never set
      and no indirect target is ever replaced
-L3   with only the field kept, a first miss whose high     settled: a class difference counts as a wrong  open: D4
+L3   with only the field kept, a first miss whose high     settled: a class difference counts as a wrong  late run D4
      class differs writes the request's class              target, and a first miss keeps type, class and
      over the old field, so the entry predicts             field together on one select (spec 12.3, 12.5)
      neither target (a near offset read as a far
      pointer)
-L4   a mark patched onto the merged or registered high     settled: the mark enters new_body bit 0 ahead  open: D11 (the probe after a first miss still
+L4   a mark patched onto the merged or registered high     settled: the mark enters new_body bit 0 ahead  late run D11 (the probe after a first miss still
      word, behind the parity tree, leaves the              of the parity XOR, so every write recomputes   hits), D1
      parity wrong; lookups and updates then take           parity over it (spec 12.2, 12.5)
      the entry as invalid and the branch is lost
-L5   with a first miss leaving the hysteresis as  medium   settled: a first miss sets hysteresis 1, the   open: D2
+L5   with a first miss leaving the hysteresis as  medium   settled: a first miss sets hysteresis 1, the   late run D2
      it was, a correct resolution at hysteresis 3          baseline rewrite value, so a marked entry has
      causes no write (need_write has no mark               hysteresis 1 and the next correct resolution
      term), so the mark outlives it and a later            is a write that clears the mark; need_write
      single wrong target replaces the target               unchanged (spec 12.2, 12.3)
-L6   the baseline keeps the spare bits on a       high     settled: every write for a taken resolution    open: D3, D5
+L6   the baseline keeps the spare bits on a       high     settled: every write for a taken resolution    late run D3, D5
      rewrite, so a change that only sets the mark          other than a first miss writes the mark clear
      leaves it set after a replacement and after           (spec 12.3 rows 3 to 5, 12.5)
      a type rewrite, and from the second
      replacement on every wrong target replaces
      at once
-L7   the frozen model and bench hold the baseline medium   settled: the model's update rules take rows 2  open until the patch
-     rule; after the patch the updates run's               and 3 and a mark per entry with the patch, and
+L7   the frozen model and bench hold the baseline medium   settled: the model's update rules take rows 2  every run passes on the patched copy at both
+     rule; after the patch the updates run's               and 3 and a mark per entry with the patch, and levels (verification plan, Section 9.2)
      indirect mid to far rewrite, its step of              the bench gains +test=late (spec 12.6)
      every rule in every way and the random runs'
      alternate indirect targets expect a one-step
@@ -197,12 +199,12 @@ L8   the select of type, class and field (36      medium   none yet; the change 
      parity tree behind first; both end at the
      write registers in the engine's EVAL cycle,
      a path with no figure yet
-L9   a first far wrong target allocates a region  low      settled, accepted: the queue allocates before  open: D15, D16, D17
+L9   a first far wrong target allocates a region  low      settled, accepted: the queue allocates before  late run D15, D16, D17
      entry in the top although the bank keeps the          the bank's state is known (spec 5.1); a second
      old target, and the allocation may replace a          equal target finds the region, so repeated
      region that other far entries still point at          targets allocate no more than in the baseline;
                                                            the case of the entry's own region is row R-L1
-L10  a marked entry has hysteresis 1, so one      low      settled, accepted: the branch is allocated     open: D10
+L10  a marked entry has hysteresis 1, so one      low      settled, accepted: the branch is allocated     late run D10
      not-taken conditional resolution that hits            again at its next taken resolution (spec 12.3)
      it (a partial-tag alias) invalidates it,
      where a baseline entry at 3 survived two
@@ -210,7 +212,7 @@ L11  the spare-gate budget: the change takes an   low      none yet             
      estimated 15 to 20 of the 36 spare gates,                                                            netlist
      and the select nets of the routed netlist
      have not been counted
-R-L1 a far indirect entry with the allocation     medium   a first miss keeps the stored fields, and a    open: D17
+R-L1 a far indirect entry with the allocation     medium   a first miss keeps the stored fields, and a    late run D17
      pointer at its own pointer: a far first               far entry reads them through the region table;
      wrong target in a new region replaces the             the entry shows the new region until its next
      entry's region at the queue head while the            taken resolution rewrites it (row 3), and a
@@ -219,55 +221,55 @@ R-L1 a far indirect entry with the allocation     medium   a first miss keeps th
      neither target; the text said the old                 interface 2.3, 4)
      target, and for a second wrong target the
      old one up to its write
-R-L2 an indirect far entry whose region was       low      at most two consecutive taken resolutions      open: D15
+R-L2 an indirect far entry whose region was       low      at most two consecutive taken resolutions      late run D15
      replaced was said to need two resolutions,            (spec 5.2, 5.4, 12.3; interface 4); D15 starts
      but a first one that allocates the region             from a core reset, so R returns at another
      again at the entry's pointer finds the field          index
      equal (row 5) and one suffices; D15 expected
      the new region after its first A
-R-L3 spec 5.2 said one taken resolution rewrites  low      ECO sentence in spec 5.2 referring to spec     open: D15
+R-L3 spec 5.2 said one taken resolution rewrites  low      ECO sentence in spec 5.2 referring to spec     late run D15
      an entry whose region was replaced, not               12.3
      marked ECO, while an indirect entry can need
      two
-R-L4 the 32-cycle write bound named only an empty low      the write bound counts from the latest of the  open: D8 (40 cycles of redirects to p)
+R-L4 the 32-cycle write bound named only an empty low      the write bound counts from the latest of the  late run D8 (40 cycles of redirects to p)
      queue and an idle bank; a flush lookup                transfer, the bound of the update ahead and
      issues even in a hold cycle, so redirects to          the last flush lookup on the bank (spec 5.4);
      the bank in consecutive cycles hold the               the probe rule and D8 use it (spec 12.6;
      write past 32 cycles and past the 33-cycle            interface 4)
      probe
-R-L5 row 2 from hysteresis 3 keeps the parity bit low      reworded (spec 12.2, 12.3): a row 2 write that open: D11 (row 2 from hysteresis 1 in D1, from
+R-L5 row 2 from hysteresis 3 keeps the parity bit low      reworded (spec 12.2, 12.3): a row 2 write that late run D11 (row 2 from hysteresis 1 in D1, from
      (bits 6 and 0 both change, 0x8000_0670 to             kept the parity bit fails only from hysteresis 3 and 2 in D2)
      0x8000_0631), so the claims that row 2 sets           1 or 2; the frozen lookup and engine parity
      the parity and that a kept parity bit leaves          checks take all 32 bits
      the word invalid were false there
-R-L6 interface notes 2.3 and 2.4 were             low      both notes are limited to an indirect entry    open: D5
+R-L6 interface notes 2.3 and 2.4 were             low      both notes are limited to an indirect entry    late run D5
      unconditional, but a taken jump or call at            hit by a taken indirect resolution and refer
      the PC gives its target at once, and an               to interface 4 for the other cases
      indirect resolution that hits a jump entry
      rewrites it at once
-A-1  A; B; C: any second wrong target replaces    low      any second wrong target replaces: the mark     open: D3
+A-1  A; B; C: any second wrong target replaces    low      any second wrong target replaces: the mark     late run D3
      (C), or only one equal to the first (A)               records a miss, not a target, since the word
                                                            has no room for one (spec 12.2)
-A-2  an indirect call that retire reports as type low      the rule follows resolve_type; a call is       open: D12
+A-2  an indirect call that retire reports as type low      the rule follows resolve_type; a call is       late run D12
      call: inside the rule or rewritten at once            rewritten at once, since the bank cannot tell
                                                            an indirect call from a direct one (spec 12.3;
                                                            interface 4)
-A-3  with a bank's CTRL bit 1 clear the queue has low      the bank drops the update after the queue's    open: D16
+A-3  with a bank's CTRL bit 1 clear the queue has low      the bank drops the update after the queue's    late run D16
      already allocated a far resolution's region           allocation, and the top's CTRL bit 1 drops
      entry, which STATUS counts and which can              resolutions before the queue (spec 5.3, 12.4;
      replace another entry's region; the text              interface 4)
      said the resolution was dropped whole
-A-4  the probe rule's idle path and last transfer low      a probe follows the write bound of every       open: D8
+A-4  the probe rule's idle path and last transfer low      a probe follows the write bound of every       late run D8
      were undefined; in D8 the second B waits              earlier resolution (spec 5.4, 12.6)
      behind the first, so a late write could
      leave A at the final probe
-A-5  a partial-tag alias: A; B; alias with target low      an alias hits the entry and counts as its      open: D18
+A-5  a partial-tag alias: A; B; alias with target low      an alias hits the entry and counts as its      late run D18
      A; B gives A if the alias counts as the               branch, since the bank cannot tell them apart,
      entry's branch and B if it does not                   so the result is A (spec 12.3; interface 4)
-A-6  a not-taken jump or call at the PC: a type   low      no change (row 7); only a taken resolution of  open: D9
+A-6  a not-taken jump or call at the PC: a type   low      no change (row 7); only a taken resolution of  late run D9
      change that ends the run, or no change                another type ends a run, so A; B; not-taken
                                                            call; B gives B (spec 12.3; interface 4)
-A-7  two equal far first misses back to back:     low      yes: a resolution is matched and allocated in  open: D16 (two G in consecutive cycles)
+A-7  two equal far first misses back to back:     low      yes: a resolution is matched and allocated in  late run D16 (two G in consecutive cycles)
      does the second's region match see the                one cycle, and the table is written before the
      first's allocation                                    next match (btb_resolve, btb_region_table), so
                                                            STATUS counts one (spec 5.1; interface 4)
