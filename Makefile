@@ -101,7 +101,7 @@ BANK_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 BANK_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/btb_bank/6_final.gds: $(BUILD)/btb_bank/6_final.odb
+$(BUILD)/btb_bank/6_final.gds $(BUILD)/btb_bank_eco/6_final.gds: %/6_final.gds: %/6_final.odb
 	@echo "== $(@D) 6_final.gds"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
@@ -121,6 +121,58 @@ $(BUILD)/btb_bank/btb_bank_slow.lib $(BUILD)/btb_bank/btb_bank_fast.lib $(BUILD)
 	@mv $@.new $@
 	@if [ $* = slow ]; then mv $(@D)/btb_bank.lef.new $(@D)/btb_bank.lef; \
 	  cp $@ $(@D)/btb_bank.lib.new; mv $(@D)/btb_bank.lib.new $(@D)/btb_bank.lib; fi
+
+# ============================================================================
+# Late change
+# ============================================================================
+
+# rtl/ and tb/ stay frozen. The change is made on a copy under $(ECO_SRC),
+# with eco/rtl.patch and, once it exists, eco/tb.patch. A patch that needs
+# fuzz or an offset fails like one that is rejected, since either means the
+# frozen sources moved under it.
+.PHONY: eco-src bank-eco-synth bank-eco
+
+ECO_SRC   := $(BUILD)/eco/src
+ECO_PATCH := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
+
+define eco_apply
+	@echo "== $(ECO_SRC) $(1)"
+	@out=$$($(ECO_PATCH) -d $(ECO_SRC) < $(1) 2>&1); status=$$?; echo "$$out"; \
+	if [ $$status -ne 0 ] || echo "$$out" | grep -qi "offset\|fuzz\|reject\|fail"; then \
+	  echo "eco-src: $(1) does not apply cleanly"; rm -rf $(ECO_SRC); exit 1; fi
+endef
+
+# A routed bank older than rtl/ takes the revision it was built from, as
+# ECO_RTL_REV=bb8d4b2^ for a bank routed before F7
+ECO_RTL_REV ?=
+
+eco-src:
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	$(if $(ECO_RTL_REV),@git archive $(ECO_RTL_REV) rtl tb | tar -x -C $(ECO_SRC),@cp -r rtl tb $(ECO_SRC))
+	$(call eco_apply,eco/rtl.patch)
+	$(if $(wildcard eco/tb.patch),$(call eco_apply,eco/tb.patch))
+
+# The changed bank through the same synthesis, and the change made on the
+# frozen routed bank in btb_bank_eco
+bank-eco-synth: $(BUILD)/btb_bank_eco/1_synth.v
+bank-eco:       $(BUILD)/btb_bank_eco/6_final.gds
+
+$(BUILD)/btb_bank_eco/rtl_rev.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_RTL_REV)" | cmp -s - $@ || echo "$(ECO_RTL_REV)" > $@
+
+$(BUILD)/btb_bank_eco/1_synth.v: $(BANK_RTL) eco/rtl.patch $(wildcard eco/tb.patch) flow/synth.tcl \
+    flow/lib/platform.tcl $(BUILD)/btb_bank/synth_params.txt $(BUILD)/btb_bank_eco/rtl_rev.txt
+	@$(MAKE) --no-print-directory eco-src ECO_RTL_REV="$(ECO_RTL_REV)"
+	$(call run_stage,env DESIGN=btb_bank RTL_DIR=$(ECO_SRC)/rtl OUT_DIR=$(@D) CLOCK_PERIOD_PS=1111 \
+	  SYNTH_PARAMS="$(BANK_PARAMS)" $(YOSYS) -c flow/synth.tcl)
+
+# The routed bank is the frozen start. It is no prerequisite, because a
+# bank script newer than it would rebuild the bank under the change.
+$(BUILD)/btb_bank_eco/6_final.odb: $(BUILD)/btb_bank_eco/1_synth.v flow/btb_bank/eco.tcl flow/btb_bank/eco_patch.py $(BANK_FLOW)
+	@test -f $(BUILD)/btb_bank/6_final.odb || { echo "bank-eco: no frozen bank $(BUILD)/btb_bank/6_final.odb"; exit 1; }
+	$(call run_stage,$(OPENROAD) flow/btb_bank/eco.tcl)
 
 # ============================================================================
 # Top
