@@ -394,7 +394,7 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     mask = (1 << width) - 1
     hit = stimulus.reference['hit']
     anchors = {}
-    for term, term_mask in (('rewrite', mask), ('old_type0', hit), ('old_type1', hit), ('old_spare0', hit), ('taken', mask)):
+    for term, term_mask in (('rewrite', mask), ('hit', mask), ('old_type0', hit), ('old_type1', hit), ('old_spare0', hit), ('taken', mask)):
         same, inverse = nets_like(frozen_values, stimulus.reference[term], term_mask)
         if not inverse:
             raise SystemExit('eco_patch: no net holds the inverse of %s' % term)
@@ -403,18 +403,23 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     type_inverse = ['u_engine.req_type[%d]_reg' % bit for bit in range(2)]
     type_nets = [frozen.module.cells[name][1]['QN'] for name in type_inverse]
     taken_inverse = anchors['taken'][1][0]
+    if not anchors['taken'][0]:
+        raise SystemExit('eco_patch: no net holds the taken bit')
 
-    # First wrong target and the new select
+    # First wrong target and the new select. The selects leave out the
+    # compare of entry and request, which arrives last: where the two are
+    # equal, both sides of every select are equal too.
     patch = Patch(frozen, functions)
-    first_a = patch.gate('NOR2', [anchors['rewrite'][1][0], anchors['old_type0'][1][0]], 'eco_first_a')
-    first_b = patch.gate('NOR2', [anchors['old_type1'][1][0], type_nets[0]], 'eco_first_b')
+    hit_a = patch.gate('NOR2', [anchors['hit'][1][0], anchors['old_type0'][1][0]], 'eco_early_a')
+    type_b = patch.gate('NOR2', [anchors['old_type1'][1][0], type_nets[0]], 'eco_early_b')
     type_one = patch.gate('INV', [type_nets[1]], 'eco_type_one')
-    first_c = patch.gate('NAND2', [type_one, anchors['old_spare0'][1][0]], 'eco_first_c')
-    first_ab = patch.gate('NAND2', [first_a, first_b], 'eco_first_ab')
-    first = patch.gate('NOR2', [first_ab, first_c], 'eco_first')
-    first_inverse = patch.gate('INV', [first], 'eco_first_n')
-    replace = patch.gate('NOR2', [taken_inverse, first], 'eco_replace')
-    replace_inverse = patch.gate('INV', [replace], 'eco_replace_n')
+    spare_c = patch.gate('NAND2', [type_one, anchors['old_spare0'][1][0]], 'eco_early_c')
+    early_ab = patch.gate('NAND2', [hit_a, type_b], 'eco_early_ab')
+    early = patch.gate('NOR2', [early_ab, spare_c], 'eco_early')
+    early_inverse = patch.gate('INV', [early], 'eco_early_n')
+    first = patch.gate('NOR2', [anchors['rewrite'][1][0], early_inverse], 'eco_first')
+    replace = patch.gate('NOR2', [taken_inverse, early], 'eco_replace')
+    replace_inverse = patch.gate('NAND2', [anchors['taken'][0][0], early_inverse], 'eco_replace_n')
 
     # Type, class and target selects of the new word move from the taken bit
     # to the new select, in the cones of the changed class and target bits
@@ -471,11 +476,14 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
         raise SystemExit('\n'.join(log) + '\neco_patch: no net carries spare bit 0 of the new word')
     net, inverted = chosen
     log.append('spare bit 0 of the new word on %s%s' % ('the inverse ' if inverted else '', net))
-    old_bit = patch.gate('INV', [net], 'eco_spare_old') if inverted else net
-    kept = patch.gate('NAND2', [taken_inverse, old_bit], 'eco_spare_keep')
-    spare = patch.gate('NAND2', [first_inverse, kept], 'eco_spare')
+    # first | (~taken & old), one gate after the compare
     if inverted:
-        spare = patch.gate('INV', [spare], 'eco_spare_n')
+        kept = patch.gate('NOR2', [anchors['taken'][0][0], net], 'eco_spare_keep')
+        spare = patch.gate('NOR2', [first, kept], 'eco_spare')
+    else:
+        first_inverse = patch.gate('INV', [first], 'eco_first_n')
+        kept = patch.gate('NAND2', [taken_inverse, net], 'eco_spare_keep')
+        spare = patch.gate('NAND2', [first_inverse, kept], 'eco_spare')
     equal = {other for other, value in frozen_values.items() if value == frozen_values[net]}
     for other in sorted(equal):
         for cell, pin in frozen.loads[other]:
