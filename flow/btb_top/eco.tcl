@@ -60,9 +60,15 @@ proc slew_violators {} {
 }
 
 # One change for each driver, however many of its pins are over
+# The pins are read against 90% of the repair limit. The repeater that run
+# 65's change stage put on a long wire left its far pin at 322.4 ps, over
+# sign-off's 320 ps, where the stage had read nothing over 300 ps before.
 set resized_drivers {}
 set handled_drivers {}
-foreach pin_name [slew_violators] {
+set_max_transition [expr {0.9 * $max_slew}] [current_design]
+set slow_pins [slew_violators]
+set_max_transition $max_slew [current_design]
+foreach pin_name $slow_pins {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
     utl::warn FLW 136 "slew at $pin_name: not a cell pin, left"
@@ -104,7 +110,7 @@ foreach pin_name [slew_violators] {
     }
     set location [list [ord::dbu_to_microns [expr {($driver_x + $pin_x) / 2}]] \
                        [ord::dbu_to_microns [expr {($driver_y + $pin_y) / 2}]]]
-    set repeater [get_full_name [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt \
+    set repeater [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$vt \
       -net [get_nets -of_objects $pin] -load_pins $far -location $location -buffer_name eco_repeater_]]
     lappend resized_drivers "[$inst getName] +$repeater for [llength $far] loads"
     continue

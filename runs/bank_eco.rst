@@ -1,0 +1,75 @@
+.. ===========================================================================
+.. bank_eco.rst : late change as an ECO on the routed bank, run 71
+.. ===========================================================================
+
+=================================================
+Late change as an ECO on the routed bank, run 71
+=================================================
+
+1 Stage
+=======
+
+The late change (spec 12) is a patch, eco/rtl.patch, to the new-word logic
+of the update engine. make bank-eco-synth applies it to a copy of rtl/ and
+synthesizes that copy with flow/synth.tcl. make bank-eco then runs
+flow/btb_bank/eco.tcl on the frozen routed bank.
+
+No tool derives the functional patch, and synthesis kept none of the
+engine's net names, so flow/btb_bank/eco_patch.py finds it by simulation.
+It simulates the frozen netlist and the patched synthesis side by side on
+4,096 random patterns, biased toward requests that hit valid entries with
+good parity, and lists the registers whose next state differs: the 143
+write-data registers of the target bits and of metadata bits 0, 4, 7 and 8
+of each word position. It finds the existing nets for rewrite, hit, the old
+type, the old spare bit 0 and the taken bit by their simulated values,
+builds the first-miss term from them, moves the 68 select pins of type,
+class and target from the taken bit to the new select, and rewires spare
+bit 0. The edits are written only if every register then matches the
+patched netlist on a second pattern set. That check was seen to fail on an
+unpatched netlist and on one with a register altered by hand.
+
+eco.tcl puts each new gate on a spare gate within 25 um where one exists,
+else on a new cell beside the logic it joins, removes the cells left dead,
+holds every unchanged cell through detailed placement, finds pin access
+again, re-routes the changed nets, fills, extracts and reports both
+corners. signoff/btb_bank_eco.toml signs the result off with the bank's
+locked limits, a [frozen] table that keeps ports, pins and their order, the
+outline and the clock tree, and goals on cells moved (634, 2% of the
+bank's 31,740 cells without fill), resized (0) and added (20).
+
+2 Run 71
+========
+
+Run 71 is the stage on a copy of run 63's routed bank. That bank was built
+before the RTL change of review F7, so the patch was applied to the RTL of
+its revision (ECO_RTL_REV=bb8d4b2^). The stage took 3,091 s, four fifths of
+it in detailed route, and sign-off ran frozen, equiv, drc, lvs, timing and
+goals.
+
+========================= ============================================
+item                      run 71
+========================= ============================================
+cells added               10 (2 of them on spare gates)
+cells removed             1 (a buffer left without loads)
+cells resized, moved      0, 0
+nets re-routed by stage   13, with 0 routing and 0 antenna violations
+nets_rerouted (sign-off)  9,121, since the router's full passes also
+                          changed neighbouring nets
+equiv, frozen, DRC, LVS   pass
+setup at SS, TT, FF       -601.8 ps, -156.9 ps, +54.6 ps (run 63 before
+                          the change: -75.8 ps at SS)
+hold                      met at every corner
+slew                      359.3 ps against 320 ps on the 41 pins of
+                          eco_replace_n (NAND2x2)
+========================= ============================================
+
+The change fails setup on the engine's write data. The frozen engine
+selects type, class and target with the resolution's taken bit, a register
+that settles early. The change selects them with the first-miss term, which
+waits for the old entry's type and spare bit behind the SRAM read and the
+way mux, about 1,120 ps into the cycle at SS, and then drives 68 pins and
+the parity tree from x1 and x2 gates. Only 2 of the 36 spare gates lay
+within 25 um of the engine. Review row L8 stays open: the first-miss term
+has to be formed for each way ahead of the way mux, in the patch, before the
+change can meet the clock. Lock, bench, coverage, mutants, placement, IR and
+the remaining checks of the ECO configuration were not run on run 71.
