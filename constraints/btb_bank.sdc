@@ -69,27 +69,14 @@ set_load 25 [get_ports prd_*]
 # Port budgets
 # ============================================================================
 
-# Func budgets are fractions of the clk period (T = 1111 ps, 1076 ps after
-# uncertainty). The loop runs from prd_* through the top's select and
-# next-lookup mux back into lkp_sel and lkp_set* of every bank, where an
-# address mux feeds the SRAM address pins. Its estimate is 765 ps, and the
-# 310 ps of slack is shared so that each leg keeps a margin.
-#
-#   leg                                 estimate   budget   port delay
-#   bank register to prd_* pin           100 ps    187 ps   output 0.80 T
-#   prd_* pin to lkp_* pin in the top    450 ps    613 ps
-#   lkp_* pin to SRAM address, setup     185 ps    276 ps   input  0.72 T
-#
-# lkp_pc and the tags follow in L1 from the top's lookup register: clock
-# to output 50 ps, tag increment and fold 150 ps, 300 um of spine 150 ps.
-# Their input delay of 0.55 T leaves 465 ps for the tag compare after the
-# SRAM read (estimate 250 ps).
-#
-# fetch_taken leaves the predictor at 390 ps and crosses 560 um of spine on
-# M6 (280 ps), so it reaches the bank at 670 ps. With 52 ps of margin its
-# input delay is 0.65 T, which leaves 354 ps for the select into the output
-# register (estimate 185 ps). In shift every port gets 0.40 T.
-#
+# Func budgets are fractions of the clk period (T = 1111 ps). Each is the
+# worst arrival or required time that flat timing measured over the eight
+# placed banks of run 65, with 10 ps of margin added for the bank, and
+# rounded to 0.01 T (spec 11.5). The loop (prd_* out, lkp_* back) and the
+# taken bits do not close inside these budgets yet: their sum is over the
+# period, by the flat timing miss of the same run. In shift every port gets
+# 0.40 T.
+
 # The earliest lkp_sel and lkp_set* come from a top register through the
 # next-lookup mux, at least 44 ps after the mean clock at FF in either
 # mode. That is their minimum input delay, which the SRAM's address hold
@@ -110,21 +97,21 @@ proc func_or_shift {fraction} {
 }
 
 # Lookup address in L0, into the SRAM address
-bank_delay input  $core $clk_period [func_or_shift 0.72] [get_ports {lkp_sel[*] lkp_set0[*] lkp_set1[*]}] 44
+bank_delay input  $core $clk_period [func_or_shift 0.76] [get_ports {lkp_sel[*] lkp_set0[*] lkp_set1[*]}] 44
 
 # Lookup PC and tags in L1, into the tag compare and the base register
-bank_delay input  $core $clk_period [func_or_shift 0.55] [get_ports {lkp_pc[*] lkp_tag0[*] lkp_tag1[*]}]
-bank_delay input  $core $clk_period [func_or_shift 0.30] [get_ports lkp_wake]
+bank_delay input  $core $clk_period [func_or_shift 0.60] [get_ports {lkp_pc[*] lkp_tag0[*] lkp_tag1[*]}]
+bank_delay input  $core $clk_period [func_or_shift 0.41] [get_ports lkp_wake]
 
 # Taken bits, across the spine
-bank_delay input  $core $clk_period [func_or_shift 0.65] [get_ports {fetch_taken[*]}]
+bank_delay input  $core $clk_period [func_or_shift 0.73] [get_ports {fetch_taken[*]}]
 
 # Prediction, into the top's select and the next address
-bank_delay output $core $clk_period [func_or_shift 0.80] [get_ports {prd_*}]
+bank_delay output $core $clk_period [func_or_shift 0.83] [get_ports {prd_*}]
 
 # Update, from and to the queue at the south edge
-bank_delay input  $core $clk_period [func_or_shift 0.40] [get_ports {upd_valid upd_set[*] upd_tag[*] upd_slot[*] upd_type[*] upd_class[*] upd_field[*] upd_taken}]
-bank_delay output $core $clk_period [func_or_shift 0.60] [get_ports {upd_ready upd_urgent}]
+bank_delay input  $core $clk_period [func_or_shift 0.43] [get_ports {upd_valid upd_set[*] upd_tag[*] upd_slot[*] upd_type[*] upd_class[*] upd_field[*] upd_taken}]
+bank_delay output $core $clk_period [func_or_shift 0.79] [get_ports {upd_ready upd_urgent}]
 
 # Reset, strap and test
 bank_delay input  $core $clk_period [func_or_shift 0.40] [get_ports rst]

@@ -772,6 +772,41 @@ mean (the prediction register above at 437.2 ps against 499.5 ps), so
 every path from the top into a bank starts 40 to 60 ps behind. The bank
 budgets of Section 11.5 are taken from flat timing for that reason.
 
+11.5 Bank budgets from flat timing
+----------------------------------
+
+The budgets of Sections 11.1 and 11.2 were first estimates, and flat timing
+of the assembled top showed them wrong in both directions: lkp_wake arrived
+up to 102 ps after its budget while the bank had about 200 ps to spare
+behind it, and upd_ready was needed 200 ps earlier than its budget while
+the bank delivered it more than 250 ps early. Each budget is now taken from
+the worst of the eight placed banks in flat timing of run 65 (bank run 63)
+at SS in func mode, with 10 ps of margin for the bank, and rounded up to
+0.01 T. An input budget is the latest arrival plus the margin. An output
+budget is the earliest required time less the margin. The next table gives
+them; the bank's SDC and sign-off configuration hold the same values.
+
+===================== ========= ============= ============== ===========
+ports                 direction first budget  measured worst new budget
+===================== ========= ============= ============== ===========
+fetch_taken           input     0.65 T        797.0 ps       0.73 T
+lkp_sel, lkp_set*     input     0.72 T        829.3 ps       0.76 T
+lkp_pc, lkp_tag*      input     0.55 T        656.6 ps       0.60 T
+lkp_wake              input     0.30 T        435.2 ps       0.41 T
+upd_* inputs          input     0.40 T        460.3 ps       0.43 T
+rst                   input     0.40 T        422.0 ps       0.40 T
+prd_*                 output    0.80 T        171.2 ps       0.83 T
+upd_ready, upd_urgent output    0.60 T        209.2 ps       0.79 T
+===================== ========= ============= ============== ===========
+
+For an output, the measured figure is the latest time after the clock at
+which the top can still take the pin, and the budget leaves the bank that
+figure less 10 ps. make budgets checks every bank copy against these
+budgets (doc/bank_budgets.rst). Note that the taken bits and the loop do not
+close inside them: the bank's own timing against the new fetch_taken, lkp_*
+and prd_* budgets is short by about the flat timing miss, and that is where
+closure continues (Section 11.4).
+
 12 Late change
 ==============
 

@@ -79,6 +79,12 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 63   bank     4236596  final     -75.8     -5,047      9.1    --       0     9,150 um2    prd_clock.rst
 63   top      4236596  final     -57.4     -1,433      7.3    0        0     137,643 um2  prd_clock.rst
 64   top      969faec  route     -33.2     -427        -2.7   0        0     137,639 um2  prd_clock.rst
+65   top      c4f313d  final     -14.6     -85         8.2    0        0     137,646 um2  top_repair_access.rst
+66a  bank     trial    groute    -35.4     -1,606      4.7    0        --    9,145 um2    taken_cone.rst
+66b  bank     trial    groute    -58.8     -3,683      5.0    0        --    9,175 um2    taken_cone.rst
+66c  bank     trial    groute    -72.9     -3,938      1.8    0        --    9,157 um2    taken_cone.rst
+67   bank     abf93fb  groute    -92.9     -2,326      5.0    0        --    9,140 um2    taken_cone.rst
+71   bank     trial    eco       -601.8    -75,900     --     --       0     not read     bank_eco.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -134,3 +140,12 @@ built from synthesis on its views. Run 64 is run 63's top from its clock
 tree on, with the taken-bit trunks held on M6 in global route; its row
 gives the extracted route, since its repair stage stopped on 312 router
 violations.
+
+Run 65 is run 64's routed top through the repair, change and final stages
+of commit c4f313d, with the SPEF read before the SDC and pin access found
+again before each re-route. Runs 66a to 66c are bank trials from run 63's
+power grid to global route with the taken-bit cone fenced at placement.
+Run 67 is the committed bank placement from synthesis with the RTL change
+of review F7, taken to global route; its worst path is the lookup base
+increment that synthesis mapped as a chain. Run 71 is the late change made
+on a copy of run 63's routed bank; its row gives sign-off's figures.

@@ -67,19 +67,19 @@ sdc  = ["constraints/btb_bank.sdc"]
 [[timing.port]]
 name     = ["fetch_taken*"]
 modes    = ["func"]
-input_ns = [0.0, 0.722]
+input_ns = [0.0, 0.811]
 
 [[timing.port]]
 name     = ["lkp_wake"]
 modes    = ["func"]
-input_ns = [0.0, 0.333]
+input_ns = [0.0, 0.455]
 
 # The lookup address reaches the SRAM in L0. Its earliest change comes
 # from a top register through the next-lookup mux, 44 ps after the mean.
 [[timing.port]]
 name     = ["lkp_sel*", "lkp_set0*", "lkp_set1*"]
 modes    = ["func"]
-input_ns = [0.044, 0.799]
+input_ns = [0.044, 0.844]
 
 [[timing.port]]
 name     = ["lkp_sel*", "lkp_set0*", "lkp_set1*"]
@@ -90,20 +90,25 @@ input_ns = [0.044, 4.0]
 [[timing.port]]
 name     = ["lkp_pc*", "lkp_tag0*", "lkp_tag1*"]
 modes    = ["func"]
-input_ns = [0.0, 0.611]
+input_ns = [0.0, 0.666]
 
 [[timing.port]]
 name      = ["prd_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.888]
+output_ns = [0.0, 0.922]
 
 [[timing.port]]
 name      = ["upd_ready", "upd_urgent"]
 modes     = ["func"]
-output_ns = [0.0, 0.666]
+output_ns = [0.0, 0.877]
 
 [[timing.port]]
-name     = ["upd_*", "rst", "scan_in*"]
+name     = ["upd_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.477]
+
+[[timing.port]]
+name     = ["rst", "scan_in*"]
 modes    = ["func"]
 input_ns = [0.0, 0.444]
 
