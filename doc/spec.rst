@@ -759,8 +759,8 @@ Run 64 held the trunks on M6 (runs/prd_clock.rst), and its figure is the
 top's own report of the routed trunk. Most of the trunk's delay is in its
 eight repeaters, not in its wire: with the bank's fetch_taken pins 37 um
 nearer the port (run 68) the trunk to the far bank was 1.3 ps shorter at
-global route. The remaining 25 ps of the trunk are to come from its stages
-(runs/taken_cone.rst, section 5). The bank's part is closed by its
+global route. Inverters in place of the buffers took 28 ps off the trunk
+at global route (run 70, runs/taken_cone.rst, section 5). The bank's part is closed by its
 placement. The pick, its input
 buffers and the prediction registers are fenced just inside the pins
 (runs/taken_cone.rst), which in trial 66a took the pick path 36 ps closer

@@ -108,3 +108,60 @@ so a chain that meets 1,111 ps is good enough for it. flow/synth.tcl now
 keeps the lookup stage apart and maps it first against 0.40 T, since
 lkp_pc enters it at 0.55 T. Run 69 is run 67 with that change, from
 synthesis.
+
+5 Run 69
+========
+
+Run 69 is run 67 with the lookup stage mapped apart (commit 571bf60), from
+synthesis. At placement lkp_pc into l2_base had +108.7 ps, against -37.5 ps
+in run 67. The next table gives the groups of run 69 and run 63 after
+detailed route, from one session on each 5_3_route database with its
+extracted SPEF read before the SDC, on the budgets of spec 11.5 (so both
+read worse than their flow reports, which used the first budgets).
+
+=================== ============= =============
+group               run 63 (ps)   run 69 (ps)
+=================== ============= =============
+fetch_taken         -161.1        -117.1
+lkp_sel, lkp_set*   -99.8         -113.7
+lkp_pc, lkp_tag*    -82.6         -31.1
+prd_* out           +3.3          -16.6
+upd_* in            +54.7         -14.8
+upd_ready out       +36.0         +76.0
+lkp_wake            +86.9         +6.9
+=================== ============= =============
+
+The fence and the lookup stage's mapping took 44 ps off the taken-bit path
+and 51 ps off lkp_pc inside the bank. lkp_sel into the SRAM address lost 14
+ps and is now level with the taken bits. Its repair stage was still running
+when this record was written.
+
+6 Trunk stages, runs 68 and 70
+==============================
+
+Run 68 took the top from synthesis to global route on run 67's placed
+bank, with the bank's early view (written at placement, no clock tree
+inside) and run 63's mean register latency in place of the routed bank's
+report. Its slack across the bank pins means nothing, since the view has no
+internal latency, but its trunk can be set against run 64's. A session on
+each clock-tree database ran the stage's global route again (same layer
+adjustments, same ranking of the trunks, every trunk net on M6) and read
+the trunk from the port to the far bank pin at SS.
+
+===== ============================== ================= =================
+run   trunk                          to u_bank4 (ps)   to u_bank0 (ps)
+===== ============================== ================= =================
+64    BUFx12f, pins at 60 to 94 um   284.0 (stage)     --
+68    BUFx12f, pins at 39 to 42 um   264.0             59.2
+70    INVx13, pins at 39 to 42 um    235.9             57.1
+===== ============================== ================= =================
+
+The bank pins 37 um further west took only 1.3 ps off the trunk at the
+stage's own global route (282.7 ps in run 68 against 284.0 ps in run 64),
+because the trunk is eight repeaters 74 um apart, and its delay is mostly
+theirs. Run 70 makes every stage an inverter, one stage a repeater instead
+of the buffer's two, and keeps the polarity because every bank column sits
+behind an even number of them. That took 28.1 ps off the trunk to the far
+banks. flow/btb_top/place.tcl now builds the trunks so. Neither run was
+taken further: their global-route repair worked on the meaningless slack
+of the early view and was stopped.

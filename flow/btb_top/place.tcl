@@ -149,6 +149,13 @@ proc build_taken_trunks {} {
     }
     lappend ::taken_trunk_cells [$port_buffer getName] {*}$repeaters
   }
+  # Every trunk stage becomes an inverter. Each bank column sits behind an
+  # even number of them (two to the first, two more to each next), so the
+  # banks see the bits as they came in, through one stage a repeater
+  # instead of two: 28 ps less to the far banks at global route (run 70).
+  foreach name $::taken_trunk_cells {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $::trunk_inverter]
+  }
   # Supplies first: global_connect skips dont_touch cells
   global_connect
   foreach name $::taken_trunk_cells {
@@ -162,6 +169,7 @@ proc build_taken_trunks {} {
   utl::info FLW 122 "taken-bit trunks: $count repeaters"
 }
 set trunk_cell BUFx12f_ASAP7_75t_SL
+set trunk_inverter INVx13_ASAP7_75t_SL
 set taken_trunk_cells {}
 suppress_message RSZ 69
 build_taken_trunks
