@@ -54,10 +54,13 @@ R6   the kit's SRAM model ORs writes and gives X  medium   write-replace model f
      after an edge with ce_in low                          register loads only after a read               control bit in 3,000 cycles after both resets
                                                                                                           at their minimum length; see F7
 R7   the spine has only M4 and M6 for west to     medium   spine of 44 um, OR-merged prediction buses, M6 top global route run 40: no overflow after
-     east wires                                            kept for the taken bits and the loop           extra iterations; routed picture of run 41
-                                                                                                          in runs/; no congestion map committed
-R8   the kit's SRAM view gives 2.55 mW, not 4 mW  medium   1.45 mW added to each SRAM in the bank's       sign-off IR of bank run 27 (0.44%) and top
-                                                           limits                                         run 41 (1.25%)
+     east wires                                            kept for the taken bits and the loop           extra iterations; runs 64 and 65: no overflow,
+                                                                                                          14.7% of the top's routing used; routed
+                                                                                                          picture in runs/; no congestion map
+                                                                                                          committed, since save_image leaves the heat
+                                                                                                          map empty in a batch session (GUI-0066)
+R8   the kit's SRAM view gives 2.55 mW, not 4 mW  medium   1.45 mW added to each SRAM in the bank's       sign-off IR of bank run 63 (0.44%) and top
+                                                           limits                                         run 65 (1.26%)
 R9   the in-bank leg of the loop is 120 to 140 ps low      address mux placed at the SRAM address pins    bank placement runs (runs/): lkp_sel to the
                                                                                                           SRAM address at -41 ps
 S1   a wrong-path record is taken in the cycle    high     pred_valid is masked by the registered flush;  flush run: old-path check and pred_valid low
@@ -109,7 +112,8 @@ F11  with the banks on the tree builder's macro   high     the bank clock pins g
      tree, their pins ranged 284 to 760 ps and             their own from the port, delayed to the top's  registers within 6 ps of the top's mean;
      hold repair ran out of buffers                        mean (spec 9.3); the top's own registers on    top clock tree run 45 (F17)
                                                            the tool's tree with its own balancing
-F12  the bank's tree balances its four ungated    low      none yet; a chain of 17 buffers costs about    open: targets check (idle power)
+F12  the bank's tree balances its four ungated    low      none yet; a chain of 17 buffers costs about    open: targets check of runs 63 and 65 (idle
+                                                                                                          power 12.48% of full load, under 15%)
      synchronizer flops against the gated tree             131 uW a bank in both runs
      with delay buffers
 F13  with a minimum input delay of zero on the    low      the earliest lkp_sel and lkp_set* come from a  bank sign-off run 27: hold met at every
@@ -149,15 +153,16 @@ F19  the lookup tags were registered at the end   high     the tags are formed i
      run 49); the sequential base added behind             merged with the lookup PC port register at     -66.6 ps; flat timing of run 54: lkp_tag*
      the mux as well (-29.6 ps)                            the west edge; the sequential base adds in     at u_bank3 -23.6 ps at worst (19 pins);
                                                            the next cycle                                 bench, every run
-F20  the taken-bit budget assumes 50 ps for each  high     none yet in the RTL, which is frozen. The      sign-off and flat timing of run 63: both
-     100 um of M6 and 130 ps of select. Routed,            prediction registers are clocked three         levels still miss on the taken bits (-75.8 ps
-     the trunk takes 346.5 ps from port to the             buffers later in the bank, which the top's     bank, -56.3 ps top, -93.9 ps flat; open);
-     far pin (64 ps for each 100 um, a repeater            repair absorbs on the prediction paths (run    run 64, trunks on M6, -33.2 ps after detailed
-     every 74 um) and the bank's pick 325 ps. The          63), and the top's global route keeps every    route, sign-off to come
+F20  the taken-bit budget assumes 50 ps for each  high     none yet in the RTL, which is frozen. The      sign-off of run 65 and flat timing: -18.1 ps
+     100 um of M6 and 130 ps of select. Routed,            prediction registers are clocked three         at the top, -72.8 ps flat; bank run 63
+     the trunk takes 346.5 ps from port to the             buffers later in the bank, which the top's     -75.8 ps (open); bank run 69 with the fenced
+     far pin (64 ps for each 100 um, a repeater            repair absorbs on the prediction paths (run    cone 44 ps closer after detailed route; run
+     every 74 um) and the bank's pick 325 ps. The          63), and the top's global route keeps every    70, inverter trunks, 28 ps less (runs/
+                                                                                                          taken_cone.rst)
      kit's extraction rules hold one width a               trunk on M6 (run 64; runs/prd_clock.rst)
      layer, so a wide trunk is not credited
      (runs 54, 56)
-L1   the plan changes the merge logic of one way, high     settled: the change is made on the new word of open: directed test D11 (every way of a set in
+L1   the plan changes the merge logic of one way, high     settled: the change is made on the new word of late run D11 (every way of a set in
      but the merge places the new word at four             the written way (new_body, new_target), or at  each bank); equivalence of the changed netlist
      word positions of the write row, for ways 0           all four positions if synthesis folded the     with the patched RTL
      to 3 and 4 to 6; a change at one position             select into them (spec 12.5)

@@ -12,17 +12,22 @@ clock reaches every bank.
 
 The picture shows the top as routed in run 63. The design is not signed
 off. Both levels are routed and streamed to GDS and have had a full
-sign-off run. The bank (run 63, commit 4236596, its prediction registers
-clocked later) is open only on setup at SS, -75.8 ps on the taken bits.
-The top (run 63, on that bank) misses setup by 56.3 ps at SS on the taken
-bits into the far banks, is open on the check of levels, since the bank is
-open, and fails one slew limit by 0.4 ps; each of these stands in
-`signoff/pending`. Hold, port-register skew, DRC and LVS pass at both
-levels. Flat timing and the bank budgets fail on the same paths. Run 64,
-the top with its taken-bit trunks held on M6 (commit 969faec, the flow as
-committed), reads -33.2 ps after its detailed route; its repair stage
-stopped on 312 router violations at stale pin access points, so it has not
-been signed off (runs/prd_clock.rst). The RTL is frozen (below).
+sign-off run. The bank of record (run 63, commit 4236596) is open only on
+setup at SS, -75.8 ps on the taken bits, against its first port budgets.
+The top of record (run 65, commit c4f313d, on that bank) misses setup by
+18.1 ps at SS on the taken bits into the far banks, fails one slew limit by
+2.4 ps, and is open on the check of levels, since the bank is open; each of
+these stands in `signoff/pending`. Hold, port-register skew, DRC and LVS
+pass at both levels. Flat timing fails on the same path (-72.8 ps). The
+bank's port budgets now come from that flat timing (spec 11.5) and pass in
+all eight copies. The next bank, run 69, fences the taken-bit cone at
+placement and is 44 ps closer on that path after detailed route; it has not
+been signed off. The top's taken-bit trunks are now inverter chains, 28 ps
+faster at global route (run 70). The late change is specified, read by an
+independent reader, patched and tested (eco/), and made on a routed bank by
+a scripted stage. That trial (run 71) moves no cell but misses setup by
+601.8 ps, so the patch needs another form before the change can close
+(review L8).
 
 ## Targets and results
 
@@ -42,19 +47,21 @@ so every figure that includes it is an estimate.
 | bank hold WNS, routed | 0 ps | +9.1 ps at FF, worst of all corners and modes (signoff, run 63) | met |
 | bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass, 0 antenna violations (run 63) | met |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
-| top setup WNS | 0 ps (bar -56 ps placed) | -56.3 ps routed at SS, fetch_taken[4] into u_bank4 (382 ps from port to pin, its trunk partly on M4), 54 endpoints, TNS -1.374 ns (signoff, run 63, commit `4236596`); run 64 with the trunks on M6: -33.2 ps after detailed route (flow report, not signed off) | open |
-| top hold WNS | 0 ps | +7.3 ps at FF, worst of every corner and mode (signoff, run 63) | met |
-| top port-register skew | 5% of the period, 55.6 ps | 27.0 ps at SS, 0 of 1,067 port registers over (signoff, run 63; run 60: 50.0 ps) | met |
-| top data slew | 320 ps at SS | 320.4 ps at one pin, wire12391/A, the far end of a long wire from a BUFx16f (signoff, run 63) | open |
-| top DRC, LVS | clean | 0 router violations, DRC passes (354 of 1,770 windows, 204,185 markers in the 15 rules that stock blocks break too) and LVS passes (signoff, run 63) | met |
+| top setup WNS | 0 ps (bar -56 ps placed) | -18.1 ps routed at SS, fetch_taken[8] into u_bank4, 19 endpoints, TNS -0.141 ns (signoff, run 65, commit `c4f313d`; run 63: -56.3 ps) | open |
+| top hold WNS | 0 ps | +8.2 ps at FF, worst of every corner and mode (signoff, run 65) | met |
+| top port-register skew | 5% of the period, 55.6 ps | 30.1 ps at SS (signoff, run 65) | met |
+| top data slew | 320 ps at SS | 322.4 ps at one pin, wire12391/A, behind the change stage's BUFx6f repeater (signoff, run 65; the stage now reads 90% of the limit and repeats with a BUFx12f) | open |
+| top DRC, LVS | clean | 0 router violations, DRC passes (204,050 markers in the rules that stock blocks break too) and LVS passes (signoff, run 65) | met |
 | bank utilization | 54% | 54.9% routed (`make targets`, run 63); 3,440 um2 of cells and 5,618 um2 of SRAM in a 16,660 um2 core (signoff, run 63) | met |
 | top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 63, `make targets`) | met |
-| SLVT share | 28% | bank 26.00%, top 16.64%, routed (run 63, `make targets`) | met |
-| idle over full-load standard-cell power | 15% | 12.45%, 4.66 mW over 37.5 mW (`make targets`, routed bank and top of run 63, typical corner; an estimate) | met |
-| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS; top 1.26% VDD, 1.26% VSS (signoff, run 63); summed 1.71% (`make targets`) | met |
-| no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`), with both resets at their minimum length and with both falling at time zero (review F7) | met |
-| scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 63, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
-| flat timing, eight contexts | no negative slack | setup -93.9 ps at SS (227 endpoints, TNS -10,843 ps, the taken bits into u_bank4 and u_bank3), hold met at every corner, +7.3 ps at FF (run 63 with bank run 63, `make flat-timing`) | open |
+| SLVT share | 28% | bank 26.00%, top 16.57%, routed (runs 63 and 65, `make targets`) | met |
+| idle over full-load standard-cell power | 15% | 12.48%, 4.69 mW over 37.6 mW (`make targets`, routed bank of run 63 and top of run 65, typical corner; an estimate) | met |
+| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 63); top 1.26% VDD, 1.26% VSS (signoff, run 65); summed 1.71% (`make targets`) | met |
+| no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`), with both resets at their minimum length and with both falling at time zero, after the F7 change (review F7); a core reset alone after the ring side ran against an unreset core still leaves one in four-state simulation | met, one listed weakness |
+| scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
+| flat timing, eight contexts | no negative slack | setup -72.8 ps at SS (185 endpoints, TNS -7,104 ps, fetch_taken[8] into u_bank4), hold met at every corner, +8.2 ps at FF (run 65 with bank run 63, `make flat-timing`; run 63: -93.9 ps) | open |
+| bank port budgets, eight copies | every group met | every group met with 10 ps or more, on the budgets of spec 11.5 taken from run 65 (`make budgets`) | met |
+| late change as an ECO, cells moved | 2% of the bank's cells | 0 moved, 10 added, 1 removed; equivalence, frozen, DRC and LVS pass; setup -601.8 ps at SS (trial run 71 on run 63's bank, `signoff/btb_bank_eco.toml`) | open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
 | mutants caught | 85%, control 70% | bank 96.7% / 95%, top 93.3% / 90% (signoff, run 63) | met |
 
@@ -68,10 +75,14 @@ F18, F19); the self-checking bench with its reference model; synthesis,
 placement, clock tree, routing, a timing repair stage after routing and an
 engineering-change stage on the routed database at the top, and GDS of
 both levels; the full sign-off of the bank (run 63: run 27's design with
-the prediction registers clocked later) and of the top (run 63: the lookup
-tags from their own register, a repeated trunk for each taken bit and the
-change stage, which cleared the clock slew and port-register skew misses
-of earlier runs); bank timing views with
+the prediction registers clocked later) and of the top (run 65: the
+trunks held on M6, and the repair and change stages finding pin access
+again and reading the SPEF before the SDC); the four-state run with both
+resets falling together (review F7); bank port budgets from flat timing;
+the late change's specification, its independent reading, the patch of RTL,
+model and bench (all bench runs pass on the patched copy at both levels)
+and the scripted ECO stage with its own sign-off configuration; bank timing
+views with
 the extracted parasitics read back; the four-state run, scan shift
 simulation of every chain at both levels, flat timing and bank budgets on
 the routed levels; CI with mutants and coverage; `make signoff` from a
@@ -79,12 +90,13 @@ clean clone of commit a290aa7, which rebuilt run 27's bank and run 58's
 top exactly and ran both sign-offs and every check to the end, with the
 misses of those two runs (runs/release.rst).
 
-Open: the taken bits into the far banks (-56.3 ps at the top, -75.8 ps
-inside the bank on the same path; review F20); one slew at the top 0.4 ps
-over its limit; flat timing and the bank budgets; the sign-off of run 64,
-the committed flow's top; the flow's timing reference, which is chosen
-before the parasitics are read (runs/prd_clock.rst, section 2); the late
-change.
+Open: the taken bits into the far banks (-18.1 ps at the top in run 65,
+-75.8 ps inside the bank of run 63 on the same path, -72.8 ps flat; review
+F20), with the fenced bank (run 69) and the inverter trunks (run 70) still
+to be taken through sign-off together; one slew at the top, 2.4 ps over its
+limit; the bank against the budgets of spec 11.5; the late change's timing
+(run 71, review L8), its bank sign-off on a bank that includes the F7
+change, the top with the changed bank, the hand-off views and release 1.0.
 
 ## RTL freeze
 
@@ -139,12 +151,21 @@ rebuilds every level to GDS, runs `signoff` at both levels (on
 `SIGNOFF_JOBS` cores, 8 by default) and then every one of these checks;
 it takes about 7.5 hours here and is not part of CI (runs/release.rst).
 
+The late change stays out of rtl/ and tb/. `make eco-src` copies both to
+`build/eco/src` and applies `eco/rtl.patch` and `eco/tb.patch`, and fails
+on any offset or fuzz. `make eco-check` runs the bounded formal checks of
+the changed update engine (eco/checks/), `make bank-eco-synth` synthesizes
+the changed bank, and `make bank-eco` makes the change on the routed bank
+in `build/btb_bank/6_final.odb` and writes `build/btb_bank_eco/` through
+GDS. Its sign-off configuration is `signoff/btb_bank_eco.toml`.
+
 ## Contents
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | testbench, reference model, SRAM simulation model |
+| eco/ | late change: patches of rtl/ and tb/, formal checks of the changed engine |
 | constraints/ | SDC of each level, func and shift modes |
 | flow/ | Tcl flow library and the stages of each level |
 | scripts/ | floorplan rule check and the project's own checks |
