@@ -87,9 +87,10 @@ An update is certain from the lookup issued 33 cycles after its transfer when
 the path ahead of it is idle (Section 5.4). Behind other updates it is certain
 32 cycles after the one ahead of it, and at worst 13 x 32 cycles after its
 transfer, which covers the four queue entries and one update in each bank. A
-lookup issued in or before the transfer cycle may not see it. Lookups issued by
-redirects on the update's bank delay this bound by one cycle each, since rule 2
-of Section 3.2 precedes the urgent hold.
+lookup issued in or before the transfer cycle may not see it. A flush lookup
+on the update's bank restarts the bound (specification Section 5.4), since
+it issues even in a hold cycle and the hold then drops for a cycle in which a
+normal lookup may take the port.
 
 In the runs of Section 3 about 80% of all records had a single allowed
 outcome. The rest fell in the windows above.
