@@ -56,3 +56,30 @@ repeater on the same wire, and made the two clock gates of the late port
 registers SLVT, again with no violation. The driver was counted twice
 because two of its pins were over the limit. Commit abf93fb makes one
 change for each driver.
+
+3 Sign-off of run 65
+====================
+
+signoff run signoff/btb_top.toml -j 8 --record, on bank run 63, ended
+SIGNOFF OPEN with 25 checks passed and slack, electrical and levels open.
+The next table sets it against run 63's.
+
+============================ ========================== ==========================
+item                         run 63                     run 65
+============================ ========================== ==========================
+setup func SS                -56.3 ps, 54 endpoints,    -18.1 ps, 19 endpoints,
+                             TNS -1.374 ns              TNS -0.141 ns
+setup func TT, FF            +95.7 ps, +176.7 ps        +143.6 ps, +219.1 ps
+hold SS, TT, FF              +18.1, +13.2, +7.3 ps      +18.7, +13.3, +8.2 ps
+port-register skew           27.0 ps                    30.1 ps
+slew, worst pin              320.4 ps (wire12391/A)     322.4 ps (wire12391/A)
+DRC, LVS, IR                 pass, pass, 1.26%          pass, pass, 1.26%
+flat timing, func SS         -93.9 ps                   -72.8 ps
+============================ ========================== ==========================
+
+The worst path is still fetch_taken[8] into u_bank4. The slew pin is now
+driven by the change stage's BUFx6f repeater (eco_repeater_16455), which the
+stage had put halfway along the wire after sizing its first driver; its far
+end reads 322.4 ps at SS with sign-off's extraction. Commit 1b3cab0 has the
+stage read slew against 90% of the limit and repeat with a BUFx12f. No run
+has taken that line yet.
