@@ -103,7 +103,7 @@ use ideal clocks, under which a path from one bank to another reads about
 from a session with the slow corner alone; the flow's own report, with both
 corners loaded, read -165.3 ps. The pictures
 btb_bank_place.png and btb_top_place.png are of runs 24 and 44,
-btb_bank_route.png of run 27 and btb_top_route.png of run 60.
+btb_bank_route.png of run 63 and btb_top_route.png of run 65.
 
 Up to run 41 the top read bank views written without wire parasitics,
 which put the bank's outputs about 130 ps early and its internal clock

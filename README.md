@@ -10,7 +10,7 @@ clock reaches every bank.
 
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
-The picture shows the top as routed in run 63. The design is not signed
+The picture shows the top as routed in run 65. The design is not signed
 off. Both levels are routed and streamed to GDS and have had a full
 sign-off run. The bank of record (run 63, commit 4236596) is open only on
 setup at SS, -75.8 ps on the taken bits, against its first port budgets.
