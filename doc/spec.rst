@@ -736,41 +736,41 @@ mode.
 
 The path from fetch_taken into a far bank's prediction registers crosses
 both levels, so its budget is judged in flat timing. The next table gives
-its parts at SS in func mode for fetch_taken[4] into u_bank4's
-prd_target[20] register, as flat timing measured them on run 63, and the
+its parts at SS in func mode into u_bank4's prd_target[20] register, as
+flat timing measured them on runs 63 and 65 (bank run 63 in both), and the
 figures that close it with 10 ps of slack. Times are arrivals after the
 launching clock edge at the clock port.
 
 =========================================== ============ ============ ==============
-part                                        run 63 (ps)  run 64 (ps)  to close (ps)
+part                                        run 63 (ps)  run 65 (ps)  to close (ps)
 =========================================== ============ ============ ==============
-top clock reference (mean register arrival) 499.5                     499.5
-input delay                                 390.0                     390.0
-port to bank pin (port buffer and trunk)    388.1        344.5        320
-bank input buffers                          62.3                      45
-pick to prediction register                 232.3                     210
-arrival                                     1,572.2                   1,464.5
-prediction register clock                   437.2                     437.2
-required (period, uncertainty, setup)       1,478.3                   1,478.3
-slack                                       -93.9                     +13.8
+top clock reference (mean register arrival) 499.5        518.0        518.0
+input delay                                 390.0        390.0        390.0
+port to bank pin (port buffer and trunk)    388.1        319.1        291
+bank input buffers                          62.3         58.8         45
+pick to prediction register                 232.3        287.8        250
+arrival                                     1,572.2      1,579.7      1,494.0
+prediction register clock                   437.2        465.7        465.7
+required (period, uncertainty, setup)       1,478.3      1,506.8      1,506.8
+slack                                       -93.9        -72.8        +12.8
 =========================================== ============ ============ ==============
 
-Run 64 held the trunks on M6 (runs/prd_clock.rst), and its figure is the
-top's own report of the routed trunk. Most of the trunk's delay is in its
-eight repeaters, not in its wire: with the bank's fetch_taken pins 37 um
-nearer the port (run 68) the trunk to the far bank was 1.3 ps shorter at
-global route. Inverters in place of the buffers took 28 ps off the trunk
-at global route (run 70, runs/taken_cone.rst, section 5). The bank's part is closed by its
-placement. The pick, its input
-buffers and the prediction registers are fenced just inside the pins
-(runs/taken_cone.rst), which in trial 66a took the pick path 36 ps closer
-at global route. The prediction registers' clock stays where run 63 put it,
-because the paths that leave them had 7 ps of slack at the top.
+Run 65 holds the trunks on M6 (runs/prd_clock.rst). Most of the trunk's
+delay is in its eight repeaters, not in its wire: with the bank's
+fetch_taken pins 37 um nearer the port (run 68) the trunk to the far bank
+was 1.3 ps shorter at global route, while inverters in place of the buffers
+took 28 ps off it (run 70). The bank's part is closed by its placement. The
+pick, its input buffers and the prediction registers are fenced just inside
+the pins, which took the bank's part of the path 44 ps closer after
+detailed route (run 69 against run 63, runs/taken_cone.rst). Together these
+leave about 5 ps to find in the bank. The prediction registers' clock stays
+where run 63 put it, because the paths that leave them had 7 ps of slack at
+the top.
 
-Note that the banks' registers are clocked about 40 ps before the top's
-mean (the prediction register above at 437.2 ps against 499.5 ps), so
-every path from the top into a bank starts 40 to 60 ps behind. The bank
-budgets of Section 11.5 are taken from flat timing for that reason.
+Note that the banks' registers are clocked 40 to 60 ps before the top's
+mean (the prediction register above at 465.7 ps against 518.0 ps in run
+65), so every path from the top into a bank starts that much behind. The
+bank budgets of Section 11.5 are taken from flat timing for that reason.
 
 11.5 Bank budgets from flat timing
 ----------------------------------
