@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration
+.. ===========================================================================
+
+==============================
+Idabel-BTB integration notes
+==============================
+
+1 Block
+=======
+
+btb_top is a hard block of 581.04 x 290.52 um with eight instances of the
+hardened bank btb_bank (136.512 x 123.12 um) in two rows around a spine of
+top logic. It routes M1 to M7 and carries power on M8 and M9. Every port
+is synchronous to clk (900 MHz) except the ring ports, which are
+synchronous to ring_clk (200 MHz), and the resets, which are asynchronous at
+the pins. The ports and their transfer rules are specified in
+doc/interface.rst. The figures below come from run 65 (top) on bank run
+63, which are not signed off (README).
+
+2 Ports and budgets
+===================
+
+The next table gives each interface's edge and the delay that the block
+assumes outside it, in func mode at SS. In shift mode every port has 4 ns
+each way.
+
+=========================================== ======= ==================================
+ports                                       edge    external delay
+=========================================== ======= ==================================
+fetch_taken[31:0] in                        west    390 ps input
+fetch_valid, fetch_pc out                   west    445 ps output
+redirect_valid, redirect_pc in              west    555 ps input
+pred_* out, pred_ready in                   west    445 ps each way
+resolve_* in, resolve_ready out             south   610 ps each way
+ring_in_*, ring_out_* (ring_clk)            east    2.5 ns each way
+scan_in[53:0], scan_out[53:0], scan_en,     east    4 ns in shift; scan_out 0.10 T and
+test_mode                                           the rest 0.40 T in func
+clk, ring_clk, rst_n, ring_rst_n            north   none
+=========================================== ======= ==================================
+
+Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output
+to drive 4 fF. Input and output delays count from the mean clock arrival at
+the top's registers (459 ps at SS and 300 ps at FF after the clk pin in run
+65), as the SDC's at_mean_arrival reference sets them. The top's only setup
+misses at SS are on fetch_taken into the far banks (u_bank3 and u_bank4):
+18.1 ps in its sign-off of run 65 and 72.8 ps in flat timing.
+
+The taken bits cross the spine on M6 in a repeated trunk of their own, one
+for each bit: a stage at the port, one at each bank column and one halfway
+between columns, 74 um apart, eight stages to the far banks. The flow now
+builds the stages as INVx13 (run 65 still had BUFx12f). The trunk wires are
+kept on M6 by the top's global route, which stops if one is not.
+
+3 Clocks and resets
+===================
+
+clk and ring_clk are asynchronous to each other. Crossings are bounded by
+set_max_delay with the hold check cut, and each passes a two-flop
+synchronizer. Each bank gates clk at its root. Inside a routed bank the
+mean register latency from its clk pin is 285.7 ps at SS and 164.1 ps at
+FF (bank run 63), and the top's tree delivers clk to the bank pins early
+by that much.
+
+rst_n and ring_rst_n are active low, asserted asynchronously and released
+through two-flop synchronizers. The next table gives their minimum length
+(specification Section 7.3).
+
+=========== ========================= ==========================
+reset       minimum low time          in the other clock
+=========== ========================= ==========================
+rst_n       4 clk cycles (4.44 ns)    1 ring_clk cycle
+ring_rst_n  4 ring_clk cycles (20 ns) 18 clk cycles
+=========== ========================= ==========================
+
+After a core reset the block sweeps every SRAM row for 256 cycles and
+accepts no resolution and issues no lookup until the sweep ends.
+
+4 Power
+=======
+
+VDD and VSS are the only supplies. The top's grid has M8 and M9 straps 1.6
+um wide at a 25 um pitch, and joins each bank's M6 straps from M7. The
+static IR drop was computed with sources on the M9 straps under bumps every
+50 um in both directions: 1.26% at the top (run 65) and 0.44% inside a bank
+(run 63), 1.71% together against 3%. Each SRAM is counted at 4.0 mW, the
+kit's 2.55 mW clocked view plus 1.45 mW. Sign-off's power check of run 65
+gives 161.9 mW, of which 156.2 mW is in the banks. Every figure that
+includes an SRAM rests on the kit's typical-only SRAM view and is an
+estimate.
+
+5 Scan
+======
+
+Every flop is a scan flop, and the block has 54 chains, each with its own
+scan_in and scan_out port: six in each bank (five on clk, one on ring_clk)
+and six in the top. A chain stays in one clock domain and one partition and
+holds at most 532 flops. scan_en and test_mode are held at 0 in func mode and
+at 1 in shift mode, where both clocks run at 100 MHz. The chains are listed
+in build/btb_top/reports/scan_chains.txt and build/btb_bank/reports/
+scan_chains.txt, and make scan-sim shifts a pattern through each.
+
+6 Views
+=======
+
+The next table gives where the flow writes each view. No view is committed.
+
+=================== ==================================================================
+view                file
+=================== ==================================================================
+bank GDS            build/btb_bank/6_final.gds
+bank abstract       build/btb_bank/btb_bank.lef
+bank Liberty        build/btb_bank/btb_bank_slow.lib, _typical.lib, _fast.lib
+bank netlist, SPEF  build/btb_bank/6_final.v, 6_final.spef
+top GDS             build/btb_top/6_final.gds
+top netlist, SPEF   build/btb_top/6_final.v, 6_final.spef
+SDC, func and shift constraints/btb_bank.sdc and constraints/btb_top.sdc (mode by SIGNOFF_MODE)
+=================== ==================================================================
+
+7 Late change
+=============
+
+The late change (specification Section 12) is made as an ECO on the routed
+bank by make bank-eco, into build/btb_bank_eco/. Its trial on bank run 63
+(run 71) added 10 cells, removed 1 and moved none, and passed equivalence,
+DRC and LVS, but missed setup by 601.8 ps at SS, so no changed bank is yet
+offered for integration.

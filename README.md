@@ -172,5 +172,5 @@ GDS. Its sign-off configuration is `signoff/btb_bank_eco.toml`.
 | tests/cases/ | inputs of the checks' own tests |
 | signoff/ | sign-off configurations and the locked limits |
 | designs/ | design files of both levels |
-| doc/ | specification, interface, design review, verification plan |
+| doc/ | specification, interface, design review, verification plan, integration notes |
 | runs/ | run table, run records and layout pictures |
