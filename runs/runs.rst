@@ -84,7 +84,7 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 66b  bank     trial    groute    -58.8     -3,683      5.0    0        --    9,175 um2    taken_cone.rst
 66c  bank     trial    groute    -72.9     -3,938      1.8    0        --    9,157 um2    taken_cone.rst
 67   bank     abf93fb  groute    -92.9     -2,326      5.0    0        --    9,140 um2    taken_cone.rst
-69   bank     571bf60  route     -66.8     -2,727      -1.0   0        0     9,175 um2    taken_cone.rst
+69   bank     571bf60  repair    -66.4     -2,860      8.3    --       0     9,175 um2    taken_cone.rst
 68   top      trial    groute    -251.6    -46,877     2.1    0        --    not read     taken_cone.rst
 70   top      trial    CTS       not read  --          --     --       --    not read     taken_cone.rst
 71   bank     trial    eco       -601.8    -75,900     --     --       0     not read     bank_eco.rst
@@ -153,6 +153,7 @@ of review F7, taken to global route; its worst path is the lookup base
 increment that synthesis mapped as a chain. Runs 68 and 70 are top trials
 on run 67's early bank view to global route, for the trunk alone (their
 slack across the bank pins has no meaning). Run 69 is run 67 with the
-lookup stage mapped apart in synthesis; its row gives the extracted route
-on the first port budgets, read with the SPEF before the SDC. Run 71 is the late change made
+lookup stage mapped apart in synthesis; its row gives the first repair
+round on the first port budgets, read with the SPEF before the SDC, and the
+area of its extracted route. Run 71 is the late change made
 on a copy of run 63's routed bank; its row gives sign-off's figures.

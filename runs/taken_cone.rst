@@ -133,8 +133,18 @@ lkp_wake            +86.9         +6.9
 
 The fence and the lookup stage's mapping took 44 ps off the taken-bit path
 and 51 ps off lkp_pc inside the bank. lkp_sel into the SRAM address lost 14
-ps and is now level with the taken bits. Its repair stage was still running
-when this record was written.
+ps and is now level with the taken bits.
+
+The repair stage's first round added 302 cells, resized 235, moved 2 and
+re-routed 554 nets with 0 routing and 0 antenna violations. Its report, on
+the first budgets with the SPEF read first, gives -66.4 ps at SS (TNS
+-2,860 ps), hold +21.0 ps at SS and +8.3 ps at FF, and its worst path is
+lkp_sel[1] into the SRAM address. Read on the budgets of spec 11.5 the
+same database gives -120.4 ps on the taken bits (run 63's repaired bank:
+-164.6 ps) and -113.4 ps on lkp_sel. On the first budgets the taken bits
+stand at about -31.5 ps, against run 63's -75.8 ps at sign-off. A second
+round was running when this record was written, and run 69 has not been
+signed off.
 
 6 Trunk stages, runs 68 and 70
 ==============================
