@@ -72,7 +72,8 @@ set_load 25 [get_ports prd_*]
 # Func budgets are fractions of the clk period (T = 1111 ps). Each is the
 # worst arrival or required time that flat timing measured over the eight
 # placed banks of run 65, with 10 ps of margin added for the bank, and
-# rounded to 0.01 T (spec 11.5). The loop (prd_* out, lkp_* back) and the
+# rounded to 0.01 T (spec 11.5), for each port name, because the top
+# drives lkp_sel, lkp_set0 and lkp_set1 from different logic. The loop (prd_* out, lkp_* back) and the
 # taken bits do not close inside these budgets yet: their sum is over the
 # period, by the flat timing miss of the same run. In shift every port gets
 # 0.40 T.
@@ -97,10 +98,14 @@ proc func_or_shift {fraction} {
 }
 
 # Lookup address in L0, into the SRAM address
-bank_delay input  $core $clk_period [func_or_shift 0.76] [get_ports {lkp_sel[*] lkp_set0[*] lkp_set1[*]}] 44
+bank_delay input  $core $clk_period [func_or_shift 0.70] [get_ports {lkp_sel[*]}] 44
+bank_delay input  $core $clk_period [func_or_shift 0.76] [get_ports {lkp_set0[*]}] 44
+bank_delay input  $core $clk_period [func_or_shift 0.74] [get_ports {lkp_set1[*]}] 44
 
 # Lookup PC and tags in L1, into the tag compare and the base register
-bank_delay input  $core $clk_period [func_or_shift 0.60] [get_ports {lkp_pc[*] lkp_tag0[*] lkp_tag1[*]}]
+bank_delay input  $core $clk_period [func_or_shift 0.56] [get_ports {lkp_pc[*]}]
+bank_delay input  $core $clk_period [func_or_shift 0.60] [get_ports {lkp_tag0[*]}]
+bank_delay input  $core $clk_period [func_or_shift 0.59] [get_ports {lkp_tag1[*]}]
 bank_delay input  $core $clk_period [func_or_shift 0.41] [get_ports lkp_wake]
 
 # Taken bits, across the spine

@@ -782,16 +782,24 @@ behind it, and upd_ready was needed 200 ps earlier than its budget while
 the bank delivered it more than 250 ps early. Each budget is now taken from
 the worst of the eight placed banks in flat timing of run 65 (bank run 63)
 at SS in func mode, with 10 ps of margin for the bank, and rounded up to
-0.01 T. An input budget is the latest arrival plus the margin. An output
-budget is the earliest required time less the margin. The next table gives
-them; the bank's SDC and sign-off configuration hold the same values.
+0.01 T. The lookup ports get a budget for each port name, because the top
+drives lkp_sel, lkp_set0 and lkp_set1 from different logic, and the latest
+lkp_sel arrives 69 ps before the latest lkp_set0. One budget for all three
+held the bank's lkp_sel path into the SRAM address to lkp_set0's arrival.
+An input budget is the latest arrival plus the margin. An output budget is
+the earliest required time less the margin. The next table gives them; the
+bank's SDC and sign-off configuration hold the same values.
 
 ===================== ========= ============= ============== ===========
 ports                 direction first budget  measured worst new budget
 ===================== ========= ============= ============== ===========
 fetch_taken           input     0.65 T        797.0 ps       0.73 T
-lkp_sel, lkp_set*     input     0.72 T        829.3 ps       0.76 T
-lkp_pc, lkp_tag*      input     0.55 T        656.6 ps       0.60 T
+lkp_sel               input     0.72 T        760.6 ps       0.70 T
+lkp_set0              input     0.72 T        829.3 ps       0.76 T
+lkp_set1              input     0.72 T        804.9 ps       0.74 T
+lkp_pc                input     0.55 T        607.8 ps       0.56 T
+lkp_tag0              input     0.55 T        656.6 ps       0.60 T
+lkp_tag1              input     0.55 T        643.8 ps       0.59 T
 lkp_wake              input     0.30 T        435.2 ps       0.41 T
 upd_* inputs          input     0.40 T        460.3 ps       0.43 T
 rst                   input     0.40 T        422.0 ps       0.40 T

@@ -10,8 +10,12 @@ file mkdir $out_dir
 # Port groups: title, direction, base names
 set groups {
   {fetch_taken}              input  {fetch_taken}
-  {lkp_sel, lkp_set*}        input  {lkp_sel lkp_set0 lkp_set1}
-  {lkp_pc, lkp_tag*}         input  {lkp_pc lkp_tag0 lkp_tag1}
+  {lkp_sel}                  input  {lkp_sel}
+  {lkp_set0}                 input  {lkp_set0}
+  {lkp_set1}                 input  {lkp_set1}
+  {lkp_pc}                   input  {lkp_pc}
+  {lkp_tag0}                 input  {lkp_tag0}
+  {lkp_tag1}                 input  {lkp_tag1}
   {lkp_wake}                 input  {lkp_wake}
   {upd_* inputs}             input  {upd_*}
   {rst}                      input  {rst}

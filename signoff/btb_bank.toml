@@ -49,9 +49,19 @@ input_ns = [0.0, 0.455]
 # The lookup address reaches the SRAM in L0. Its earliest change comes
 # from a top register through the next-lookup mux, 44 ps after the mean.
 [[timing.port]]
-name     = ["lkp_sel*", "lkp_set0*", "lkp_set1*"]
+name     = ["lkp_sel*"]
+modes    = ["func"]
+input_ns = [0.044, 0.778]
+
+[[timing.port]]
+name     = ["lkp_set0*"]
 modes    = ["func"]
 input_ns = [0.044, 0.844]
+
+[[timing.port]]
+name     = ["lkp_set1*"]
+modes    = ["func"]
+input_ns = [0.044, 0.822]
 
 [[timing.port]]
 name     = ["lkp_sel*", "lkp_set0*", "lkp_set1*"]
@@ -60,9 +70,19 @@ input_ns = [0.044, 4.0]
 
 # The lookup PC and tags follow in L1 from the top's lookup registers
 [[timing.port]]
-name     = ["lkp_pc*", "lkp_tag0*", "lkp_tag1*"]
+name     = ["lkp_pc*"]
+modes    = ["func"]
+input_ns = [0.0, 0.622]
+
+[[timing.port]]
+name     = ["lkp_tag0*"]
 modes    = ["func"]
 input_ns = [0.0, 0.666]
+
+[[timing.port]]
+name     = ["lkp_tag1*"]
+modes    = ["func"]
+input_ns = [0.0, 0.655]
 
 [[timing.port]]
 name      = ["prd_*"]
