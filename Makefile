@@ -395,6 +395,27 @@ pictures:
 	    > $(BUILD)/$$level/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$$level/logs/picture.log; exit 1; }; \
 	done
 
+# Usage maps of the global-routed levels, for runs/. Every level named must
+# have its global-routed database, and a level that fails keeps no map.
+.PHONY: congestion
+
+CONGESTION_LEVELS ?= $(LEVELS)
+
+congestion:
+	@for level in $(CONGESTION_LEVELS); do \
+	  dir=$(BUILD)/$$level; \
+	  maps="$$dir/$${level}_congestion.csv $$dir/$${level}_congestion_outline.csv $$dir/$${level}_congestion.png"; \
+	  mkdir -p $$dir/logs $$dir/reports; \
+	  rm -f $$maps; \
+	  start=$$(date +%s); \
+	  LEVEL=$$level $(OPENROAD) flow/lib/congestion.tcl > $$dir/logs/congestion.log 2>&1 \
+	    || { tail -20 $$dir/logs/congestion.log; rm -f $$maps; echo "congestion: no map of $$level"; exit 1; }; \
+	  $(PYTHON_EXE) flow/lib/heatmap_png.py $$maps > $$dir/reports/congestion.txt \
+	    || { rm -f $$maps; echo "congestion: no picture of $$level"; exit 1; }; \
+	  echo "== $$dir congestion $$(( $$(date +%s) - start )) s"; \
+	  cat $$dir/reports/congestion.txt; \
+	done
+
 # ============================================================================
 # Checks of the late change
 # ============================================================================
