@@ -18,10 +18,29 @@ free_scan_controls {test_mode scan_en}
 
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+proc route_globally {report} {
+  global critical_nets_percent
+  global_route -resistance_aware -critical_nets_percentage $critical_nets_percent -verbose \
+    -congestion_iterations 50 -congestion_report_file $report
+}
+
+# Legalised cells after each repair are routed again incrementally. Where
+# that ends congested (run 72, after 126 repair buffers and 56 hold
+# buffers), the whole design is routed again.
+proc reroute_after_repair {report} {
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental -resistance_aware -congestion_report_file $report} message]} {
+    if {![string match *GRT-0116* $message]} {
+      error $message
+    }
+    utl::warn FLW 180 "incremental global route congested, routing the design again"
+    route_globally $report
+  }
+}
+
 pin_access
-global_route -resistance_aware -critical_nets_percentage $critical_nets_percent -verbose \
-  -congestion_iterations 50 \
-  -congestion_report_file $build_dir/reports/5_2_congestion.rpt
+route_globally $build_dir/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
 report_corners $build_dir/reports/5_2_grt_first.rpt
 
@@ -30,17 +49,11 @@ report_corners $build_dir/reports/5_2_grt_first.rpt
 # ============================================================================
 
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $build_dir/reports/5_2_congestion_design.rpt
+reroute_after_repair $build_dir/reports/5_2_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $build_dir/reports/5_2_congestion_timing.rpt
+reroute_after_repair $build_dir/reports/5_2_congestion_timing.rpt
 
 # ============================================================================
 # Antennas
