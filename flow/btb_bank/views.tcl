@@ -8,7 +8,9 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 # clock-to-output.
 set corner $::env(VIEW_CORNER)
 
-# Every driver but the unloaded spare gates carries extracted parasitics
+# Every driver but the unloaded spare gates carries extracted parasitics.
+# The ECO takes the inputs of the spares it uses off their tie cells, so
+# those ties drive nothing in the changed bank and pass too.
 proc check_view_annotation {} {
   with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
@@ -18,16 +20,23 @@ proc check_view_annotation {} {
   foreach line [split $report \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
-    if {![string match spare_*/Y $name]} {
+    if {![string match spare_*/Y $name] && ![regexp {^spare_tie_\d+/[HL]$} $name]} {
       lappend missing $name
     }
   }
   if {[llength $missing]} {
     utl::error FLW 91 "[llength $missing] drivers without parasitics, first [lindex $missing 0]"
   }
-  utl::info FLW 92 "$count unannotated drivers, all of them spare gates"
+  utl::info FLW 92 "$count unannotated drivers, all of them spare gates or their ties"
 }
 set suffix $::env(VIEW_SUFFIX)
+
+# The changed bank's views are written beside its own database, under its
+# own library name. The cell stays btb_bank, which it replaces.
+if {[info exists ::env(VIEW_LEVEL)] && $::env(VIEW_LEVEL) eq "btb_bank_eco"} {
+  set build_dir $build_root/btb_bank_eco
+}
+set view_name [file tail $build_dir]
 
 set ::clock_tree_built 1
 set ::block_views 1
@@ -46,7 +55,7 @@ write_spef $view_spef
 read_spef $view_spef
 check_view_annotation
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib$suffix
+write_timing_model -library_name ${view_name}_$corner -cell_name $design $build_dir/${view_name}_$corner.lib$suffix
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef$suffix
+  write_abstract_lef -bloat_occupied_layers $build_dir/$view_name.lef$suffix
 }
