@@ -50,7 +50,11 @@ set_timing_derate -late  1.05
 # Port electrical
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# The timing views of the top leave the driver out, as the bank's do,
+# because a model would count it into every arc.
+if {![info exists ::block_views] || !$::block_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ============================================================================
