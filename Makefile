@@ -255,6 +255,104 @@ $(BUILD)/btb_bank/btb_bank.lef: $(BUILD)/btb_bank/4_place.odb flow/btb_bank/abst
 	$(call run_stage,$(OPENROAD) flow/btb_bank/abstract.tcl)
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views that chip integration takes, one folder a level under
+# $(HANDOFF), each file under a fixed name. The changed bank is included
+# once its database exists, or with HANDOFF_ECO=1, which builds it through
+# bank-eco.
+.PHONY: handoff bank-eco-views
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_ECO     ?= $(if $(wildcard $(BUILD)/btb_bank_eco/6_final.odb),1,0)
+HANDOFF_LEVELS  := btb_bank $(if $(filter 1,$(HANDOFF_ECO)),btb_bank_eco) btb_top
+VIEW_CORNERS    := slow typical fast
+SDC_MODES       := func shift
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v \
+                  $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(SDC_MODES:%=_%.sdc))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+	$(if $(filter 1,$(HANDOFF_ECO)),,@echo "handoff: no $(BUILD)/btb_bank_eco/6_final.odb, changed bank left out")
+	scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_LEVELS)
+
+# Sessions log to $(HANDOFF)/logs, so that the level folders hold views only
+define handoff_stage
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	@echo "== $(@D) $(basename $(@F))"
+	@start=$$(date +%s); log=$(HANDOFF)/logs/$(basename $(@F)).log; \
+	if ! $(1) > $$log 2>&1; then tail -20 $$log; rm -f $@; exit 1; fi; \
+	echo "$(basename $(@F)) $$(( $$(date +%s) - start )) s" | tee $(HANDOFF)/logs/$(basename $(@F)).time
+endef
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $(1) $@.tmp
+	@mv $@.tmp $@
+endef
+
+# Changed bank views, as bank-views writes the frozen bank's
+bank-eco-views: $(VIEW_CORNERS:%=$(BUILD)/btb_bank_eco/btb_bank_eco_%.lib)
+
+$(VIEW_CORNERS:%=$(BUILD)/btb_bank_eco/btb_bank_eco_%.lib): $(BUILD)/btb_bank_eco/btb_bank_eco_%.lib: \
+    $(BUILD)/btb_bank_eco/6_final.odb flow/btb_bank/views.tcl $(BANK_FLOW)
+	$(call run_stage,env VIEW_LEVEL=btb_bank_eco VIEW_CORNER=$* VIEW_SUFFIX=.new SIGNOFF_MODE=func \
+	  $(OPENROAD) flow/btb_bank/views.tcl)
+	@mv $@.new $@
+	@if [ $* = slow ]; then mv $(@D)/btb_bank_eco.lef.new $(@D)/btb_bank_eco.lef; fi
+
+# Both banks' Liberty, abstract and SPEF are copied from their view
+# stages, so the top's views and integration read the same files. The
+# bank's btb_bank.lef is also written by the placed abstract stage, so the
+# copy stops unless it is at least as new as the slow view written with it.
+define bank_handoff
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+	$$(call handoff_copy,$$<)
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/$(1)_%.lib
+	$$(call handoff_copy,$(BUILD)/$(1)/views_$$*.spef)
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_slow.lib
+	@if [ $(BUILD)/$(1)/$(1).lef -ot $$< ]; then \
+	  echo "handoff: $(BUILD)/$(1)/$(1).lef is missing or older than $$<, rerun make $$<"; exit 1; fi
+	$$(call handoff_copy,$(BUILD)/$(1)/$(1).lef)
+endef
+
+$(eval $(call bank_handoff,btb_bank))
+$(eval $(call bank_handoff,btb_bank_eco))
+
+# Top views, one corner a session, on the bank views of the same corner.
+# The abstract is written with the slow view.
+$(HANDOFF)/btb_top/btb_top_%.lib $(HANDOFF)/btb_top/btb_top_%.spef: $(BUILD)/btb_top/6_final.odb \
+    $(HANDOFF)/btb_bank/btb_bank_%.lib flow/btb_top/views.tcl $(TOP_DEPS)
+	$(call handoff_stage,env VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_BANK_LIB=$(HANDOFF)/btb_bank/btb_bank_$*.lib \
+	  SIGNOFF_MODE=func $(OPENROAD) flow/btb_top/views.tcl)
+
+$(HANDOFF)/btb_top/btb_top.lef: $(HANDOFF)/btb_top/btb_top_slow.lib
+
+# GDS, netlists and the SDC of each mode, at every level. The changed bank
+# takes the bank's setup and constraints.
+define level_handoff
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	$$(call handoff_copy,$$<)
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_power.v &: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl \
+    flow/$(2)/setup.tcl $(FLOW_LIB)
+	$$(call handoff_stage,env HANDOFF_LEVEL=$(1) HANDOFF_WRITE=netlist HANDOFF_DIR=$$(@D) \
+	  $$(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl flow/$(2)/setup.tcl $(FLOW_LIB) \
+    constraints/$(2).sdc $(3)
+	$$(call handoff_stage,env HANDOFF_LEVEL=$(1) HANDOFF_WRITE=sdc HANDOFF_DIR=$$(@D) SIGNOFF_MODE=$$* \
+	  $$(OPENROAD) flow/handoff.tcl)
+endef
+
+$(eval $(call level_handoff,btb_bank,btb_bank))
+$(eval $(call level_handoff,btb_bank_eco,btb_bank))
+$(eval $(call level_handoff,btb_top,btb_top,$(TOP_DEPS)))
+
+# ============================================================================
 # Reports and checks
 # ============================================================================
 
