@@ -103,19 +103,118 @@ scan_chains.txt, and make scan-sim shifts a pattern through each.
 6 Views
 =======
 
-The next table gives where the flow writes each view. No view is committed.
+make handoff writes the views that chip integration takes, one folder for
+each level under build/handoff/: btb_bank (the frozen bank), btb_top, and
+btb_bank_eco (the bank after the late change). The changed bank is
+included when build/btb_bank_eco/6_final.odb exists, or when HANDOFF_ECO=1
+is given, in which case make bank-eco builds it first. Its views serve
+trials only until the change closes (section 7). Every view is made
+from the level's final database through the flow's own stages, and no
+view is committed.
 
-=================== ==================================================================
-view                file
-=================== ==================================================================
-bank GDS            build/btb_bank/6_final.gds
-bank abstract       build/btb_bank/btb_bank.lef
-bank Liberty        build/btb_bank/btb_bank_slow.lib, _typical.lib, _fast.lib
-bank netlist, SPEF  build/btb_bank/6_final.v, 6_final.spef
-top GDS             build/btb_top/6_final.gds
-top netlist, SPEF   build/btb_top/6_final.v, 6_final.spef
-SDC, func and shift constraints/btb_bank.sdc and constraints/btb_top.sdc (mode by SIGNOFF_MODE)
-=================== ==================================================================
+The next table lists the files of one level. LEVEL stands for the folder
+name, CORNER for slow, typical or fast (SS, TT, FF), MODE for func or shift,
+and CELL for the cell that the views describe, which is btb_bank for both
+banks and btb_top for the top.
+
+=================== ========================================= ==============================================
+file                content                                   made by
+=================== ========================================= ==============================================
+LEVEL.gds           layout                                    copy of build/LEVEL/6_final.gds
+LEVEL.lef           abstract, MACRO CELL                      banks: copy of the LEF from the slow view
+                                                              stage; top: flow/btb_top/views.tcl at SS
+LEVEL_CORNER.lib    timing model, library LEVEL_CORNER        banks: copy of the view stage's Liberty
+                                                              (make bank-views, make bank-eco-views); top:
+                                                              flow/btb_top/views.tcl
+LEVEL_CORNER.spef   extracted parasitics                      the session that wrote the corner's Liberty
+LEVEL.v             netlist without power pins                flow/handoff.tcl
+LEVEL_power.v       netlist with VDD and VSS pins             flow/handoff.tcl
+LEVEL_MODE.sdc      constraints of the mode, flat             flow/handoff.tcl
+=================== ========================================= ==============================================
+
+6.1 Timing models
+-----------------
+
+Each timing model is written by write_timing_model in an OpenROAD session
+of its own, with only that corner's libraries loaded. With several corners
+loaded, the fast model took the slow clock-to-output and hid hold misses.
+The session reads the level's SDC in func mode with propagated clocks and
+without the driving cell on the inputs (::block_views set), because a
+driving cell in the SDC would be counted into every arc of the model.
+test_mode and scan_en are left free, so the scan ports keep their arcs and
+checks for the chip's chains. Extracted parasitics are written and read
+back before the model is written.
+
+The top's model times the eight banks through btb_bank_slow.lib,
+btb_bank_typical.lib and btb_bank_fast.lib in build/handoff/btb_bank/, so
+the top's views rest on the same bank files that integration receives.
+The changed bank's views come from the same script as the frozen bank's
+(flow/btb_bank/views.tcl) and name the library btb_bank_eco_CORNER, with
+the cell still btb_bank, which it replaces.
+
+The next table gives the nominal conditions of each corner, which the
+models take from the kit's standard-cell libraries. The SRAM has only a
+typical view, which every corner reads.
+
+======== ======= ============ ===============
+CORNER   corner  nom_voltage  nom_temperature
+======== ======= ============ ===============
+slow     SS      0.63 V       100 C
+typical  TT      0.70 V       25 C
+fast     FF      0.77 V       0 C
+======== ======= ============ ===============
+
+6.2 Parasitics
+--------------
+
+The kit's extraction rules (rcx_patterns.rules) hold a single model, so the
+three SPEF files of a level are the same extraction of the same wires. They
+differ only in the date in their header. Timing at each corner differs
+through the cell libraries alone, and no corner-scaled resistance or
+capacitance is offered.
+
+6.3 Netlists
+------------
+
+Both netlists are written by write_verilog from the final database and
+leave out the fill and tap cells, whose only pins are VDD and VSS, as
+6_final.v does. LEVEL.v is the netlist for timing and simulation.
+LEVEL_power.v connects VDD and VSS on every cell and is meant for LVS and
+power-aware checks. The top's netlists instantiate btb_bank as u_bank0 to
+u_bank7 and hold no module for it, since the bank's netlist is in
+btb_bank.v.
+
+6.4 Constraints
+---------------
+
+Each SDC is written by write_sdc from a session that read the level's SDC
+with SIGNOFF_MODE set to the mode, on the final database with the final
+SPEF at SS and FF and the clocks propagated, as sign-off reads them. The
+files are flat and need no other file. Port delays refer to the register
+clock pin nearest the mean clock arrival through -reference_pin. Unlike
+the timing models, the SDC files keep the level's driving cell
+(BUFx4_ASAP7_75t_R) on every input. The flow's own settings at the top
+(scan controls left free, the 300 ps slew limit) are not in them.
+
+6.5 Check
+---------
+
+make handoff ends with scripts/check_handoff.sh, which fails unless every
+file of the table exists and is not empty for every level, and
+
+* each Liberty file names library LEVEL_CORNER, holds the one cell CELL and
+  has the nominal voltage and temperature of its corner,
+* the LEF holds MACRO CELL, and each SPEF is of CELL,
+* both netlists hold module CELL, and only LEVEL_power.v has power pins,
+* the top's netlists name eight btb_bank instances and no bank module,
+* each SDC sets clk to the period of its mode (1111 ps in func, 10000 ps
+  in shift), propagates the clocks, holds scan_en at 0 in func and 1 in
+  shift, and sources no file.
+
+build/btb_bank/btb_bank.lef is written both by make bank-abstract, from
+the placed bank, and by the slow view stage, from the routed bank. The
+hand-off copy stops when the file is older than btb_bank_slow.lib, to avoid
+handing off the placed abstract.
 
 7 Late change
 =============

@@ -141,7 +141,9 @@ picture of each placed level), `make check` (floorplan rules). The back
 end runs as `make bank-cts bank-grt bank-route bank-repair bank-final
 bank-gds bank-views` and `make top-cts top-groute top-route top-repair
 top-eco top-final`, and
-`make pictures` draws the routed levels. The project's own checks are `make
+`make pictures` draws the routed levels. `make handoff` writes the views
+for chip integration of each routed level under `build/handoff/` and
+checks them (doc/integration.rst, section 6). The project's own checks are `make
 fourstate` (four-state Icarus run), `make scan-sim LEVEL=btb_bank` (scan
 shift through every chain), `make targets` (SLVT share, utilization,
 channels, aspect, idle power ratio, summed IR drop), `make flat-timing`
@@ -157,7 +159,7 @@ on any offset or fuzz. `make eco-check` runs the bounded formal checks of
 the changed update engine (eco/checks/), `make bank-eco-synth` synthesizes
 the changed bank, and `make bank-eco` makes the change on the routed bank
 in `build/btb_bank/6_final.odb` and writes `build/btb_bank_eco/` through
-GDS. Its sign-off configuration is `signoff/btb_bank_eco.toml`.
+GDS, and `make bank-eco-views` its timing views and abstract. Its sign-off configuration is `signoff/btb_bank_eco.toml`.
 
 ## Contents
 
