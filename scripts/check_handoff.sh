@@ -45,6 +45,7 @@ for level in "$@"; do
     *) error "unknown level $level"; continue ;;
   esac
   dir=$handoff/$level
+  errors_before=$errors
 
   # ==========================================================================
   # Presence
@@ -76,7 +77,7 @@ for level in "$@"; do
     [ "$library" = "${level}_$corner" ] || error "$lib names library '$library', not ${level}_$corner"
     cells=$(grep -Ec '^ *cell *\(' "$lib" || true)
     has "$lib" "^ *cell *\\( *\"?$cell\"? *\\)" && [ "$cells" = 1 ] ||
-      error "$lib holds $cells cells, not the one cell $cell"
+      error "$lib holds $cells cell groups, not exactly one named $cell"
     voltage=$(liberty_value "$lib" nom_voltage)
     temperature=$(liberty_value "$lib" nom_temperature)
     same_number "$voltage" "${corner_voltage[$corner]}" ||
@@ -123,11 +124,11 @@ for level in "$@"; do
       error "$sdc does not hold scan_en at ${mode_case[$mode]}"
   done
 
-  echo "handoff: $level, ${#files[@]} files"
+  [ $errors = $errors_before ] && echo "handoff: $level, ${#files[@]} files"
 done
 
 if [ $errors -gt 0 ]; then
-  echo "HANDOFF FAIL: $errors problems in $handoff"
+  echo "HANDOFF FAIL: $handoff, $errors problem$([ $errors = 1 ] || echo s)"
   exit 1
 fi
 echo "handoff: every view of $* in $handoff"
