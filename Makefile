@@ -274,7 +274,7 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v \
                   $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(SDC_MODES:%=_%.sdc))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
-	$(if $(filter 1,$(HANDOFF_ECO)),,@echo "handoff: no $(BUILD)/btb_bank_eco/6_final.odb, changed bank left out")
+	$(if $(filter 1,$(HANDOFF_ECO)),,@echo "handoff: btb_bank_eco left out (HANDOFF_ECO=0, set when it has no 6_final.odb)")
 	scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_LEVELS)
 
 # Sessions log to $(HANDOFF)/logs, so that the level folders hold views only
