@@ -8,13 +8,14 @@ RTL         := $(wildcard rtl/*.sv)
 BANK_RTL    := $(addprefix rtl/,btb_pkg.sv btb_bank.sv btb_bank_lookup.sv btb_bank_pick.sv btb_bank_select.sv \
                  btb_clock_gate.sv btb_plru.sv btb_ring_core.sv btb_ring_node.sv btb_sram.sv btb_sync.sv \
                  btb_update_engine.sv)
-FLOW_LIB    := $(filter-out flow/lib/report.tcl,$(wildcard flow/lib/*.tcl))
+# Libraries of the stages, without the report and picture scripts
+FLOW_LIB    := $(filter-out flow/lib/report.tcl flow/lib/picture.tcl flow/lib/congestion.tcl,$(wildcard flow/lib/*.tcl))
 SIGNOFF_MODE ?= func
 
 YOSYS       := yosys
 OPENROAD    := openroad -no_splash -threads 4 -exit
 
-# Detailed routing of the top takes most of its run, so it gets eight
+# Detailed routing takes most of each level's run, so it gets eight
 ROUTER      := env FLOW_THREADS=8 openroad -no_splash -threads 8 -exit
 
 # Bank size override, as WAYS=6 (6 to 8), else the RTL default
@@ -85,10 +86,10 @@ $(BUILD)/btb_bank/5_2_grt.odb: $(BUILD)/btb_bank/5_1_cts.odb flow/btb_bank/grt.t
 	$(call run_stage,$(OPENROAD) flow/btb_bank/grt.tcl)
 
 $(BUILD)/btb_bank/5_3_route.odb: $(BUILD)/btb_bank/5_2_grt.odb flow/btb_bank/route.tcl $(BANK_FLOW)
-	$(call run_stage,$(OPENROAD) flow/btb_bank/route.tcl)
+	$(call run_stage,$(ROUTER) flow/btb_bank/route.tcl)
 
 $(BUILD)/btb_bank/5_4_repair.odb: $(BUILD)/btb_bank/5_3_route.odb flow/btb_bank/repair.tcl $(BANK_FLOW)
-	$(call run_stage,$(OPENROAD) flow/btb_bank/repair.tcl)
+	$(call run_stage,$(ROUTER) flow/btb_bank/repair.tcl)
 
 $(BUILD)/btb_bank/6_final.odb: $(BUILD)/btb_bank/5_4_repair.odb flow/btb_bank/final.tcl $(BANK_FLOW)
 	$(call run_stage,$(OPENROAD) flow/btb_bank/final.tcl)
@@ -172,7 +173,7 @@ $(BUILD)/btb_bank_eco/1_synth.v: $(BANK_RTL) eco/rtl.patch $(wildcard eco/tb.pat
 # bank script newer than it would rebuild the bank under the change.
 $(BUILD)/btb_bank_eco/6_final.odb: $(BUILD)/btb_bank_eco/1_synth.v flow/btb_bank/eco.tcl flow/btb_bank/eco_patch.py $(BANK_FLOW)
 	@test -f $(BUILD)/btb_bank/6_final.odb || { echo "bank-eco: no frozen bank $(BUILD)/btb_bank/6_final.odb"; exit 1; }
-	$(call run_stage,$(OPENROAD) flow/btb_bank/eco.tcl)
+	$(call run_stage,$(ROUTER) flow/btb_bank/eco.tcl)
 
 # ============================================================================
 # Top
