@@ -44,6 +44,22 @@ set_io_pin_constraint -region bottom:12-42 -pin_names $taken_pins
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
 
 # ============================================================================
+# Taken-bit first stage
+# ============================================================================
+
+# Each taken bit feeds about 50 pick inputs, and repair strung three buffers
+# in series on that net (59 ps in run 65). The port buffer becomes a strong
+# buffer that drives the whole cone, and its net is kept from repair.
+foreach port [get_ports {fetch_taken[*]}] {
+  set bterm [sta::sta_to_db_port $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    replace_cell [$inst getName] $taken_buffer
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
+# ============================================================================
 # Taken-bit cone
 # ============================================================================
 

@@ -64,6 +64,9 @@ set gate_cluster_size 10
 set macro_clock_pins  {clk}
 set late_registers    {prd_*_reg}
 
+# Port buffer of each taken bit
+set taken_buffer  BUFx16f_ASAP7_75t_SL
+
 # Fence of the taken-bit cone at placement: rows above the pin edge and
 # cell density inside
 set cone_rows     48
