@@ -48,14 +48,12 @@ place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_i
 # ============================================================================
 
 # Each taken bit feeds about 50 pick inputs, and repair strung three buffers
-# in series on that net (59 ps in run 65). The port buffer becomes a strong
-# buffer that drives the whole cone, and its net is kept from repair.
+# in series behind a BUFx2 port buffer there (59 ps in run 65). The port
+# buffer becomes a strong buffer that can drive the whole cone.
 foreach port [get_ports {fetch_taken[*]}] {
   set bterm [sta::sta_to_db_port $port]
   foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    replace_cell [$inst getName] $taken_buffer
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    replace_cell [[$iterm getInst] getName] $taken_buffer
   }
 }
 
