@@ -402,21 +402,29 @@ pictures:
 .PHONY: eco-check eco-cells
 
 # Formal checks of the changed engine, bounded from reset: the rule table,
-# the mark invariant, and the frozen engine alongside. ECO_RTL=rtl runs them
-# on the frozen engine, where the table check must fail.
+# the mark invariant, the frozen engine alongside, and the direct form of
+# the change (eco/checks/first_direct.patch, select on first) output for
+# output. ECO_RTL=rtl runs them on the frozen engine, where the table and
+# direct checks must fail.
 ECO_RTL   ?= $(ECO_SRC)/rtl
 ECO_CHECK := $(BUILD)/eco/checks
 
 eco-check: eco-src
 	@rm -rf $(ECO_CHECK)
-	@mkdir -p $(ECO_CHECK)/src
+	@mkdir -p $(ECO_CHECK)/src $(ECO_CHECK)/direct/rtl
 	@cp rtl/btb_pkg.sv eco/checks/*.sv $(ECO_CHECK)/src
 	@cp eco/checks/eco_engine.sby $(ECO_CHECK)
 	@cp $(ECO_RTL)/btb_update_engine.sv $(ECO_CHECK)/src
 	@sed 's/^module btb_update_engine$$/module btb_update_engine_frozen/' rtl/btb_update_engine.sv \
 	  > $(ECO_CHECK)/src/btb_update_engine_frozen.sv
 	@grep -q '^module btb_update_engine_frozen$$' $(ECO_CHECK)/src/btb_update_engine_frozen.sv
-	cd $(ECO_CHECK) && timeout 1800 sby -j 1 -f eco_engine.sby
+	@cp rtl/btb_update_engine.sv $(ECO_CHECK)/direct/rtl
+	@$(ECO_PATCH) -d $(ECO_CHECK)/direct < eco/checks/first_direct.patch > $(ECO_CHECK)/direct/patch.log 2>&1 || \
+	  { cat $(ECO_CHECK)/direct/patch.log; echo "eco-check: eco/checks/first_direct.patch does not apply"; exit 1; }
+	@sed 's/^module btb_update_engine$$/module btb_update_engine_direct/' $(ECO_CHECK)/direct/rtl/btb_update_engine.sv \
+	  > $(ECO_CHECK)/src/btb_update_engine_direct.sv
+	@grep -q '^module btb_update_engine_direct$$' $(ECO_CHECK)/src/btb_update_engine_direct.sv
+	cd $(ECO_CHECK) && timeout 1800 sby -j 2 -f eco_engine.sby
 
 # Engine alone through flow/synth.tcl, frozen and changed, at the bank's size
 ECO_CELLS := $(BUILD)/eco/cells

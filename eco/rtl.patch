@@ -1,26 +1,31 @@
 --- a/rtl/btb_update_engine.sv
 +++ b/rtl/btb_update_engine.sv
-@@ -193,6 +193,8 @@
+@@ -193,6 +193,9 @@
    logic        raise;
    logic        lower;
    logic        keep;
++  logic        retain;
 +  logic        first;
 +  logic        replace;
    logic [1:0]  new_hyst;
    logic [30:0] new_body;
    logic [31:0] new_meta;
-@@ -205,6 +207,10 @@
+@@ -205,6 +208,14 @@
    assign lower    = ~req_taken & (req_type == TYPE_COND) & hit;
    assign keep     = old_hyst > 2'd1;
  
 +  // First wrong target of an indirect entry
-+  assign first    = rewrite & (old_type == TYPE_INDIRECT) & (req_type == TYPE_INDIRECT) & ~old_spare[0];
-+  assign replace  = req_taken & ~first;
++  assign retain   = hit & (old_type == TYPE_INDIRECT) & (req_type == TYPE_INDIRECT) & ~old_spare[0];
++  assign first    = rewrite & retain;
++
++  // The select leaves out same, which settles last. Where the entry equals
++  // the request, both sides of the select are equal.
++  assign replace  = req_taken & ~retain;
 +
    assign need_write = allocate | rewrite | raise | lower;
  
    always_comb begin
-@@ -220,14 +226,15 @@
+@@ -220,14 +231,16 @@
      req_taken | keep,
      req_tag,
      req_slot,
@@ -34,8 +39,10 @@
 +    req_taken ? first : old_spare[0]
    };
  
-   assign new_meta   = {new_body[30:4], ^new_body, new_body[3:0]};
+-  assign new_meta   = {new_body[30:4], ^new_body, new_body[3:0]};
 -  assign new_target = req_taken ? req_field : old_target;
++  // Mark joins the parity at the last XOR, behind same
++  assign new_meta   = {new_body[30:4], ^new_body[30:1] ^ new_body[0], new_body[3:0]};
 +  assign new_target = replace ? req_field : old_target;
  
    // -------------------------------------------------------------------------
