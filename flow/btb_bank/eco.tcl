@@ -88,7 +88,8 @@ foreach move $eco_moves {
 # Each new gate goes to the centre of the pins on its nets. The nearest
 # unused spare of its kind within spare_reach um takes it. A gate that
 # drives more than strong_fanout pins is a new, stronger cell, because a
-# spare x1 gate would break the slew limit on the select nets.
+# spare x1 gate would break the slew limit on the select nets. A gate that
+# the edits give a master (select buffers, parity XOR) is a new cell of it.
 set spare_reach   25
 set strong_fanout 8
 set strong_master {NAND2 NAND2x2_ASAP7_75t_R NOR2 NOR2x2_ASAP7_75t_R INV INVx4_ASAP7_75t_R}
@@ -122,14 +123,14 @@ foreach inst [$block getInsts] {
 set used_spares {}
 set new_gates {}
 foreach gate $eco_gates {
-  lassign $gate name kind inputs output
+  lassign $gate name kind inputs output master
   set output_net [find_net $output]
   set input_nets [lmap input $inputs { find_net $input }]
   set centre [pin_centre [concat $input_nets [list $output_net]]]
   set fanout [llength [$output_net getITerms]]
 
   set spare ""
-  if {$fanout <= $strong_fanout && $centre ne ""} {
+  if {$master eq "" && $fanout <= $strong_fanout && $centre ne ""} {
     set distance 0
     foreach candidate $spares {
       if {$candidate in $used_spares || [[$candidate getMaster] getName] ne [dict get $plain_master $kind]} continue
@@ -153,14 +154,16 @@ foreach gate $eco_gates {
     set inst $spare
     lappend used_spares $spare
   } else {
-    set master [dict get [expr {$fanout > $strong_fanout ? $strong_master : $plain_master}] $kind]
+    if {$master eq ""} {
+      set master [dict get [expr {$fanout > $strong_fanout ? $strong_master : $plain_master}] $kind]
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     lassign $centre x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend new_gates $inst
   }
-  foreach pin [lindex [dict get {NAND2 {A B} NOR2 {A B} INV {A}} $kind]] net $input_nets {
+  foreach pin [lindex [dict get {NAND2 {A B} NOR2 {A B} INV {A} XOR2 {A B} BUF {A}} $kind]] net $input_nets {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm Y] connect $output_net

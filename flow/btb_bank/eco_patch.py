@@ -218,6 +218,28 @@ class Simulator:
     def registers(self):
         return {name: pins['D'] for name, (master, pins) in self.module.cells.items() if REGISTER.match(master)}
 
+    # Gates between each net of the fan-in and the nearest of the given nets
+    def depths(self, nets):
+        depth = {net: 0 for net in nets}
+        frontier = list(nets)
+        while frontier:
+            following = []
+            for current in frontier:
+                if self.leaf(current) is not None or current not in self.driver:
+                    continue
+                name, pin, master = self.driver[current]
+                if name == '=':
+                    sources = [pin]
+                else:
+                    sources = [other for other_pin, other in self.module.cells[name][1].items()
+                               if other_pin != pin and other[:2] != "1'"]
+                for other in sources:
+                    if other not in depth:
+                        depth[other] = depth[current] + 1
+                        following.append(other)
+            frontier = following
+        return depth
+
     def cone(self, net, stop=()):
         found, stack = set(), [net]
         while stack:
@@ -320,7 +342,13 @@ class Stimulus:
 # Patch
 # ============================================================================
 
-GATES = {'NAND2': ('A', 'B'), 'NOR2': ('A', 'B'), 'INV': ('A',)}
+GATES = {'NAND2': ('A', 'B'), 'NOR2': ('A', 'B'), 'INV': ('A',), 'XOR2': ('A', 'B'), 'BUF': ('A',)}
+
+# Gates named with a master are always new cells of it. The others may go
+# on spare gates, which are x1.
+BUFFER_MASTER = 'BUFx4f_ASAP7_75t_R'
+XOR_MASTER    = 'XOR2x2_ASAP7_75t_R'
+BUFFER_LOADS  = 18
 
 
 class Patch:
@@ -330,16 +358,16 @@ class Patch:
         self.gates = []
         self.moves = []
 
-    def gate(self, kind, inputs, name):
-        self.gates.append((name, kind, inputs, name + '_net'))
+    def gate(self, kind, inputs, name, master=None):
+        self.gates.append((name, kind, inputs, name + '_net', master))
         return name + '_net'
 
     def applied(self):
         cells = {name: (master, dict(pins)) for name, (master, pins) in self.frozen.module.cells.items()}
-        for name, kind, inputs, output in self.gates:
+        for name, kind, inputs, output, master in self.gates:
             pins = dict(zip(GATES[kind], inputs))
             pins['Y'] = output
-            cells[name] = ('%sx1_ASAP7_75t_R' % kind if kind != 'INV' else 'INVx1_ASAP7_75t_R', pins)
+            cells[name] = (master or '%sx1_ASAP7_75t_R' % kind, pins)
         for cell, pin, net in self.moves:
             cells[cell][1][pin] = net
         module = Module('')
@@ -371,6 +399,15 @@ def nets_like(values, reference, mask):
 def meta_bit(name):
     match = re.match(r'g_half\[0\]\.u_meta\.wdata\[(\d+)\]_reg$', name)
     return int(match.group(1)) % 32 if match else None
+
+
+# Order of a select pin: its word bit, target bits ahead of metadata bits
+def select_order(name):
+    match = re.match(r'g_half\[0\]\.u_(meta|target)\.wdata\[(\d+)\]_reg$', name)
+    return (match.group(1) == 'meta', int(match.group(2)) % 32)
+
+
+PARITY_TRIALS = 40
 
 
 def build(frozen_path, changed_path, lib_dir, width, seed):
@@ -428,6 +465,7 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     selects = [name for name in before if re.match(r'g_half\[0\]\.u_target\.wdata', name)]
     selects += [name for name in before if meta_bit(name) in (7, 8)]
     registers = frozen.registers()
+    loads = {replace: [], replace_inverse: []}
     moved = set()
     for name in selects:
         for net in frozen.cone(registers[name], stop=taken_same | taken_inverse_nets):
@@ -440,12 +478,27 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
                 if (cell, input_pin) in moved or input_pin == pin:
                     continue
                 if source in taken_same:
-                    patch.moves.append((cell, input_pin, replace))
+                    loads[replace].append((select_order(name), cell, input_pin))
                     moved.add((cell, input_pin))
                 elif source in taken_inverse_nets:
-                    patch.moves.append((cell, input_pin, replace_inverse))
+                    loads[replace_inverse].append((select_order(name), cell, input_pin))
                     moved.add((cell, input_pin))
-    log.append('%d select pins moved to the new select' % len(patch.moves))
+
+    # Each polarity reaches its pins through BUFx4f buffers of at most
+    # BUFFER_LOADS pins, grouped by bit so that each group lies together.
+    # One x2 gate on all 41 pins of a polarity broke the slew limit.
+    buffers = 0
+    for source, pins in loads.items():
+        pins.sort()
+        count = -(-len(pins) // BUFFER_LOADS)
+        for group in range(count):
+            share = pins[group * len(pins) // count:(group + 1) * len(pins) // count]
+            buffer = patch.gate('BUF', [source], '%s_buf%d' % (source[:-4], group), BUFFER_MASTER)
+            patch.moves += [(cell, pin, buffer) for order, cell, pin in share]
+            buffers += 1
+            ends = ['%s bit %d' % ('metadata' if order[0] else 'target', order[1]) for order in (share[0][0], share[-1][0])]
+            log.append('%-22s %2d select pins, %s to %s' % (buffer, len(share), ends[0], ends[1]))
+    log.append('%d select pins moved to the new select through %d buffers' % (len(patch.moves), buffers))
 
     # Spare bit 0 of the new word: first when taken, else the old bit. The
     # net that carries the old bit (or its inverse) to all four words is
@@ -484,7 +537,12 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
         first_inverse = patch.gate('INV', [first], 'eco_first_n')
         kept = patch.gate('NAND2', [taken_inverse, net], 'eco_spare_keep')
         spare = patch.gate('NAND2', [first_inverse, kept], 'eco_spare')
+    # The parity tree keeps the frozen bit. Only the loads toward the bit 0
+    # registers move, and the mark joins the parity after the tree.
+    parity_registers = [name for name in before if meta_bit(name) == 4]
+    parity_cone = set().union(*[frozen.cone(registers[name]) for name in parity_registers])
     equal = {other for other, value in frozen_values.items() if value == frozen_values[net]}
+    kept = 0
     for other in sorted(equal):
         for cell, pin in frozen.loads[other]:
             if cell.startswith('='):
@@ -492,8 +550,41 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
             outputs = [value for key, value in frozen.module.cells[cell][1].items() if key != pin and key in ('Y',)]
             if outputs and outputs[0] in equal:
                 continue
+            if outputs and outputs[0] in parity_cone:
+                kept += 1
+                continue
             patch.moves.append((cell, pin, spare))
-    log.append('loads of %s moved to the new bit' % ' '.join(sorted(equal)))
+    log.append('loads of %s moved to the new bit, %d parity loads kept' % (' '.join(sorted(equal)), kept))
+
+    # Parity of the new word: the frozen tree's output XOR the change of bit
+    # 0, which is first, or the old mark where a taken hit clears it
+    held = patch.gate('NOR2', [anchors['hit'][1][0], anchors['old_spare0'][1][0]], 'eco_mark_held')
+    cleared_n = patch.gate('NAND2', [anchors['taken'][0][0], held], 'eco_mark_cleared_n')
+    first_n = patch.gate('NAND2', [anchors['rewrite'][0][0], early], 'eco_mark_first_n') if anchors['rewrite'][0] \
+        else patch.gate('INV', [first], 'eco_mark_first_n')
+    flip = patch.gate('NAND2', [first_n, cleared_n], 'eco_mark_flip')
+    trial = patch.applied()
+    ahead = trial.cone(flip)
+    depth = frozen.depths([registers[name] for name in parity_registers])
+    shared = set.intersection(*[frozen.cone(registers[name]) for name in parity_registers])
+    candidates = sorted((depth[other], other) for other in shared
+                        if other in depth and other not in ahead and frozen.leaf(other) is None
+                        and other in frozen.driver and frozen.driver[other][0] != '=')
+    parity = None
+    for level, other in candidates[:PARITY_TRIALS]:
+        rule = lambda values, other=other: values[other] ^ values[flip]
+        values = trial.run(stimulus, {other: ([flip], rule)})
+        if not [name for name in differing(trial, values, changed, changed_values) if name in parity_registers]:
+            parity = other
+            break
+    if parity is None:
+        raise SystemExit('\n'.join(log) + '\neco_patch: no net of the parity tree takes the new bit 0')
+    new_parity = patch.gate('XOR2', [parity, flip], 'eco_parity', XOR_MASTER)
+    for cell, pin in frozen.loads[parity]:
+        if not cell.startswith('='):
+            patch.moves.append((cell, pin, new_parity))
+    log.append('parity of the new word on %s, %d gates from the registers, %d loads moved to the XOR'
+               % (parity, level, len([load for load in frozen.loads[parity] if not load[0].startswith('=')])))
 
     # Check on these patterns and on a second set
     for check_seed in (seed, seed + 1):
@@ -514,8 +605,9 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
 def write_tcl(patch, path):
     with open(path, 'w') as channel:
         channel.write('set eco_gates {\n')
-        for name, kind, inputs, output in patch.gates:
-            channel.write('  {%s %s {%s} %s}\n' % (name, kind, ' '.join('{%s}' % net for net in inputs), output))
+        for name, kind, inputs, output, master in patch.gates:
+            channel.write('  {%s %s {%s} %s%s}\n' % (name, kind, ' '.join('{%s}' % net for net in inputs), output,
+                                                    ' ' + master if master else ''))
         channel.write('}\nset eco_moves {\n')
         for cell, pin, net in patch.moves:
             channel.write('  {{%s} %s {%s}}\n' % (cell, pin, net))
