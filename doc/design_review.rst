@@ -198,12 +198,13 @@ L7   the frozen model and bench hold the baseline medium   settled: the model's 
      every rule in every way and the random runs'
      alternate indirect targets expect a one-step
      replacement and fail
-L8   the select of type, class and field (36      medium   none yet; the change is timed on the routed    open: bank sign-off after the change
-     bits) now follows same, a 36-bit compare              bank before it is taken (spec 12.5)
-     behind the way select, and bit 0 enters the
-     parity tree behind first; both end at the
-     write registers in the engine's EVAL cycle,
-     a path with no figure yet
+L8   the select of type, class and field (36      medium   the select takes retain (hit, both types       task direct of make eco-check (the
+     bits) now follows same, a 36-bit compare              indirect, mark clear) without ~same, since     engine against the select on first, depth
+     behind the way select, and bit 0 enters the           where the entry equals the request both sides  10); late run on the patched copy; the netlist
+     parity tree behind first; both end at the             are equal; bit 0 joins the parity at the last  check of eco_patch.py on run 63's bank. Open:
+     write registers in the engine's EVAL cycle;           XOR; on the routed bank the select drives its  the routed bank with the change must meet
+     run 71 failed setup at SS by 601.8 ps and             68 pins through five BUFx4f (spec 12.5)        setup and slew at sign-off
+     left 359.3 ps of slew on 41 select pins
 L9   a first far wrong target allocates a region  low      settled, accepted: the queue allocates before  late run D15, D16, D17
      entry in the top although the bank keeps the          the bank's state is known (spec 5.1); a second
      old target, and the allocation may replace a          equal target finds the region, so repeated

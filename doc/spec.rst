@@ -992,31 +992,41 @@ pseudo-LRU                                      rows 2 and 3 are not allocations
 ----------------------------------------
 
 The change lies in btb_update_engine, in the new word of the written way
-(new_body and new_target), and in no other module. Rows 2 and 3 are cases of
-the baseline rewrite term (req_taken & hit & ~same). With the engine's names,
-row 2 is::
+(new_body, new_meta and new_target), and in no other module. Rows 2 and 3 are
+cases of the baseline rewrite term (req_taken & hit & ~same). The engine
+forms three terms, with its own names::
 
-    first = req_taken & hit & ~same & (old_type == 2'd3) & (req_type == 2'd3)
-            & ~old_spare[0]
+    retain  = hit & (old_type == 2'd3) & (req_type == 2'd3) & ~old_spare[0]
+    first   = rewrite & retain
+    replace = req_taken & ~retain
 
-The new word changes in two places, and its parity with them, as the next
-table shows.
+first is row 2 exactly. replace selects type, class and target field. It
+leaves out the ~same factor of rewrite, because where retain holds and the
+entry equals the request in type, class and field, the old and the new
+fields are equal, so either side of the select gives the same word. The
+select then waits only for the hit, the old type and the old mark behind the
+way select, and never for the 36-bit compare. The bounded task direct of
+make eco-check (verification plan, Section 9.4) shows that the engine gives
+the same outputs as with the select replace = req_taken & ~first.
+
+The new word changes in three places, as the next table shows.
 
 ========================== ================================== ==========================================
 field of the new word      baseline                           changed design
 ========================== ================================== ==========================================
-type, class, target field  the request's when req_taken,      the request's when req_taken & ~first,
-                           else the old word's                else the old word's (under first the two
-                                                              types are equal)
+type, class, target field  the request's when req_taken,      the request's when replace, else the old
+                           else the old word's                word's
 spare bit 0                zero when allocate, else the old   first when req_taken, else the old bit
                            bit                                (allocate implies ~first)
-parity                     ^new_body                          the same logic, over the new bit 0
+parity                     ^new_body                          ^new_body[30:1] ^ new_body[0]
 ========================== ================================== ==========================================
 
-The hysteresis logic does not change, since for a taken hit that is not all
-equal it already gives 1. Valid, tag, slot and spare bits 3:1 do not change.
-need_write does not change either: rows 2 and 3 fall under the rewrite term,
-and row 5 after a mark under the raise term, because a marked entry has
+The parity keeps its function. Bit 0 enters at the last XOR, since first
+settles after the compare and the other 30 bits of the body do not depend on
+it. The hysteresis logic does not change, since for a taken hit that is not
+all equal it already gives 1. Valid, tag, slot and spare bits 3:1 do not
+change. need_write does not change either: rows 2 and 3 fall under the rewrite
+term, and row 5 after a mark under the raise term, because a marked entry has
 hysteresis 1 (Section 12.2). The sequence, the port requests, the SRAM write
 enables, fill_alloc, the pseudo-LRU and the whole top stay as they are.
 
@@ -1029,16 +1039,34 @@ The plan's merge logic of one way is the new word of the written way, which
 every word position of the merge takes. If synthesis has folded the select
 into each word position (as chosen & req_taken), the change must be made at
 all four positions, which serve ways 0 to 3 and 4 to 6. The mark enters the
-word ahead of the parity tree (new_body bit 0), never on the merged or
-registered word.
+word ahead of its parity (new_meta bit 4), never on the merged or registered
+word.
 
-The change takes an estimated 15 to 20 of the 36 spare gates: the six-input
-term first from the rewrite term, the gated select, and the multiplexer of bit
-0. The count holds only once the change is made on the netlist. The select of
-type, class and field now follows same, a 36-bit compare behind the way
-select, instead of the request register, and bit 0 enters the parity tree
-behind first. Both paths end at write_meta and write_target in the engine's
-EVAL cycle, and their timing is not yet known (design review L8).
+On the routed bank the change is made from existing nets by
+flow/btb_bank/eco_patch.py. The next table gives the gates that it builds on
+run 63's bank.
+
+================================ ======= ===================================================
+part                             gates   structure
+================================ ======= ===================================================
+retain                           7       NAND2, NOR2 and INV from hit, old type, request type
+                                         and old spare bit 0
+first                            1       NOR2 of retain and the inverse rewrite net
+replace, both polarities         2       NOR2 and NAND2 with the taken bit
+select buffers                   5       BUFx4f, at most 18 of the 68 select pins each,
+                                         grouped by bit
+spare bit 0                      2       first, or the old bit when not taken
+parity                           5       the frozen tree's output XOR the change of bit 0
+                                         (first, or the old mark where a taken hit clears
+                                         it), one XOR2x2 ahead of the four word positions
+================================ ======= ===================================================
+
+A gate with at most eight loads goes on a free spare gate of Section 10.1
+within 25 um, and every other gate is a new cell, as are the buffers and the
+XOR2x2. Run 71, with the select on first from x1 and x2 gates, failed setup
+at SS by 601.8 ps and left 359.3 ps of slew on 41 select pins. The timing of
+this structure is known only once the routed bank with the change is signed
+off (design review L8).
 
 12.6 Directed tests
 -------------------

@@ -468,6 +468,15 @@ them. The new terms are covered by lines and branches, and the bank's engine
 mutants 12 (the target row read) and 108 (write_alloc) were caught in the
 late run.
 
+The patch was then reworked so that the select of type, class and field no
+longer waits for the entry compare (specification Section 12.5). The
+function runs were repeated on the reworked copy in the same way. At the
+bank level all twelve runs passed, the late run with all 735 of its checks,
+coverage passed, and the mutant figures stayed at 96.7 % (29 of 30) and 95 %
+(19 of 20), with the same two clock gate survivors. The draw held eight
+mutants of the engine, none of them in retain, replace, first or the
+parity. At the top level the bench and coverage passed again.
+
 9.3 Results on the frozen RTL
 -----------------------------
 
@@ -511,3 +520,33 @@ The model part of the patch is the one whose earlier sign-off runs on the
 frozen RTL failed ten of the twelve runs at each level, ring and victims
 being the two that passed. The other eleven runs and the sign-off bench were
 not repeated on the frozen RTL with this patch.
+
+9.4 Formal checks
+-----------------
+
+make eco-check runs the bounded checks of eco/checks with SymbiYosys on the
+engine of the patched copy, from reset. The next table lists the tasks.
+
+========= ===== ================================================================
+task      depth property
+========= ===== ================================================================
+rows      10    every write of the engine equals the rule table of
+                specification Section 12.3, as eco_spec_model states it
+invariant 10    rows, with read words that hold the mark only as an indirect
+                entry at hysteresis 1, and every written word keeps that rule
+miter     8     the frozen engine and the changed one give the same outputs
+                wherever row 2 does not apply and no read word holds a mark
+direct    10    the changed engine and its direct form, which selects type,
+                class and field on req_taken & ~first
+                (eco/checks/first_direct.patch), give the same outputs in
+                every cycle, with free read rows
+========= ===== ================================================================
+
+Rows and invariant run on yices. On the two miters abc and yices race,
+because yices takes over 28 minutes for step 7 of the miter where both sides
+of the new select are equal, and abc stalls in step 5 where the select is
+wrong. Every task passes on the reworked patch in 53 s together. With
+ECO_RTL=rtl, on the frozen engine, rows, invariant and direct fail. direct
+was also seen to fail, within a second, on a copy of the changed engine
+whose retain leaves out the request type.
+
