@@ -73,3 +73,38 @@ within 25 um of the engine. Review row L8 stays open: the first-miss term
 has to be formed for each way ahead of the way mux, in the patch, before the
 change can meet the clock. Lock, bench, coverage, mutants, placement, IR and
 the remaining checks of the ECO configuration were not run on run 71.
+
+3 Edits after the rework
+========================
+
+The patch now selects type, class and field on retain, which leaves out the
+entry compare (spec 12.5). eco_patch.py was run alone on run 63's netlist
+against the reworked patch, synthesized at ECO_RTL_REV=bb8d4b2^ with the
+flow/synth.tcl of that bank, since the later one keeps the lookup stage
+apart and its register names no longer match. The stage itself (placement,
+routing, extraction, timing) was not run.
+
+The report of the edits reads::
+
+    eco_replace_buf1_net   14 select pins, target bit 16 to metadata bit 8
+    68 select pins moved to the new select through 5 buffers
+    parity of the new word on _13353_, 2 gates from the registers, 4 loads moved to the XOR
+    seed 2: 0 registers differ after the patch
+
+The next table compares the edits with those of run 71.
+
+=========================== ============================ ==============================
+item                        run 71                       reworked edits
+=========================== ============================ ==============================
+gates                       12                           22 (5 BUFx4f, 1 XOR2x2)
+pins moved                  74                           76
+largest select fan-out      41 pins (NAND2x2)            14 pins (BUFx4f)
+spread of a select group    whole engine                 15 to 43 um (half perimeter,
+                                                         run 63's placement)
+bit 0 into the parity       inside the tree              one XOR2x2 after it
+check on two pattern sets   pass                         pass
+=========================== ============================ ==============================
+
+The check was seen to fail on an edit whose XOR took first in place of the
+change of bit 0: the four parity registers differ and no edits are written.
+Setup and slew of the changed bank are not known until the stage runs.
