@@ -399,6 +399,7 @@ X2   A, then B and B, or B and A, or A and B sent back to  B; A, then C gives A;
      back
 X3   A with six other branches in its set; B, each other   B
      branch rewritten and B again in one step
+X4   A; jump J; C                                          A, J, C
 ==== ===================================================== ==========================================
 
 Each miss is printed as a BENCH FAIL line that names the test, and the run
@@ -475,7 +476,33 @@ bank level all twelve runs passed, the late run with all 735 of its checks,
 coverage passed, and the mutant figures stayed at 96.7 % (29 of 30) and 95 %
 (19 of 20), with the same two clock gate survivors. The draw held eight
 mutants of the engine, none of them in retain, replace, first or the
-parity. At the top level the bench and coverage passed again.
+parity. At the top level the bench, coverage and mutants passed again, with
+the figures and the four survivors given above.
+
+Mutants of the new terms were then made by hand in the engine of the
+reworked copy, each built with Verilator as in Section 8 and run with
++test=late, +test=updates and +test=random +seed=1. The next table gives the
+verdicts.
+
+====================================== ==========================================
+mutant                                 verdict
+====================================== ==========================================
+retain without ~old_spare[0]           caught by late and random
+retain without the request type        survived those runs and random seed 2;
+                                       caught by X4 (1 of its 3 checks missed)
+retain without hit                     survived; no test yet
+parity without bit 0                   caught by late, updates and random
+====================================== ==========================================
+
+X4 was added to the late run for the second of them. An indirect entry
+without a mark that meets a taken jump must be rewritten at once (row 4), and
+no other test reached that case, since D5 sends its jump after a first miss.
+With X4 the late run passes all 738 of its checks on the reworked copy, in a
+build of its own outside sign-off. The sign-off runs above predate X4. The
+third mutant changes only an allocation over an indirect victim without a
+mark by an indirect branch, which takes the victim's type, class and field,
+and it stands as a listed survivor until a test fills a set with indirect
+entries and allocates an indirect branch into it.
 
 9.3 Results on the frozen RTL
 -----------------------------

@@ -111,7 +111,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
  
      if (ring_wild) begin
        b.data  = $urandom();
-@@ -2029,6 +2045,791 @@
+@@ -2029,6 +2045,799 @@
    endtask
  
    // =========================================================================
@@ -463,6 +463,14 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    add_indirect(s, t[0], t[0]);
 +    add_indirect(s, t[1], t[0]);
 +    add_indirect(s, t[1], t[1]);
++    list.push_back(s);
++
++    // an indirect entry without a mark takes another type at once
++    s = late_new("X4", late_pc());
++    foreach (t[i]) t[i] = late_target(s.pc, 0, i);
++    add_indirect(s, t[0], t[0]);
++    add_one(s, taken_res(s.pc, t[1], JUMP), hit_of(t[1], JUMP));
++    add_indirect(s, t[2], t[2]);
 +    list.push_back(s);
 +
 +    // conditional, jump and call: class or field change, hysteresis 1 or 3
@@ -903,7 +911,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
    // Main
    // =========================================================================
    initial begin
-@@ -2037,6 +2838,7 @@
+@@ -2037,6 +2846,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("trace_from=%d", trace_from));
      void'($value$plusargs("trace_to=%d", trace_to));
@@ -911,7 +919,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
      void'($urandom(seed));
      half_ns     = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
      cycle_limit = 50000;
-@@ -2121,6 +2923,7 @@
+@@ -2121,6 +2931,7 @@
        "ring":         run_ring();
        "random":       run_random();
        "victims":      run_victims();
