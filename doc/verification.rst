@@ -492,6 +492,7 @@ retain without the request type        survived those runs and random seed 2;
                                        caught by X4 (1 of its 3 checks missed)
 retain without hit                     survived; no test yet
 parity without bit 0                   caught by late, updates and random
+replace = req_taken                    caught by late, updates and random
 ====================================== ==========================================
 
 X4 was added to the late run for the second of them. An indirect entry
