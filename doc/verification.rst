@@ -493,6 +493,7 @@ retain without the request type        survived those runs and random seed 2;
 retain without hit                     survived; no test yet
 parity without bit 0                   caught by late, updates and random
 replace = req_taken                    caught by late, updates and random
+first = req_taken & retain             caught by late
 ====================================== ==========================================
 
 X4 was added to the late run for the second of them. An indirect entry
