@@ -56,9 +56,10 @@ R6   the kit's SRAM model ORs writes and gives X  medium   write-replace model f
 R7   the spine has only M4 and M6 for west to     medium   spine of 44 um, OR-merged prediction buses, M6 top global route run 40: no overflow after
      east wires                                            kept for the taken bits and the loop           extra iterations; runs 64 and 65: no overflow,
                                                                                                           14.7% of the top's routing used; routed
-                                                                                                          picture in runs/; no congestion map
-                                                                                                          committed, since save_image leaves the heat
-                                                                                                          map empty in a batch session (GUI-0066)
+                                                                                                          picture in runs/; global-route usage map
+                                                                                                          of run 65 (make congestion,
+                                                                                                          runs/btb_top_congestion.png): no GCell over
+                                                                                                          100%, the hottest at the spine's middle
 R8   the kit's SRAM view gives 2.55 mW, not 4 mW  medium   1.45 mW added to each SRAM in the bank's       sign-off IR of bank run 63 (0.44%) and top
                                                            limits                                         run 65 (1.26%)
 R9   the in-bank leg of the loop is 120 to 140 ps low      address mux placed at the SRAM address pins    bank placement runs (runs/): lkp_sel to the
