@@ -1069,6 +1069,8 @@ parity                           5       the frozen tree's output XOR the change
                                          it), one XOR2x2 ahead of the four word positions
 ================================ ======= ===================================================
 
+Where a netlist holds one of the six terms only in its true form, an
+inverter is added for it (run 73's bank has no inverse rewrite net).
 A gate with at most eight loads goes on a free spare gate of Section 10.1
 within 25 um, and every other gate is a new cell, as are the buffers and the
 XOR2x2. Run 71, with the select on first from x1 and x2 gates, failed setup

@@ -25,7 +25,9 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the change rewires the update engine's new word with spare and new gates; ports, pin shapes and order, the outline and the clock tree stay as routed"
 
 # 2% of the 31,740 cells of the routed bank, fill aside, may move. The
-# change resizes nothing, and the spec puts it at 15 to 20 gates.
+# change resizes nothing. It builds 22 gates on run 63's bank (spec 12.5),
+# and one inverter more for each of its six terms that a netlist holds only
+# in its true form.
 [[goal]]
 figure = "cells_moved"
 max    = 634
@@ -36,7 +38,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 20
+max    = 28
 
 # ===========================================================================
 # Scan, stitched after placement

@@ -70,6 +70,7 @@ class Module:
         self.cells = {}
         self.assigns = []
         self.ports = set()
+        self.low = {}
         body = re.sub(r'//[^\n]*', '', body)
         for statement in body.split(';'):
             text = statement.strip()
@@ -84,6 +85,7 @@ class Module:
                 for name in (match.group(3) if match else rest).split(','):
                     if match:
                         low, high = sorted((int(match.group(1)), int(match.group(2))))
+                        self.low[plain(name)] = low
                         self.ports.update('%s[%d]' % (plain(name), bit) for bit in range(low, high + 1))
                     else:
                         self.ports.add(plain(name))
@@ -112,6 +114,16 @@ def read_netlist(path, top):
             cells[name] = (master, pins)
             continue
         inner = Module(bodies[master])
+
+        # A concatenation counts its bits from 0, the port from its own low
+        # bit (l2_base[45:6] of the lookup stage)
+        shifted = {}
+        for key, net in pins.items():
+            bit = re.match(r'(.*)\[(\d+)\]$', key)
+            if bit and inner.low.get(bit.group(1), 0):
+                key = '%s[%d]' % (bit.group(1), int(bit.group(2)) + inner.low[bit.group(1)])
+            shifted[key] = net
+        pins = shifted
 
         def outer(net, name=name, pins=pins, inner=inner):
             if net.startswith("1'"):
@@ -324,7 +336,7 @@ class Stimulus:
         if any(match):
             word, target = words[match.index(True)]
             same = (word >> 9 & 3) == request['type'] and (word >> 7 & 3) == request['class'] and target == request['field']
-            terms.update(old_type0=word >> 9 & 1, old_type1=word >> 10 & 1, old_spare0=word & 1)
+            terms.update(old_type0=word >> 9 & 1, old_type1=word >> 10 & 1, old_spare0=word & 1, same=int(same))
             terms['rewrite'] = int(request['taken'] and not same)
             terms['first'] = int(terms['rewrite'] and word >> 9 & 3 == 3 and request['type'] == 3 and not word & 1)
         for name, value in terms.items():
@@ -430,12 +442,32 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     # Existing nets for the terms of the first-miss condition
     mask = (1 << width) - 1
     hit = stimulus.reference['hit']
+    # A term that the netlist holds only in its true form gets an inverter.
+    # Where synthesis merged rewrite away, its inverse is built from the
+    # taken bit and the compare of entry and request, which hit qualifies
+    # later in first.
+    patch = Patch(frozen, functions)
     anchors = {}
-    for term, term_mask in (('rewrite', mask), ('hit', mask), ('old_type0', hit), ('old_type1', hit), ('old_spare0', hit), ('taken', mask)):
-        same, inverse = nets_like(frozen_values, stimulus.reference[term], term_mask)
-        if not inverse:
-            raise SystemExit('eco_patch: no net holds the inverse of %s' % term)
-        anchors[term] = (same, inverse)
+    for term, term_mask in (('taken', mask), ('hit', mask), ('old_type0', hit), ('old_type1', hit), ('old_spare0', hit), ('rewrite', mask)):
+        true_nets, inverse = nets_like(frozen_values, stimulus.reference[term], term_mask)
+        if not true_nets and not inverse and term == 'rewrite':
+            equal, unequal = nets_like(frozen_values, stimulus.reference['same'], hit)
+            if unequal:
+                differ = unequal[0]
+            elif equal:
+                differ = patch.gate('INV', [equal[0]], 'eco_differ')
+            else:
+                raise SystemExit('eco_patch: no net holds rewrite, or the compare of entry and request')
+            if not anchors['taken'][0]:
+                raise SystemExit('eco_patch: no net holds the taken bit')
+            inverse = [patch.gate('NAND2', [anchors['taken'][0][0], differ], 'eco_rewrite_n')]
+            log.append('%-10s built from the taken bit and %s' % (term, differ))
+        elif not inverse:
+            if not true_nets:
+                raise SystemExit('eco_patch: no net holds %s or its inverse' % term)
+            inverse = [patch.gate('INV', [true_nets[0]], 'eco_%s_n' % term)]
+            log.append('%-10s inverted from %s' % (term, true_nets[0]))
+        anchors[term] = (true_nets, inverse)
         log.append('%-10s inverse on %s' % (term, ' '.join(inverse[:4])))
     type_inverse = ['u_engine.req_type[%d]_reg' % bit for bit in range(2)]
     type_nets = [frozen.module.cells[name][1]['QN'] for name in type_inverse]
@@ -446,7 +478,6 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     # First wrong target and the new select. The selects leave out the
     # compare of entry and request, which arrives last: where the two are
     # equal, both sides of every select are equal too.
-    patch = Patch(frozen, functions)
     hit_a = patch.gate('NOR2', [anchors['hit'][1][0], anchors['old_type0'][1][0]], 'eco_early_a')
     type_b = patch.gate('NOR2', [anchors['old_type1'][1][0], type_nets[0]], 'eco_early_b')
     type_one = patch.gate('INV', [type_nets[1]], 'eco_type_one')
