@@ -159,10 +159,10 @@ F20  the taken-bit budget assumes 50 ps for each  high     none yet in the RTL, 
      the trunk takes 346.5 ps from port to the             buffers later in the bank, which the top's     -75.8 ps (open); bank run 69 with the fenced
      far pin (64 ps for each 100 um, a repeater            repair absorbs on the prediction paths (run    cone 44 ps closer after detailed route; run
      every 74 um) and the bank's pick 325 ps. The          63), and the top's global route keeps every    70, inverter trunks, 28 ps less (runs/
-                                                                                                          taken_cone.rst)
-     kit's extraction rules hold one width a               trunk on M6 (run 64; runs/prd_clock.rst)
-     layer, so a wide trunk is not credited
-     (runs 54, 56)
+                                                                                                          taken_cone.rst); bank run 73 on the budgets
+     kit's extraction rules hold one width a               trunk on M6 (run 64; runs/prd_clock.rst)       of spec 11.5 -122.9 ps; trial top run 74 with
+     layer, so a wide trunk is not credited                                                               bank run 73 -55.7 ps flat after detailed
+     (runs 54, 56)                                                                                        route (runs/bank_port_budgets.rst); open
 L1   the plan changes the merge logic of one way, high     settled: the change is made on the new word of late run D11 (every way of a set in
      but the merge places the new word at four             the written way (new_body, new_target), or at  each bank); equivalence of the changed netlist
      word positions of the write row, for ways 0           all four positions if synthesis folded the     with the patched RTL

@@ -767,6 +767,15 @@ leave about 5 ps to find in the bank. The prediction registers' clock stays
 where run 63 put it, because the paths that leave them had 7 ps of slack at
 the top.
 
+Run 74's top after detailed route, timed flat with bank run 73
+(runs/bank_port_budgets.rst), has the trunk at 306.3 ps and the bank from
+pin to register at 273.4 ps, so the arrival (1,486.1 ps) is inside the
+figure that closes the path. It still misses by 55.7 ps, because run 73's
+prediction registers are clocked at 439.9 ps, 25.8 ps earlier than run
+63's, and the pick's touch_way registers, which are not clocked late, now
+hold the worst endpoint. The clock of both register groups is therefore
+the next part to close.
+
 Note that the banks' registers are clocked 40 to 60 ps before the top's
 mean (the prediction register above at 465.7 ps against 518.0 ps in run
 65), so every path from the top into a bank starts that much behind. The

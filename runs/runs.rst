@@ -88,6 +88,9 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 68   top      trial    groute    -251.6    -46,877     2.1    0        --    not read     taken_cone.rst
 70   top      trial    CTS       not read  --          --     --       --    not read     taken_cone.rst
 71   bank     trial    eco       -601.8    -75,900     --     --       0     not read     bank_eco.rst
+72   bank     6f17265  groute    -123.8    -14,573     0.4    0        --    not read     bank_port_budgets.rst
+73   bank     096b975  repair    -122.4    -9,259      7.3    --       0     not read     bank_port_budgets.rst
+74   top      trial    groute    +10.9     0           2.6    0        --    not read     bank_port_budgets.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -157,3 +160,11 @@ lookup stage mapped apart in synthesis; its row gives the first repair
 round on the first port budgets, read with the SPEF before the SDC, and the
 area of its extracted route. Run 71 is the late change made
 on a copy of run 63's routed bank; its row gives sign-off's figures.
+
+Run 72 is the bank from synthesis at commit 6f17265 on the group budgets of
+spec 11.5, stopped after global route; its row is the stage's own report.
+Run 73 is the same netlist with one budget for each lookup port and a
+strong port buffer on each taken bit, through the final stage; its row is
+the repair stage's own report, on the per-port budgets. Run 74 is a top
+trial from synthesis, with the inverter trunks, on views of run 69's first
+repair round (the same pins as runs 72 and 73); its row is global route.

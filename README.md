@@ -11,23 +11,21 @@ clock reaches every bank.
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
 The picture shows the top as routed in run 65. The design is not signed
-off. Both levels are routed and streamed to GDS and have had a full
-sign-off run. The bank of record (run 63, commit 4236596) is open only on
-setup at SS, -75.8 ps on the taken bits, against its first port budgets.
-The top of record (run 65, commit c4f313d, on that bank) misses setup by
-18.1 ps at SS on the taken bits into the far banks, fails one slew limit by
-2.4 ps, and is open on the check of levels, since the bank is open; each of
-these stands in `signoff/pending`. Hold, port-register skew, DRC and LVS
-pass at both levels. Flat timing fails on the same path (-72.8 ps). The
-bank's port budgets now come from that flat timing (spec 11.5) and pass in
-all eight copies. The next bank, run 69, fences the taken-bit cone at
-placement and is 44 ps closer on that path after detailed route; it has not
-been signed off. The top's taken-bit trunks are now inverter chains, 28 ps
-faster at global route (run 70). The late change is specified, read by an
-independent reader, patched and tested (eco/), and made on a routed bank by
-a scripted stage. That trial (run 71) moves no cell but misses setup by
-601.8 ps, so the patch needs another form before the change can close
-(review L8).
+off. Both levels are routed and streamed to GDS and have had full sign-off
+runs. The bank of record is now run 73 (commit 096b975), with the taken-bit
+cone fenced at placement, the F7 reset change and the port budgets taken
+from flat timing (spec 11.5, one for each lookup port). Against those
+budgets it is open on setup at SS, -122.9 ps on the taken bits (99 endpoints) and -17.3 ps at TT, and on one slew, 325.3 ps at the scan-out port buffer's input against 320 ps. The top of record is
+still run 65 (commit c4f313d, on bank run 63), open on setup at SS (-18.1
+ps), one slew (2.4 ps over) and levels. A top trial on bank run 73's pins
+with inverter trunks (run 74) times flat at -55.7 ps on the taken bits
+after detailed route, against -72.8 ps for run 65; its repair stage ran on
+earlier views, and it has not been signed off. The taken bits into the far
+banks have had their three attempts (the fence, the trunks, the port
+buffer; runs/bank_port_budgets.rst) and stay open: the bank's pick needs
+about 120 ps against its budget. The late change's patch now selects
+without the late compare; made on run 73's bank by the scripted stage (run
+75), its netlist edits pass their own check (143 registers, 0 differing); its timing is in runs/bank_eco.rst.
 
 ## Targets and results
 
@@ -43,9 +41,10 @@ so every figure that includes it is an estimate.
 | record latency | 5 cycles, far 6 | 4 cycles (asserted in every bench run) | met |
 | bank cells after synthesis | 42,000 | 26,194 (WAYS 7, signoff of run 63) | met |
 | top cells after synthesis | 27,000 | 14,018 (commit `8e356f8`, signoff of run 63) | met |
-| bank setup WNS, routed | 0 ps | -75.8 ps at SS, fetch_taken into prd_target, 119 endpoints, TNS -5.047 ns; the prediction registers are clocked 31.6 ps ahead of the mean (signoff, run 63; run 27: -85.3 ps) | open |
-| bank hold WNS, routed | 0 ps | +9.1 ps at FF, worst of all corners and modes (signoff, run 63) | met |
-| bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass, 0 antenna violations (run 63) | met |
+| bank setup WNS, routed | 0 ps | -122.9 ps at SS, fetch_taken[19] into touch_way[1]_reg, 99 endpoints, TNS -9.341 ns, on the budgets of spec 11.5; -17.3 ps at TT (signoff, run 73, commit `096b975`; run 63 on the first budgets: -75.8 ps) | open |
+| bank hold WNS, routed | 0 ps | met at every corner and mode (signoff, run 73; run 63: +9.1 ps at FF) | met |
+| bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass (run 73) | met |
+| bank data slew | 320 ps at SS | 325.3 ps at one pin, scan_out_buffer_0/A, the scan-out port buffer's input (signoff, run 73) | open |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
 | top setup WNS | 0 ps (bar -56 ps placed) | -18.1 ps routed at SS, fetch_taken[8] into u_bank4, 19 endpoints, TNS -0.141 ns (signoff, run 65, commit `c4f313d`; run 63: -56.3 ps) | open |
 | top hold WNS | 0 ps | +8.2 ps at FF, worst of every corner and mode (signoff, run 65) | met |
@@ -59,8 +58,8 @@ so every figure that includes it is an estimate.
 | static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 63); top 1.26% VDD, 1.26% VSS (signoff, run 65); summed 1.71% (`make targets`) | met |
 | no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`), with both resets at their minimum length and with both falling at time zero, after the F7 change (review F7); a core reset alone after the ring side ran against an unreset core still leaves one in four-state simulation | met, one listed weakness |
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
-| flat timing, eight contexts | no negative slack | setup -72.8 ps at SS (185 endpoints, TNS -7,104 ps, fetch_taken[8] into u_bank4), hold met at every corner, +8.2 ps at FF (run 65 with bank run 63, `make flat-timing`; run 63: -93.9 ps) | open |
-| bank port budgets, eight copies | every group met | every group met with 10 ps or more, on the budgets of spec 11.5 taken from run 65 (`make budgets`) | met |
+| flat timing, eight contexts | no negative slack | setup -72.8 ps at SS (185 endpoints, TNS -7,104 ps, fetch_taken[8] into u_bank4), hold met at every corner, +8.2 ps at FF (run 65 with bank run 63, `make flat-timing`); trial run 74 after detailed route with bank run 73: -55.7 ps at SS, 148 endpoints, hold -1.9 ps at FF before its repair stage | open |
+| bank port budgets, eight copies | every group met | every group met with 10 ps or more on run 65, on the budgets of spec 11.5 with one for each lookup port (`make budgets`); not yet taken on run 73 | met on run 65 |
 | late change as an ECO, cells moved | 2% of the bank's cells | 0 moved, 10 added, 1 removed; equivalence, frozen, DRC and LVS pass; setup -601.8 ps at SS (trial run 71 on run 63's bank, `signoff/btb_bank_eco.toml`) | open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
 | mutants caught | 85%, control 70% | bank 96.7% / 95%, top 93.3% / 90% (signoff, run 63) | met |
@@ -74,14 +73,16 @@ through upd_urgent, the tag increment or the sequential increment (review
 F18, F19); the self-checking bench with its reference model; synthesis,
 placement, clock tree, routing, a timing repair stage after routing and an
 engineering-change stage on the routed database at the top, and GDS of
-both levels; the full sign-off of the bank (run 63: run 27's design with
-the prediction registers clocked later) and of the top (run 65: the
+both levels; the full sign-off of the bank (run 73: the fenced taken-bit cone, the F7
+change and the flat-timing budgets; run 63 before it) and of the top (run 65: the
 trunks held on M6, and the repair and change stages finding pin access
 again and reading the SPEF before the SDC); the four-state run with both
 resets falling together (review F7); bank port budgets from flat timing;
 the late change's specification, its independent reading, the patch of RTL,
-model and bench (all bench runs pass on the patched copy at both levels)
-and the scripted ECO stage with its own sign-off configuration; bank timing
+model and bench (all bench runs pass on the patched copy at both levels),
+the patch's select without the late compare (proved equal to the first
+form by make eco-check) and the scripted ECO stage with its own sign-off
+configuration; `make handoff` and `make congestion`; bank timing
 views with
 the extracted parasitics read back; the four-state run, scan shift
 simulation of every chain at both levels, flat timing and bank budgets on
@@ -90,13 +91,14 @@ clean clone of commit a290aa7, which rebuilt run 27's bank and run 58's
 top exactly and ran both sign-offs and every check to the end, with the
 misses of those two runs (runs/release.rst).
 
-Open: the taken bits into the far banks (-18.1 ps at the top in run 65,
--75.8 ps inside the bank of run 63 on the same path, -72.8 ps flat; review
-F20), with the fenced bank (run 69) and the inverter trunks (run 70) still
-to be taken through sign-off together; one slew at the top, 2.4 ps over its
-limit; the bank against the budgets of spec 11.5; the late change's timing
-(run 71, review L8), its bank sign-off on a bank that includes the F7
-change, the top with the changed bank, the hand-off views and release 1.0.
+Open: the taken bits into the far banks (review F20), after their three
+attempts: bank run 73 misses its 0.73 T budget by 122.9 ps in the pick,
+and flat timing of the trial top run 74 on it misses by 55.7 ps
+(runs/bank_port_budgets.rst); the clock of the prediction and touch_way
+registers; one slew at each level (the bank's scan-out port buffer, the
+top's change-stage repeater); the top on bank run 73's views with its
+repair, change and sign-off; the late change's timing on the routed bank
+(review L8), the top with the changed bank and release 1.0.
 
 ## RTL freeze
 
@@ -141,7 +143,8 @@ picture of each placed level), `make check` (floorplan rules). The back
 end runs as `make bank-cts bank-grt bank-route bank-repair bank-final
 bank-gds bank-views` and `make top-cts top-groute top-route top-repair
 top-eco top-final`, and
-`make pictures` draws the routed levels. `make handoff` writes the views
+`make pictures` draws the routed levels and `make congestion` the global-route
+usage of each level's GCells (`build/LEVEL/LEVEL_congestion.png`). `make handoff` writes the views
 for chip integration of each routed level under `build/handoff/` and
 checks them (doc/integration.rst, section 6). The project's own checks are `make
 fourstate` (four-state Icarus run), `make scan-sim LEVEL=btb_bank` (scan
