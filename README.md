@@ -39,10 +39,10 @@ so every figure that includes it is an estimate.
 | blocks per cycle, sequential lookups | 2.0 | 2.000 (bench workload run) | met |
 | taken prediction to next lookup | 3 cycles | 3 cycles (asserted in every bench run) | met |
 | record latency | 5 cycles, far 6 | 4 cycles (asserted in every bench run) | met |
-| bank cells after synthesis | 42,000 | 26,194 (WAYS 7, signoff of run 63) | met |
+| bank cells after synthesis | 42,000 | 26,434 (WAYS 7, signoff of run 73; run 63: 26,194) | met |
 | top cells after synthesis | 27,000 | 14,018 (commit `8e356f8`, signoff of run 63) | met |
 | bank setup WNS, routed | 0 ps | -122.9 ps at SS, fetch_taken[19] into touch_way[1]_reg, 99 endpoints, TNS -9.341 ns, on the budgets of spec 11.5; -17.3 ps at TT (signoff, run 73, commit `096b975`; run 63 on the first budgets: -75.8 ps) | open |
-| bank hold WNS, routed | 0 ps | met at every corner and mode (signoff, run 73; run 63: +9.1 ps at FF) | met |
+| bank hold WNS, routed | 0 ps | +7.3 ps at FF, worst of all corners and modes (signoff, run 73; run 63: +9.1 ps) | met |
 | bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass (run 73) | met |
 | bank data slew | 320 ps at SS | 325.3 ps at one pin, scan_out_buffer_0/A, the scan-out port buffer's input (signoff, run 73) | open |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
