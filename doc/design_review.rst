@@ -206,6 +206,8 @@ L8   the select of type, class and field (36      medium   the select takes reta
      write registers in the engine's EVAL cycle;           XOR; on the routed bank the select drives its  the routed bank with the change must meet
      run 71 failed setup at SS by 601.8 ps and             68 pins through five BUFx4f (spec 12.5)        setup and slew at sign-off
      left 359.3 ps of slew on 41 select pins
+                                                                                                          run 75 on bank run 73: -443.1 ps at SS,
+                                                                                                          the select through the frozen parity tree
 L9   a first far wrong target allocates a region  low      settled, accepted: the queue allocates before  late run D15, D16, D17
      entry in the top although the bank keeps the          the bank's state is known (spec 5.1); a second
      old target, and the allocation may replace a          equal target finds the region, so repeated

@@ -108,3 +108,38 @@ check on two pattern sets   pass                         pass
 The check was seen to fail on an edit whose XOR took first in place of the
 change of bit 0: the four parity registers differ and no edits are written.
 Setup and slew of the changed bank are not known until the stage runs.
+
+4 Run 75
+========
+
+Run 75 is the stage with the reworked patch on run 73's routed bank, the
+first bank with the F7 change and the lookup stage kept apart in synthesis
+(make bank-eco, no ECO_RTL_REV). Two faults of eco_patch.py showed on that
+netlist and were fixed: it holds no rewrite net in either polarity, so the
+inverse is now built from the taken bit and the entry compare, and the
+lookup stage's l2_base[45:6] was read from bit 0, which left 56 prediction
+and touch registers differing. The edits then passed their check (143
+registers changed, 0 differing on both pattern sets). The stage took
+3,421 s on eight threads.
+
+=========================== ==========================================
+item                        run 75
+=========================== ==========================================
+cells added, removed        18, 1
+cells resized, moved        0, 0 (limit 641)
+nets changed, re-routed     38, 16
+routing, antenna            0, 0 violations after 1 detailed route
+setup at SS (flow report)   -443.1 ps, TNS -57.7 ns (run 73 before the
+                            change: -122.4 ps)
+setup at FF, hold           +25.1 ps; hold +16.7 ps at SS, +7.2 ps at FF
+=========================== ==========================================
+
+The worst path runs from the metadata SRAM read through the retain gates
+(x1 RVT cells, 52 to 74 ps each with slews up to 127 ps), eco_replace_n
+and its BUFx4f, into the class bits of the new word, and then through the
+whole frozen parity tree (189 ps) before the new XOR2x2 at the write
+register. The select now waits for no compare, but it still feeds the
+parity through the class bits. Review row L8 stays open: the parity must
+take the select's effect at its last gate (as bit 0 does), and the new
+gates want stronger and faster cells than the x1 spares. Sign-off of run 75
+(signoff/btb_bank_eco.toml) was not run.

@@ -91,6 +91,7 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 72   bank     6f17265  groute    -123.8    -14,573     0.4    0        --    not read     bank_port_budgets.rst
 73   bank     096b975  repair    -122.4    -9,259      7.3    --       0     not read     bank_port_budgets.rst
 74   top      trial    groute    +10.9     0           2.6    0        --    not read     bank_port_budgets.rst
+75   bank     24cfb37  eco       -443.1    -57,654     7.2    --       0     not read     bank_eco.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -168,3 +169,5 @@ strong port buffer on each taken bit, through the final stage; its row is
 the repair stage's own report, on the per-port budgets. Run 74 is a top
 trial from synthesis, with the inverter trunks, on views of run 69's first
 repair round (the same pins as runs 72 and 73); its row is global route.
+Run 75 is the late change with the reworked patch on run 73's routed bank;
+its row is the stage's own report.

@@ -25,7 +25,7 @@ banks have had their three attempts (the fence, the trunks, the port
 buffer; runs/bank_port_budgets.rst) and stay open: the bank's pick needs
 about 120 ps against its budget. The late change's patch now selects
 without the late compare; made on run 73's bank by the scripted stage (run
-75), its netlist edits pass their own check (143 registers, 0 differing); its timing is in runs/bank_eco.rst.
+75), it adds 18 cells and moves none, routes clean, and misses setup at SS by 443.1 ps in the stage's report, because the select still reaches the parity through the whole frozen tree (runs/bank_eco.rst).
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ so every figure that includes it is an estimate.
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
 | flat timing, eight contexts | no negative slack | setup -72.8 ps at SS (185 endpoints, TNS -7,104 ps, fetch_taken[8] into u_bank4), hold met at every corner, +8.2 ps at FF (run 65 with bank run 63, `make flat-timing`); trial run 74 after detailed route with bank run 73: -55.7 ps at SS, 148 endpoints, hold -1.9 ps at FF before its repair stage | open |
 | bank port budgets, eight copies | every group met | every group met with 10 ps or more on run 65, on the budgets of spec 11.5 with one for each lookup port (`make budgets`); not yet taken on run 73 | met on run 65 |
-| late change as an ECO, cells moved | 2% of the bank's cells | 0 moved, 10 added, 1 removed; equivalence, frozen, DRC and LVS pass; setup -601.8 ps at SS (trial run 71 on run 63's bank, `signoff/btb_bank_eco.toml`) | open |
+| late change as an ECO, cells moved | 2% of the bank's cells | 0 moved, 18 added, 1 removed, 0 routing violations; setup -443.1 ps at SS in the stage's report, sign-off not run (run 75 on bank run 73); run 71 on run 63: equivalence, frozen, DRC and LVS pass, setup -601.8 ps | open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
 | mutants caught | 85%, control 70% | bank 96.7% / 95%, top 93.3% / 90% (signoff, run 63) | met |
 
