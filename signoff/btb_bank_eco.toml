@@ -25,9 +25,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the change rewires the update engine's new word with spare and new gates; ports, pin shapes and order, the outline and the clock tree stay as routed"
 
 # 2% of the 31,740 cells of the routed bank, fill aside, may move. The
-# change resizes nothing. It builds 22 gates on run 63's bank (spec 12.5),
-# and one inverter more for each of its six terms that a netlist holds only
-# in its true form.
+# change resizes nothing. On run 73's bank it builds 32 gates (spec 12.5):
+# the first-miss terms and selects, four select buffers, clones of the four
+# class cells that the parity tree shares, the class and mark changes of
+# the parity, and the two inverse terms that netlist lacks. Every one may be
+# a new cell; a spare gate taken instead adds none.
 [[goal]]
 figure = "cells_moved"
 max    = 634
@@ -38,7 +40,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 28
+max    = 32
 
 # ===========================================================================
 # Scan, stitched after placement

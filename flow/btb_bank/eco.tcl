@@ -93,6 +93,7 @@ foreach move $eco_moves {
 set spare_reach   25
 set strong_fanout 8
 set strong_master {NAND2 NAND2x2_ASAP7_75t_R NOR2 NOR2x2_ASAP7_75t_R INV INVx4_ASAP7_75t_R}
+set gate_pins     {NAND2 {A B} NOR2 {A B} INV {A} XOR2 {A B} XNOR2 {A B} BUF {A} OAI21 {A1 A2 B} OA21 {A1 A2 B}}
 set plain_master  {NAND2 NAND2x1_ASAP7_75t_R NOR2 NOR2x1_ASAP7_75t_R INV INVx1_ASAP7_75t_R}
 
 proc pin_centre {nets} {
@@ -125,7 +126,13 @@ set new_gates {}
 foreach gate $eco_gates {
   lassign $gate name kind inputs output master
   set output_net [find_net $output]
-  set input_nets [lmap input $inputs { find_net $input }]
+  if {$kind eq "CELL"} {
+    set input_pins [lmap pair $inputs { lindex $pair 0 }]
+    set input_nets [lmap pair $inputs { find_net [lindex $pair 1] }]
+  } else {
+    set input_pins [dict get $gate_pins $kind]
+    set input_nets [lmap input $inputs { find_net $input }]
+  }
   set centre [pin_centre [concat $input_nets [list $output_net]]]
   set fanout [llength [$output_net getITerms]]
 
@@ -155,6 +162,9 @@ foreach gate $eco_gates {
     lappend used_spares $spare
   } else {
     if {$master eq ""} {
+      if {![dict exists $plain_master $kind]} {
+        utl::error FLW 168 "gate $name of kind $kind has no master and no spare of its kind"
+      }
       set master [dict get [expr {$fanout > $strong_fanout ? $strong_master : $plain_master}] $kind]
     }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -163,7 +173,7 @@ foreach gate $eco_gates {
     $inst setPlacementStatus PLACED
     lappend new_gates $inst
   }
-  foreach pin [lindex [dict get {NAND2 {A B} NOR2 {A B} INV {A} XOR2 {A B} BUF {A}} $kind]] net $input_nets {
+  foreach pin $input_pins net $input_nets {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm Y] connect $output_net

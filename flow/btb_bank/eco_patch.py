@@ -336,7 +336,8 @@ class Stimulus:
         if any(match):
             word, target = words[match.index(True)]
             same = (word >> 9 & 3) == request['type'] and (word >> 7 & 3) == request['class'] and target == request['field']
-            terms.update(old_type0=word >> 9 & 1, old_type1=word >> 10 & 1, old_spare0=word & 1, same=int(same))
+            terms.update(old_type0=word >> 9 & 1, old_type1=word >> 10 & 1, old_spare0=word & 1, same=int(same),
+                         old_class0=word >> 7 & 1, old_class1=word >> 8 & 1)
             terms['rewrite'] = int(request['taken'] and not same)
             terms['first'] = int(terms['rewrite'] and word >> 9 & 3 == 3 and request['type'] == 3 and not word & 1)
         for name, value in terms.items():
@@ -354,12 +355,20 @@ class Stimulus:
 # Patch
 # ============================================================================
 
-GATES = {'NAND2': ('A', 'B'), 'NOR2': ('A', 'B'), 'INV': ('A',), 'XOR2': ('A', 'B'), 'BUF': ('A',)}
+GATES = {'NAND2': ('A', 'B'), 'NOR2': ('A', 'B'), 'INV': ('A',), 'XOR2': ('A', 'B'), 'XNOR2': ('A', 'B'),
+         'BUF': ('A',), 'OAI21': ('A1', 'A2', 'B'), 'OA21': ('A1', 'A2', 'B')}
 
 # Gates named with a master are always new cells of it. The others may go
-# on spare gates, which are x1.
-BUFFER_MASTER = 'BUFx4f_ASAP7_75t_R'
-XOR_MASTER    = 'XOR2x2_ASAP7_75t_R'
+# on spare gates, which are x1 RVT. The SRAM read reaches the first-miss
+# terms about 250 ps before the write data registers capture (run 75), so
+# every gate behind the read is a new SLVT cell placed beside its pins;
+# spare x1 RVT gates on long wires took 50 to 75 ps each there. A clone
+# (kind CELL) copies a frozen cell with its own pins.
+BUFFER_MASTER = 'BUFx6f_ASAP7_75t_SL'
+XOR_MASTER    = 'XOR2x2_ASAP7_75t_SL'
+XNOR_MASTER   = 'XNOR2x2_ASAP7_75t_SL'
+FAST = {'NAND2': 'NAND2x2_ASAP7_75t_SL', 'NOR2': 'NOR2x2_ASAP7_75t_SL', 'INV': 'INVx2_ASAP7_75t_SL',
+        'OAI21': 'OAI21x1_ASAP7_75t_SL', 'OA21': 'OA21x2_ASAP7_75t_SL'}
 BUFFER_LOADS  = 18
 
 
@@ -377,7 +386,7 @@ class Patch:
     def applied(self):
         cells = {name: (master, dict(pins)) for name, (master, pins) in self.frozen.module.cells.items()}
         for name, kind, inputs, output, master in self.gates:
-            pins = dict(zip(GATES[kind], inputs))
+            pins = dict(inputs) if kind == 'CELL' else dict(zip(GATES[kind], inputs))
             pins['Y'] = output
             cells[name] = (master or '%sx1_ASAP7_75t_R' % kind, pins)
         for cell, pin, net in self.moves:
@@ -455,17 +464,17 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
             if unequal:
                 differ = unequal[0]
             elif equal:
-                differ = patch.gate('INV', [equal[0]], 'eco_differ')
+                differ = patch.gate('INV', [equal[0]], 'eco_differ', FAST['INV'])
             else:
                 raise SystemExit('eco_patch: no net holds rewrite, or the compare of entry and request')
             if not anchors['taken'][0]:
                 raise SystemExit('eco_patch: no net holds the taken bit')
-            inverse = [patch.gate('NAND2', [anchors['taken'][0][0], differ], 'eco_rewrite_n')]
+            inverse = [patch.gate('NAND2', [anchors['taken'][0][0], differ], 'eco_rewrite_n', FAST['NAND2'])]
             log.append('%-10s built from the taken bit and %s' % (term, differ))
         elif not inverse:
             if not true_nets:
                 raise SystemExit('eco_patch: no net holds %s or its inverse' % term)
-            inverse = [patch.gate('INV', [true_nets[0]], 'eco_%s_n' % term)]
+            inverse = [patch.gate('INV', [true_nets[0]], 'eco_%s_n' % term, FAST['INV'])]
             log.append('%-10s inverted from %s' % (term, true_nets[0]))
         anchors[term] = (true_nets, inverse)
         log.append('%-10s inverse on %s' % (term, ' '.join(inverse[:4])))
@@ -478,16 +487,21 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     # First wrong target and the new select. The selects leave out the
     # compare of entry and request, which arrives last: where the two are
     # equal, both sides of every select are equal too.
-    hit_a = patch.gate('NOR2', [anchors['hit'][1][0], anchors['old_type0'][1][0]], 'eco_early_a')
-    type_b = patch.gate('NOR2', [anchors['old_type1'][1][0], type_nets[0]], 'eco_early_b')
+    # early = hit & both indirect & mark clear; the selects come one
+    # compound gate after its two halves:
+    #   replace   = taken & ~early = (early_ab | spare_c) & taken
+    #   replace_n = ~replace
+    hit_a = patch.gate('NOR2', [anchors['hit'][1][0], anchors['old_type0'][1][0]], 'eco_early_a', FAST['NOR2'])
+    type_b = patch.gate('NOR2', [anchors['old_type1'][1][0], type_nets[0]], 'eco_early_b', FAST['NOR2'])
     type_one = patch.gate('INV', [type_nets[1]], 'eco_type_one')
-    spare_c = patch.gate('NAND2', [type_one, anchors['old_spare0'][1][0]], 'eco_early_c')
-    early_ab = patch.gate('NAND2', [hit_a, type_b], 'eco_early_ab')
-    early = patch.gate('NOR2', [early_ab, spare_c], 'eco_early')
-    early_inverse = patch.gate('INV', [early], 'eco_early_n')
-    first = patch.gate('NOR2', [anchors['rewrite'][1][0], early_inverse], 'eco_first')
-    replace = patch.gate('NOR2', [taken_inverse, early], 'eco_replace')
-    replace_inverse = patch.gate('NAND2', [anchors['taken'][0][0], early_inverse], 'eco_replace_n')
+    spare_c = patch.gate('NAND2', [type_one, anchors['old_spare0'][1][0]], 'eco_early_c', FAST['NAND2'])
+    early_ab = patch.gate('NAND2', [hit_a, type_b], 'eco_early_ab', FAST['NAND2'])
+    early = patch.gate('NOR2', [early_ab, spare_c], 'eco_early', FAST['NOR2'])
+    early_inverse = patch.gate('INV', [early], 'eco_early_n', FAST['INV'])
+    first = patch.gate('NOR2', [anchors['rewrite'][1][0], early_inverse], 'eco_first', FAST['NOR2'])
+    taken_net = anchors['taken'][0][0]
+    replace = patch.gate('OA21', [early_ab, spare_c, taken_net], 'eco_replace', FAST['OA21'])
+    replace_inverse = patch.gate('OAI21', [early_ab, spare_c, taken_net], 'eco_replace_n', FAST['OAI21'])
 
     # Type, class and target selects of the new word move from the taken bit
     # to the new select, in the cones of the changed class and target bits
@@ -515,7 +529,61 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
                     loads[replace_inverse].append((select_order(name), cell, input_pin))
                     moved.add((cell, input_pin))
 
-    # Each polarity reaches its pins through BUFx4f buffers of at most
+    # The class bits feed the parity tree as well as the write data. The
+    # cells between a moved select pin and that fork keep the taken bit and
+    # so the frozen parity; a clone of each, on the new select, drives the
+    # data side, and the parity takes the class change after the tree (run
+    # 75: the select through the whole tree, -443.1 ps).
+    parity_registers = [name for name in before if meta_bit(name) == 4]
+    parity_cone = set().union(*[frozen.cone(registers[name]) for name in parity_registers])
+    class_cone = set().union(*[frozen.cone(registers[name]) for name in before if meta_bit(name) in (7, 8)])
+    fork = lambda cell: frozen.module.cells[cell][1].get('Y') in parity_cone & class_cone
+    shared = {cell for source in loads for order, cell, pin in loads[source] if fork(cell)}
+    frontier = list(shared)
+    while frontier:
+        output = frozen.module.cells[frontier.pop()][1]['Y']
+        for cell, pin in frozen.loads[output]:
+            if not cell.startswith('=') and cell not in shared and fork(cell):
+                shared.add(cell)
+                frontier.append(cell)
+    clone_select = {}
+    for source in loads:
+        kept = []
+        for order, cell, pin in loads[source]:
+            if cell in shared:
+                clone_select[(cell, pin)] = (source, order)
+            else:
+                kept.append((order, cell, pin))
+        loads[source] = kept
+    clones = {cell: 'eco_clone%d' % index for index, cell in enumerate(sorted(shared))}
+    clone_pins = collections.defaultdict(list)
+    for cell in sorted(shared):
+        master, pins = frozen.module.cells[cell]
+        inputs = []
+        for pin, net in sorted(pins.items()):
+            if pin == 'Y':
+                continue
+            if (cell, pin) in clone_select:
+                # the select pin, given its buffer below with the others
+                inputs.append((pin, None))
+                clone_pins[clone_select[(cell, pin)]].append((clones[cell], pin))
+            elif net in frozen.driver and frozen.driver[net][0] in shared:
+                inputs.append((pin, clones[frozen.driver[net][0]] + '_net'))
+            else:
+                inputs.append((pin, net))
+        # the same function in SLVT, on the select path
+        fast = re.sub(r'_ASAP7_75t_(R|L)$', '_ASAP7_75t_SL', master)
+        patch.gate('CELL', inputs, clones[cell], fast if fast in functions else master)
+        data_loads = [(load, pin) for load, pin in frozen.loads[pins['Y']]
+                      if not load.startswith('=') and load not in shared
+                      and frozen.module.cells[load][1].get('Y') not in parity_cone]
+        patch.moves += [(load, pin, clones[cell] + '_net') for load, pin in data_loads]
+        log.append('%-10s clone of %s (%s) for the data side, %d loads moved, parity side kept'
+                   % (clones[cell], cell, master, len(data_loads)))
+    for (source, order), pins in clone_pins.items():
+        loads[source] += [(order, clone, pin) for clone, pin in pins]
+
+    # Each polarity reaches its pins through BUFx6f buffers of at most
     # BUFFER_LOADS pins, grouped by bit so that each group lies together.
     # One x2 gate on all 41 pins of a polarity broke the slew limit.
     buffers = 0
@@ -525,11 +593,17 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
         for group in range(count):
             share = pins[group * len(pins) // count:(group + 1) * len(pins) // count]
             buffer = patch.gate('BUF', [source], '%s_buf%d' % (source[:-4], group), BUFFER_MASTER)
-            patch.moves += [(cell, pin, buffer) for order, cell, pin in share]
+            for order, cell, pin in share:
+                if cell in clones.values():
+                    gate = [entry for entry in patch.gates if entry[0] == cell][0]
+                    gate[2][:] = [(name, buffer if name == pin else net) for name, net in gate[2]]
+                else:
+                    patch.moves.append((cell, pin, buffer))
             buffers += 1
             ends = ['%s bit %d' % ('metadata' if order[0] else 'target', order[1]) for order in (share[0][0], share[-1][0])]
             log.append('%-22s %2d select pins, %s to %s' % (buffer, len(share), ends[0], ends[1]))
-    log.append('%d select pins moved to the new select through %d buffers' % (len(patch.moves), buffers))
+    log.append('%d select pins moved to the new select through %d buffers'
+               % (sum(len(pins) for pins in loads.values()), buffers))
 
     # Spare bit 0 of the new word: first when taken, else the old bit. The
     # net that carries the old bit (or its inverse) to all four words is
@@ -562,16 +636,14 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     log.append('spare bit 0 of the new word on %s%s' % ('the inverse ' if inverted else '', net))
     # first | (~taken & old), one gate after the compare
     if inverted:
-        kept = patch.gate('NOR2', [anchors['taken'][0][0], net], 'eco_spare_keep')
-        spare = patch.gate('NOR2', [first, kept], 'eco_spare')
+        kept = patch.gate('NOR2', [anchors['taken'][0][0], net], 'eco_spare_keep', FAST['NOR2'])
+        spare = patch.gate('NOR2', [first, kept], 'eco_spare', FAST['NOR2'])
     else:
-        first_inverse = patch.gate('INV', [first], 'eco_first_n')
-        kept = patch.gate('NAND2', [taken_inverse, net], 'eco_spare_keep')
-        spare = patch.gate('NAND2', [first_inverse, kept], 'eco_spare')
+        first_inverse = patch.gate('INV', [first], 'eco_first_n', FAST['INV'])
+        kept = patch.gate('NAND2', [taken_inverse, net], 'eco_spare_keep', FAST['NAND2'])
+        spare = patch.gate('NAND2', [first_inverse, kept], 'eco_spare', FAST['NAND2'])
     # The parity tree keeps the frozen bit. Only the loads toward the bit 0
     # registers move, and the mark joins the parity after the tree.
-    parity_registers = [name for name in before if meta_bit(name) == 4]
-    parity_cone = set().union(*[frozen.cone(registers[name]) for name in parity_registers])
     equal = {other for other, value in frozen_values.items() if value == frozen_values[net]}
     kept = 0
     for other in sorted(equal):
@@ -589,11 +661,33 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
 
     # Parity of the new word: the frozen tree's output XOR the change of bit
     # 0, which is first, or the old mark where a taken hit clears it
-    held = patch.gate('NOR2', [anchors['hit'][1][0], anchors['old_spare0'][1][0]], 'eco_mark_held')
-    cleared_n = patch.gate('NAND2', [anchors['taken'][0][0], held], 'eco_mark_cleared_n')
-    first_n = patch.gate('NAND2', [anchors['rewrite'][0][0], early], 'eco_mark_first_n') if anchors['rewrite'][0] \
-        else patch.gate('INV', [first], 'eco_mark_first_n')
-    flip = patch.gate('NAND2', [first_n, cleared_n], 'eco_mark_flip')
+    held = patch.gate('NOR2', [anchors['hit'][1][0], anchors['old_spare0'][1][0]], 'eco_mark_held', FAST['NOR2'])
+    cleared_n = patch.gate('NAND2', [anchors['taken'][0][0], held], 'eco_mark_cleared_n', FAST['NAND2'])
+    first_n = patch.gate('NAND2', [anchors['rewrite'][0][0], early], 'eco_mark_first_n', FAST['NAND2']) if anchors['rewrite'][0] \
+        else patch.gate('INV', [first], 'eco_mark_first_n', FAST['INV'])
+    flip = patch.gate('NAND2', [first_n, cleared_n], 'eco_mark_flip', FAST['NAND2'])
+
+    # The class change: where a taken hit retains the entry, the word keeps
+    # the old class where the frozen tree took the request's, so the parity
+    # changes by the parity of both class pairs.
+    polarity = 0
+    class_nets = []
+    for term in ('old_class0', 'old_class1'):
+        true_nets, inverse = nets_like(frozen_values, stimulus.reference[term], hit)
+        if not true_nets and not inverse:
+            raise SystemExit('\n'.join(log) + '\neco_patch: no net holds %s or its inverse' % term)
+        class_nets.append(true_nets[0] if true_nets else inverse[0])
+        polarity ^= 0 if true_nets else 1
+        log.append('%-10s %s on %s' % (term, 'true' if true_nets else 'inverse', class_nets[-1]))
+    # The QN of both request registers: their XOR is that of the true bits
+    request_pair = patch.gate('XOR2', [frozen.module.cells['u_engine.req_class[%d]_reg' % bit][1]['QN'] for bit in range(2)],
+                              'eco_class_request', XOR_MASTER)
+    old_pair = patch.gate('XOR2', class_nets, 'eco_class_old', XOR_MASTER)
+    class_change = patch.gate('XNOR2' if polarity else 'XOR2', [request_pair, old_pair], 'eco_class_change',
+                              XNOR_MASTER if polarity else XOR_MASTER)
+    retained = patch.gate('NOR2', [taken_inverse, early_inverse], 'eco_retained', FAST['NOR2'])
+    class_flip_n = patch.gate('NAND2', [retained, class_change], 'eco_class_flip_n', FAST['NAND2'])
+    flip = patch.gate('XNOR2', [flip, class_flip_n], 'eco_word_flip', XNOR_MASTER)
     trial = patch.applied()
     ahead = trial.cone(flip)
     depth = frozen.depths([registers[name] for name in parity_registers])
@@ -637,8 +731,13 @@ def write_tcl(patch, path):
     with open(path, 'w') as channel:
         channel.write('set eco_gates {\n')
         for name, kind, inputs, output, master in patch.gates:
-            channel.write('  {%s %s {%s} %s%s}\n' % (name, kind, ' '.join('{%s}' % net for net in inputs), output,
-                                                    ' ' + master if master else ''))
+            if kind == 'CELL':
+                if [pin for pin, net in inputs if net is None]:
+                    raise SystemExit('eco_patch: clone %s has a pin without a net' % name)
+                text = ' '.join('{%s %s}' % (pin, net) for pin, net in inputs)
+            else:
+                text = ' '.join('{%s}' % net for net in inputs)
+            channel.write('  {%s %s {%s} %s%s}\n' % (name, kind, text, output, ' ' + master if master else ''))
         channel.write('}\nset eco_moves {\n')
         for cell, pin, net in patch.moves:
             channel.write('  {{%s} %s {%s}}\n' % (cell, pin, net))
