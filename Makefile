@@ -79,7 +79,7 @@ bank-views:     $(BUILD)/btb_bank/btb_bank_slow.lib $(BUILD)/btb_bank/btb_bank_f
 
 BANK_FLOW := flow/btb_bank/setup.tcl $(FLOW_LIB) constraints/btb_bank.sdc
 
-$(BUILD)/btb_bank/5_1_cts.odb: $(BUILD)/btb_bank/4_place.odb flow/btb_bank/cts.tcl $(BANK_FLOW)
+$(BUILD)/btb_bank/5_1_cts.odb: $(BUILD)/btb_bank/4_place.odb flow/btb_bank/cts.tcl flow/btb_bank/late_clock.tcl $(BANK_FLOW)
 	$(call run_stage,$(OPENROAD) flow/btb_bank/cts.tcl)
 
 $(BUILD)/btb_bank/5_2_grt.odb: $(BUILD)/btb_bank/5_1_cts.odb flow/btb_bank/grt.tcl $(BANK_FLOW)
@@ -435,7 +435,7 @@ targets:
 # Both levels timed flat in sta, each mode and corner, from the signoff run
 # folders of the routed levels. Netlists and SPEF files can also be named,
 # and CORNER in a SPEF path becomes SS or FF.
-.PHONY: flat-timing budgets
+.PHONY: flat-timing budgets late-clock
 
 FLAT_BANK_RUN     ?= $(CI_OUT)/btb_bank
 FLAT_TOP_RUN      ?= $(CI_OUT)/btb_top
@@ -454,6 +454,13 @@ flat-timing:
 # Port budgets of every bank copy, from the func session at SS
 budgets:
 	$(FLAT_ENV) scripts/flat_timing.sh budgets
+
+# Late-clock depths of the bank's pick registers from the last flat run,
+# into the committed flow/btb_bank/late_clock.tcl. FLAT_RUN names it there.
+FLAT_RUN ?= $(FLAT_OUT)
+late-clock:
+	python3 scripts/late_clock.py --slow $(FLAT_OUT)/func_slow/late_registers.tsv \
+	  --fast $(FLAT_OUT)/func_fast/late_registers.tsv --run "$(FLAT_RUN)" --out flow/btb_bank/late_clock.tcl
 
 # ============================================================================
 # Full sign-off

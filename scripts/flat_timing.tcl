@@ -304,6 +304,32 @@ foreach {check side} {setup max hold min} {
 close $worst
 step "worst paths written"
 
+# Slack on both sides of the registers that take the bank's late clock,
+# for flow/btb_bank/late_clock.tcl (scripts/late_clock.py)
+set late [open $out_dir/late_registers.tsv w]
+puts $late "bank\tregister\tsetup_in_ps\tsetup_out_ps\thold_in_ps\thold_out_ps"
+foreach bank $banks {
+  foreach register [get_cells "$bank/prd_*_reg $bank/touch_way*_reg"] {
+    set name [get_full_name $register]
+    set row [list $bank [string range $name [string length $bank/] end]]
+    # pin properties are in the user's unit, ps
+    foreach side {max min} {
+      set in [get_property [get_pins $name/D] slack_$side]
+      lappend row [expr {[finite $in] ? [format %.1f $in] : "INF"}]
+      set out INF
+      foreach pin [get_pins -quiet "$name/Q $name/QN"] {
+        set slack [get_property $pin slack_$side]
+        if {[finite $slack] && ($out eq "INF" || $slack < $out)} {
+          set out $slack
+        }
+      }
+      lappend row [expr {$out eq "INF" ? "INF" : [format %.1f $out]}]
+    }
+    puts $late [join $row \t]
+  }
+}
+close $late
+
 # ============================================================================
 # Bank boundary
 # ============================================================================

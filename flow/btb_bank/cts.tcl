@@ -99,11 +99,11 @@ foreach gate $wide_gates {
   incr count
 }
 
-# The prediction registers take the late taken bits, and their outputs
-# have slack to spare. Three delay buffers put them about 34 ps later at SS.
-foreach prefix {late_clock_ later_clock_ latest_clock_} {
-  delay_registers $late_registers $clock_delay_buffer $prefix
-}
+# The pick's registers take the late taken bits. Each one's clock is set
+# from the slack on both of its sides in flat timing, since their outputs
+# reach the top's select with very different room (late_clock.tcl).
+source $flow_dir/btb_bank/late_clock.tcl
+delay_registers_by_depth $late_registers $late_clock_depth $clock_delay_buffer
 
 attach_macro_clocks $macro_clocks
 global_connect

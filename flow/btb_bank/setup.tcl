@@ -62,7 +62,7 @@ set clock_root_gate   u_clock_gate.u_icg
 set gate_tree_fanout  10
 set gate_cluster_size 10
 set macro_clock_pins  {clk}
-set late_registers    {prd_*_reg}
+set late_registers    {prd_*_reg touch_way*_reg}
 
 # Port buffer of each taken bit
 set taken_buffer  BUFx16f_ASAP7_75t_SL

@@ -183,6 +183,44 @@ proc delay_registers {patterns master_name {prefix late_clock_}} {
   utl::info FLW 53 "[llength [concat {*}[dict values $by_net]]] registers clocked later through $count buffers"
 }
 
+# A chain of buffers for each clock net and depth, on the registers named in
+# the depth table; a register of the patterns without a depth stops the run
+proc delay_registers_by_depth {patterns depths master_name} {
+  set groups {}
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} continue
+      if {![dict exists $depths $name]} {
+        utl::error FLW 54 "no late-clock depth for $name"
+      }
+      lappend found $name
+      set depth [dict get $depths $name]
+      if {$depth > 0} {
+        set clock_pin [$inst findITerm CLK]
+        dict lappend groups [list [[$clock_pin getNet] getId] $depth] $clock_pin
+      }
+      break
+    }
+  }
+  foreach name [dict keys $depths] {
+    if {$name ni $found} {
+      utl::error FLW 55 "late-clock register $name is not in the design"
+    }
+  }
+  set chain 0
+  set buffers 0
+  dict for {key iterms} $groups {
+    for {set level 0} {$level < [lindex $key 1]} {incr level} {
+      delay_clock_pins $iterms $master_name late_clock_${chain}_$level
+      incr buffers
+    }
+    incr chain
+  }
+  utl::info FLW 53 "[llength $found] registers clocked later through $chain chains of $buffers buffers"
+}
+
 proc is_buffer {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   return [expr {$cell ne "" && [get_property $cell is_buffer]}]
