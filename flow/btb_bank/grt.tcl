@@ -48,7 +48,7 @@ report_corners $build_dir/reports/5_2_grt_first.rpt
 # Repair with routed parasitics
 # ============================================================================
 
-repair_design
+repair_design -slew_margin 5
 reroute_after_repair $build_dir/reports/5_2_congestion_design.rpt
 
 estimate_parasitics -global_routing

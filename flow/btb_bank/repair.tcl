@@ -43,7 +43,11 @@ while {1} {
   set snapshot [netlist_snapshot]
 
   # Repair
+  # Slew keeps 5% below the limit, because a long net repaired on estimates
+  # can end above it once routed (run 73: 325.3 ps at scan_out_buffer_0/A,
+  # 95 um from the chain's last flop).
   global_route -start_incremental
+  repair_design -slew_margin 5
   repair_routed_timing $repair_setup_margin $repair_hold_margin
   set expected [violating_endpoints]
 
