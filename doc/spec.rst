@@ -1060,32 +1060,48 @@ word ahead of its parity (new_meta bit 4), never on the merged or registered
 word.
 
 On the routed bank the change is made from existing nets by
-flow/btb_bank/eco_patch.py. The next table gives the gates that it builds on
-run 63's bank.
+flow/btb_bank/eco_patch.py. In the netlist the two class bits of the new
+word feed both the parity tree and the four word positions. The cells
+between the select and that fork keep the taken bit, so the tree keeps
+the baseline's parity, and a copy of each cell on the new select drives the
+word positions. The parity of the new word is then the tree's output XOR
+two changes, each formed beside the tree::
+
+    class change = req_taken & retain & (^req_class ^ ^old_class)
+    bit 0 change = first, or old_spare[0] where a taken hit clears it
+
+The next table gives the gates that the script builds on run 73's bank.
 
 ================================ ======= ===================================================
 part                             gates   structure
 ================================ ======= ===================================================
+rewrite, inverse                 1       NAND2 of the taken bit and the compare, which run
+                                         73's netlist holds only in its true form
 retain                           7       NAND2, NOR2 and INV from hit, old type, request type
                                          and old spare bit 0
 first                            1       NOR2 of retain and the inverse rewrite net
-replace, both polarities         2       NOR2 and NAND2 with the taken bit
-select buffers                   5       BUFx4f, at most 18 of the 68 select pins each,
+replace, both polarities         2       OA21 and OAI21 of the two halves of retain and
+                                         the taken bit
+select buffers                   4       BUFx6f, at most 18 of the 68 select pins each,
                                          grouped by bit
+class bits, data side            4       copies of the NOR2 and AO21 of each class bit on
+                                         the new select
 spare bit 0                      2       first, or the old bit when not taken
-parity                           5       the frozen tree's output XOR the change of bit 0
-                                         (first, or the old mark where a taken hit clears
-                                         it), one XOR2x2 ahead of the four word positions
+parity                           11      class change (5), bit 0 change (4), their XNOR and
+                                         one XOR2x2 after the tree, ahead of the four word
+                                         positions
 ================================ ======= ===================================================
 
-Where a netlist holds one of the six terms only in its true form, an
-inverter is added for it (run 73's bank has no inverse rewrite net).
-A gate with at most eight loads goes on a free spare gate of Section 10.1
-within 25 um, and every other gate is a new cell, as are the buffers and the
-XOR2x2. Run 71, with the select on first from x1 and x2 gates, failed setup
-at SS by 601.8 ps and left 359.3 ps of slew on 41 select pins. The timing of
-this structure is known only once the routed bank with the change is signed
-off (design review L8).
+A gate behind the SRAM read is a new SLVT cell placed at the centre of its
+pins, since the read leaves about 250 ps to the write data registers (run
+75). Only the inverter of the request type, which a register drives, may go
+on a free spare gate of Section 10.1 within 25 um. Where a netlist holds
+one of the six terms only in its true form, an inverter is added for it.
+Run 71, with the select on first from x1 and x2 gates, failed setup at SS
+by 601.8 ps. Run 75, with the select through the parity tree and spare x1
+RVT gates on long wires, failed by 443.1 ps. The timing of this structure
+is known only once the routed bank with the change is signed off (design
+review L8).
 
 12.6 Directed tests
 -------------------
