@@ -382,10 +382,11 @@ check: $(BUILD)/btb_bank/4_place.odb
 # Three groups side by side, twelve threads in all: the function checks of
 # each level (bench and mutants), and the bank through placement with its
 # flow checks, the floorplan rules and the early sign-off of both levels.
+# The scan input cases add a few seconds on one thread.
 SIGNOFF := signoff run
 CI_OUT  := $(BUILD)/signoff
 
-ci: ci-bank-function ci-top-function ci-layout
+ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases
 
 ci-bank-function:
 	$(SIGNOFF) signoff/btb_bank.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/ci_bank_function
@@ -411,7 +412,7 @@ clean-top:
 # final database unless SCAN_DESIGN names another (.odb or .v), and the
 # chain list from its reports. targets reads the final databases, else the
 # placed ones, and the IR figures of the signoff runs under $(CI_OUT).
-.PHONY: fourstate scan-sim scan-sim-cases targets
+.PHONY: fourstate scan-sim scan-sim-cases scan-inputs scan-inputs-cases targets
 
 LEVEL ?= btb_bank
 
@@ -424,6 +425,16 @@ scan-sim:
 
 scan-sim-cases:
 	OUT_DIR=$(BUILD)/scan_sim/cases scripts/scan_sim_cases.sh
+
+# The bank's scan inputs reach only SI pins whose SE is 0 in func mode,
+# which the func-mode false path in constraints/btb_top.sdc relies on
+SCAN_INPUTS_NETLIST ?= $(CI_OUT)/btb_bank/layout/final.v
+
+scan-inputs:
+	timeout 600 $(PYTHON_EXE) scripts/check_scan_inputs.py -v $(SCAN_INPUTS_NETLIST)
+
+scan-inputs-cases:
+	OUT_DIR=$(BUILD)/scan_inputs/cases scripts/check_scan_inputs_cases.sh
 
 targets:
 	OUT_DIR=$(BUILD)/targets SIGNOFF_DIR=$(CI_OUT) scripts/targets.sh
@@ -464,7 +475,7 @@ budgets:
 # target fails if any of them failed. It takes hours, so CI leaves it out.
 .PHONY: signoff scan-sim-bank scan-sim-top
 
-SIGNOFF_STEPS := fourstate scan-sim-bank scan-sim-top targets flat-timing budgets
+SIGNOFF_STEPS := fourstate scan-sim-bank scan-sim-top scan-inputs targets flat-timing budgets
 # Cores for each full signoff run; the top's DRC takes about 45 minutes at 12
 SIGNOFF_JOBS  ?= 8
 
