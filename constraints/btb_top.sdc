@@ -145,3 +145,20 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_limit
 # ring_clk into clk synchronizers, no hold across the asynchronous edge
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ============================================================================
+# Bank scan inputs
+# ============================================================================
+
+# Each bank scan_in bit, ring chain 5's too, passes only buffers and
+# inverters to the SI pin of its chain's first flop, whose SE follows
+# scan_en and so is 0 in func mode: the flop loads D. OpenSTA times the SI
+# setup arc without a when condition in spite of the case analysis, so that
+# setup check is cut. make scan-inputs (scripts/check_scan_inputs.py)
+# proves the structure on the bank netlist. Hold stays for the flow, which
+# frees the scan controls to repair shift hold, and the timing views leave
+# the cut out, because they free the controls to keep the scan arcs.
+set bank_scan_in [get_pins -quiet {u_bank*/scan_in[*]}]
+if {$mode eq "func" && !([info exists ::block_views] && $::block_views) && [llength $bank_scan_in]} {
+  set_false_path -setup -through $bank_scan_in
+}
