@@ -100,6 +100,11 @@ at 1 in shift mode, where both clocks run at 100 MHz. The chains are listed
 in build/btb_top/reports/scan_chains.txt and build/btb_bank/reports/
 scan_chains.txt, and make scan-sim shifts a pattern through each.
 
+The func-mode SDC has no setup check from scan_in[53:6] through the banks'
+scan_in pins, because the first flop of each bank chain loads D while
+scan_en is 0 (specification Section 11.3). Those paths keep their hold
+check, and the shift-mode SDC and the timing views keep both checks.
+
 6 Views
 =======
 

@@ -731,6 +731,18 @@ bank's chain is 580 um from the east edge, its scan_out reached the port
 about 800 ps after the mean clock in run 41, and nothing samples it in func
 mode.
 
+In func mode the setup check through the banks' scan_in pins is a false path
+(constraints/btb_top.sdc). Each of these pins, the ring chain's included,
+reaches only buffers and inverters and then the SI pin of its chain's first
+flop, whose SE is scan_en through buffers and so 0, and that flop loads D.
+Besides its SI setup arcs conditioned on SE, the scan flop's Liberty has one
+without a condition, which OpenSTA times in spite of the case analysis. make
+scan-inputs (scripts/check_scan_inputs.py) proves the structure on the bank
+netlist and fails otherwise. It is a step of make signoff, and CI runs it on
+good and bad netlists in tests/cases. Hold through these pins stays timed in
+both modes, and the timing views, written with the scan controls free, leave
+the false path out.
+
 11.4 Taken bits into the far banks
 ----------------------------------
 

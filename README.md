@@ -135,7 +135,8 @@ bank through synthesis, floorplan, power grid and placement with the flow's
 own checks (unconstrained endpoints, constraints that match nothing, macro
 placement, supplies), holds the placed bank to the floorplan rules
 (`scripts/check_floorplan.tcl`), and runs `signoff --early` on the placed
-bank and on the top's netlist.
+bank and on the top's netlist. It also runs the scan input check on the
+netlists in `tests/cases/` (`make scan-inputs-cases`).
 
 Other targets: `make bank` and `make top` (through placement, one database a
 stage under `build/LEVEL/`), `make report` (summary, worst paths and a
@@ -148,7 +149,9 @@ usage of each level's GCells (`build/LEVEL/LEVEL_congestion.png`). `make handoff
 for chip integration of each routed level under `build/handoff/` and
 checks them (doc/integration.rst, section 6). The project's own checks are `make
 fourstate` (four-state Icarus run), `make scan-sim LEVEL=btb_bank` (scan
-shift through every chain), `make targets` (SLVT share, utilization,
+shift through every chain), `make scan-inputs` (the bank's scan_in pins reach
+only SI pins held by scan_en, the ground of the func-mode false path in
+`constraints/btb_top.sdc`), `make targets` (SLVT share, utilization,
 channels, aspect, idle power ratio, summed IR drop), `make flat-timing`
 (both routed levels linked with each bank's parasitics) and `make budgets`
 (each bank copy's port timing against the bank's budgets). `make signoff`
