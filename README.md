@@ -58,7 +58,7 @@ so every figure that includes it is an estimate.
 | static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 63); top 1.26% VDD, 1.26% VSS (signoff, run 65); summed 1.71% (`make targets`) | met |
 | no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`), with both resets at their minimum length and with both falling at time zero, after the F7 change (review F7); a core reset alone after the ring side ran against an unreset core still leaves one in four-state simulation | met, one listed weakness |
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
-| flat timing, eight contexts | no negative slack | setup -72.8 ps at SS (185 endpoints, TNS -7,104 ps, fetch_taken[8] into u_bank4), hold met at every corner, +8.2 ps at FF (run 65 with bank run 63, `make flat-timing`); trial run 74 after detailed route with bank run 73: -55.7 ps at SS, 148 endpoints, hold -1.9 ps at FF before its repair stage | open |
+| flat timing, eight contexts | no negative slack | setup -72.8 ps at SS (185 endpoints, TNS -7,104 ps, fetch_taken[8] into u_bank4), hold met at every corner, +8.2 ps at FF (run 65 with bank run 63, `make flat-timing`); trial run 74 after detailed route with bank run 73: -55.7 ps at SS, 148 endpoints, 146 once the func-mode false path through the banks' scan inputs removes the two scan hops (-27.8 and -8.7 ps), hold -1.9 ps at FF before its repair stage | open |
 | bank port budgets, eight copies | every group met | every group met with 10 ps or more on run 65, on the budgets of spec 11.5 with one for each lookup port (`make budgets`); not yet taken on run 73 | met on run 65 |
 | late change as an ECO, cells moved | 2% of the bank's cells | 0 moved, 18 added, 1 removed, 0 routing violations; setup -443.1 ps at SS in the stage's report, sign-off not run (run 75 on bank run 73); run 71 on run 63: equivalence, frozen, DRC and LVS pass, setup -601.8 ps | open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
