@@ -1109,9 +1109,15 @@ pins, since the read leaves about 250 ps to the write data registers (run
 75). Only the inverter of the request type, which a register drives, may go
 on a free spare gate of Section 10.1 within 25 um. Where a netlist holds
 one of the six terms only in its true form, an inverter is added for it.
-Run 71, with the select on first from x1 and x2 gates, failed setup at SS
-by 601.8 ps. Run 75, with the select through the parity tree and spare x1
-RVT gates on long wires, failed by 443.1 ps. The timing of this structure
+The select settles behind the SRAM read, where the baseline's was a
+register, and the frozen cells of the target and class selects and the
+merge behind it are small RVT cells. The stage therefore lets timing repair
+resize the cells of the edited cones (from the new gates to the registers,
+and the drivers of the gates' inputs) and holds every other cell. It adds
+no buffer. Run 71, with the select on first from x1 and x2 gates, failed
+setup at SS by 601.8 ps. Run 75, with the select through the parity tree
+and spare x1 RVT gates on long wires, failed by 443.1 ps, and run 77, with
+the structure above but no resizing, by 154.4 ps. The timing of this structure
 is known only once the routed bank with the change is signed off (design
 review L8).
 

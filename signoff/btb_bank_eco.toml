@@ -24,8 +24,9 @@ start  = "$frozen/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the change rewires the update engine's new word with spare and new gates; ports, pin shapes and order, the outline and the clock tree stay as routed"
 
-# 2% of the 31,740 cells of the routed bank, fill aside, may move. The
-# change resizes nothing. On run 73's bank it builds 32 gates (spec 12.5):
+# 2% of the 31,740 cells of the routed bank, fill aside, may move. Only
+# the cells of the edited cones may be resized, 503 on run 73's bank. On
+# run 73's bank the change builds 32 gates (spec 12.5):
 # the first-miss terms and selects, four select buffers, clones of the four
 # class cells that the parity tree shares, the class and mark changes of
 # the parity, and the two inverse terms that netlist lacks. Every one may be
@@ -36,7 +37,7 @@ max    = 634
 
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 503
 
 [[goal]]
 figure = "cells_added"

@@ -233,6 +233,74 @@ while {[llength [set dead [dead_cells]]]} {
 utl::info FLW 163 "[llength $swept] dead cells removed: $swept"
 
 # ============================================================================
+# Sizing in the edited cones
+# ============================================================================
+
+# The new select settles behind the SRAM read, where the baseline select was
+# a register, and the frozen merge cells behind it are small RVT cells (run
+# 77: -154.4 ps at SS, 230 ps in five of them). Repair may resize the cells
+# from the new gates to the registers and the drivers of the gates' inputs,
+# and nothing else: it adds no buffer and every other cell is held.
+proc cone_cells {gate_names} {
+  set block [ord::get_db_block]
+  set cone {}
+  set frontier {}
+  foreach name $gate_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    dict set cone [$inst getName] $inst
+    lappend frontier $inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && ![[$driver getMaster] isSequential] && [[$driver getMaster] getType] eq "CORE"} {
+          dict set cone [$driver getName] $driver
+        }
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set other [$load getInst]
+          if {![$load isInputSignal] || [dict exists $cone [$other getName]]} continue
+          set master [$other getMaster]
+          if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} continue
+          dict set cone [$other getName] $other
+          lappend next $other
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $cone]
+}
+
+set sized [cone_cells [concat [lmap gate $eco_gates { lindex $gate 0 }] [lmap spare $used_spares { $spare getName }]]]
+set open {}
+foreach inst $sized {
+  dict set open [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $open [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+utl::info FLW 169 "sizing open to [llength $sized] cells of the edited cones"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_last_gasp
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
+# ============================================================================
 # Places
 # ============================================================================
 
