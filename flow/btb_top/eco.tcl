@@ -156,7 +156,7 @@ foreach net [$block getNets] {
   foreach it $sinks {
     lassign [$it getAvgXY] ok x y
     if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu $leaf_reach]} {
-      lappend far "[[$it getInst] getName]/[[$it getMTerm] getName]"
+      lappend far [string map {\\ {}} "[[$it getInst] getName]/[[$it getMTerm] getName]"]
       incr sum_x $x
       incr sum_y $y
     }
@@ -164,8 +164,19 @@ foreach net [$block getNets] {
   if {![llength $far]} continue
   set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
   set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  # Names with escaped brackets (u_issue.pending_pc\[31\]_reg) match no
+  # get_pins pattern, so the loads are taken from the net by name
+  set far_pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[string map {\\ {}} [get_full_name $pin]] in $far} {
+      lappend far_pins $pin
+    }
+  }
+  if {[llength $far_pins] != [llength $far]} {
+    utl::error FLW 150 "[llength $far_pins] of [llength $far] far clock pins found on [$net getName]"
+  }
   set buffer [get_full_name [insert_buffer -buffer_cell $leaf_buffer -net [get_nets [$net getName]] \
-    -load_pins [get_pins $far] -location [list $x $y] -buffer_name eco_leaf_]]
+    -load_pins $far_pins -location [list $x $y] -buffer_name eco_leaf_]]
   lappend split_leaves "[$net getName]:[llength $far]>$buffer"
 }
 utl::info FLW 144 "clock leaves split: [llength $split_leaves] $split_leaves"
