@@ -204,10 +204,15 @@ L8   the select of type, class and field (36      medium   the select takes reta
      behind the way select, and bit 0 enters the           where the entry equals the request both sides  10); late run on the patched copy; the netlist
      parity tree behind first; both end at the             are equal; bit 0 joins the parity at the last  check of eco_patch.py on run 63's bank. Open:
      write registers in the engine's EVAL cycle;           XOR; on the routed bank the select drives its  the routed bank with the change must meet
-     run 71 failed setup at SS by 601.8 ps and             68 pins through five BUFx4f (spec 12.5)        setup and slew at sign-off
-     left 359.3 ps of slew on 41 select pins
-                                                                                                          run 75 on bank run 73: -443.1 ps at SS,
-                                                                                                          the select through the frozen parity tree
+     run 71 failed setup at SS by 601.8 ps and             68 pins through four BUFx6f, the class cells   setup and slew at sign-off
+     left 359.3 ps of slew on 41 select pins               that the parity tree shares are copied for the
+                                                           data side, and the class and bit 0 changes     run 75 on bank run 73: -443.1 ps at SS,
+                                                           join after the tree (spec 12.5)                the select through the frozen parity tree;
+                                                                                                          run 79 (class cells copied, parity changes
+                                                                                                          after the tree, cones resized): the
+                                                                                                          parity -102.7 ps and the target select
+                                                                                                          -72.9 ps, where run 73 had +8.5 and
+                                                                                                          +20.5 ps
 L9   a first far wrong target allocates a region  low      settled, accepted: the queue allocates before  late run D15, D16, D17
      entry in the top although the bank keeps the          the bank's state is known (spec 5.1); a second
      old target, and the allocation may replace a          equal target finds the region, so repeated
@@ -217,10 +222,11 @@ L10  a marked entry has hysteresis 1, so one      low      settled, accepted: th
      not-taken conditional resolution that hits            again at its next taken resolution (spec 12.3)
      it (a partial-tag alias) invalidates it,
      where a baseline entry at 3 survived two
-L11  the spare-gate budget: the change takes an   low      none yet                                       open: count when the change is made on the
-     estimated 15 to 20 of the 36 spare gates,                                                            netlist
-     and the select nets of the routed netlist
-     have not been counted
+L11  the spare-gate budget: the change takes an   low      counted on run 73's bank: the change builds    runs 77 and 79 (runs/bank_eco.rst, section 5)
+     estimated 15 to 20 of the 36 spare gates,             32 gates, and only the request type's
+     and the select nets of the routed netlist             inverter may take a spare (spare_26), since
+     have not been counted                                 every gate behind the SRAM read is a new SLVT
+                                                           cell (spec 12.5)
 R-L1 a far indirect entry with the allocation     medium   a first miss keeps the stored fields, and a    late run D17
      pointer at its own pointer: a far first               far entry reads them through the region table;
      wrong target in a new region replaces the             the entry shows the new region until its next

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. bank_eco.rst : late change as an ECO on the routed bank, run 71
+.. bank_eco.rst : late change as an ECO on the routed bank, runs 71 to 79
 .. ===========================================================================
 
-=================================================
-Late change as an ECO on the routed bank, run 71
-=================================================
+========================================================
+Late change as an ECO on the routed bank, runs 71 to 79
+========================================================
 
 1 Stage
 =======
@@ -143,3 +143,79 @@ parity through the class bits. Review row L8 stays open: the parity must
 take the select's effect at its last gate (as bit 0 does), and the new
 gates want stronger and faster cells than the x1 spares. Sign-off of run 75
 (signoff/btb_bank_eco.toml) was not run.
+
+5 Runs 77 and 79
+================
+
+Run 77 is the stage on run 73's routed bank with the patch of spec 12.5:
+the class cells that the parity tree shares are copied for the data side,
+the parity takes the class and bit 0 changes after the tree, and the
+selects come one OA21 or OAI21 after the two halves of retain. Every gate
+behind the SRAM read is a new SLVT cell; one inverter went on a spare gate
+(spare_26). The edits passed their check (143 registers changed, 0
+differing on both pattern sets) and the stage took 3,861 s on eight
+threads.
+
+Its worst path no longer reaches the parity. It runs from the metadata
+SRAM read through the way select to the old mark (1,154 ps), the retain
+half and eco_replace_n (69 ps), a BUFx6f (37 ps), and then five frozen RVT
+cells of the target select and merge (230 ps) into a target write register.
+The baseline took the taken bit, a register, at that select, so those cells
+were never on a critical path. Run 79 repeats run 77 with one more step:
+timing repair may resize the 503 cells of the edited cones and no other
+cell, and adds no buffer. A trial of that step on run 73 at placement
+estimates resized 449 of them (452 threshold swaps, 113 upsizes) and left
+the frozen taken-bit class as the worst path (-122.3 ps).
+
+=========================== ================================ ================================
+item                        run 77                           run 79
+=========================== ================================ ================================
+cells added, removed        31, 0 (one spare gate used)      31, 0 (one spare gate used)
+cells resized, moved        0, 0 (limit 641)                 449, 30 (limit 641)
+nets changed, re-routed     56, 24                           267, 235
+routing, antenna            0, 0 violations after 1 route    0, 0 violations after 1 route
+setup at SS (flow report)   -154.4 ps, TNS -26.2 ns          -125.5 ps, TNS -16.1 ns, on the
+                                                             frozen taken-bit class
+write data registers at SS  -154.4 ps, target select         -102.7 ps, parity; 150 of 256
+                                                             registers below zero, TNS -6.3 ns
+setup at FF, hold           +24.7 ps; hold +17.8 ps at SS,   +23.5 ps; hold +19.8 ps at SS,
+                            +7.7 ps at FF                    +8.1 ps at FF
+stage time, eight threads   3,861 s                          3,555 s
+=========================== ================================ ================================
+
+In run 79 the resizing took the target select from -154.4 ps to -72.9
+ps, and the parity is the worst write path again (-102.7 ps), now behind
+the entry compare: the compare settles at 1,242 ps, and the rewrite term,
+first, the mark change, the two XORs and the merge take 183 ps behind it.
+On run 73 before the change the same registers had +8.5 ps (parity) and
++20.5 ps (target), so the change has almost no room. The parity change
+must enter the tree where the compare already does (the hysteresis bits
+depend on it), and the sizing must reach the frozen fan-in of the new
+gates, which it does not now.
+
+Sign-off of run 77 (signoff/btb_bank_eco.toml, three jobs) was stopped
+after its first items, in favour of run 79: size, structure, placement,
+design, crossings, grid, frozen and LVS had passed, and equivalence, timing
+and DRC had not run.
+
+
+Sign-off of run 79 (signoff run signoff/btb_bank_eco.toml -j 3 --record,
+5,664 s) ends SIGNOFF OPEN: 26 items pass and slack and electrical are
+open. Equivalence of the changed netlist against the patched RTL (scan_en
+at 0), the frozen table (ports, pins, pin order, outline, clock tree), LVS,
+DRC, the bench and gate simulation, mutants and the goals pass (31 cells
+added, 449 resized, 30 moved). The next table gives the open items.
+
+==================== =================================================================
+item                 run 79
+==================== =================================================================
+setup, func, SS      -121.6 ps, fetch_taken[19] into prd_type[0]_reg (the frozen
+                     taken-bit class), 250 of 5,523 endpoints, TNS -15.69 ns
+setup, func, TT      -15.9 ps, lkp_set0[2] into an SRAM address, 65 endpoints
+slew, SS             327 ps at scan_out_buffer_0/A against 320 ps, as in run 73
+hold                 +8.1 ps, worst of every corner and mode
+==================== =================================================================
+
+The SLVT share of the changed bank is 27.62% of its 28,974 cells (run 73:
+26.00%), counted from its netlist as make targets counts it. The limit is
+28%, so the next sizing step has about 100 cells of room.

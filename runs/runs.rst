@@ -92,6 +92,8 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 73   bank     096b975  repair    -122.4    -9,259      7.3    --       0     not read     bank_port_budgets.rst
 74   top      trial    groute    +10.9     0           2.6    0        --    not read     bank_port_budgets.rst
 75   bank     24cfb37  eco       -443.1    -57,654     7.2    --       0     not read     bank_eco.rst
+77   bank     d78fed4  eco       -154.4    -26,230     7.7    --       0     not read     bank_eco.rst
+79   bank     dfbeacb  eco       -125.5    -16,073     8.1    --       0     not read     bank_eco.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -171,3 +173,11 @@ trial from synthesis, with the inverter trunks, on views of run 69's first
 repair round (the same pins as runs 72 and 73); its row is global route.
 Run 75 is the late change with the reworked patch on run 73's routed bank;
 its row is the stage's own report.
+
+Run 76 is run 74's routed top through its repair, change and final stages
+on bank run 73's views (the same pins and a smaller obstruction than run
+69's). Runs 77 and 79 are the late change on run 73's routed bank with the
+patch of spec 12.5, run 79 with the sizing of the edited cones; their rows
+are the stage's own report, whose worst path in run 79 is the frozen
+taken-bit class. Run 78 is run 73's placement with the pick registers
+clocked from flat slack (late_clock.rst).

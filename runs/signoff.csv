@@ -14,6 +14,21 @@ btb_bank,setup_slack_ns,-0.122934
 btb_bank,synth_cells,26434
 btb_bank,timed_endpoints,11204
 btb_bank,wire_length_um,211109
+btb_bank_eco,bench_blocks_per_cycle,2
+btb_bank_eco,bench_cycles,7140
+btb_bank_eco,cell_area_um2,3483.8
+btb_bank_eco,core_area_um2,16659.9
+btb_bank_eco,die_area_um2,16807.4
+btb_bank_eco,excepted_endpoints,90
+btb_bank_eco,exceptions,6
+btb_bank_eco,hold_slack_ns,0.008058
+btb_bank_eco,max_delays_ns,25.9998
+btb_bank_eco,period_ns,1.111
+btb_bank_eco,power_mw,19.634
+btb_bank_eco,setup_slack_ns,-0.121608
+btb_bank_eco,synth_cells,26645
+btb_bank_eco,timed_endpoints,11204
+btb_bank_eco,wire_length_um,211539
 btb_top,bench_blocks_per_cycle,2
 btb_top,bench_cycles,7140
 btb_top,cell_area_um2,2965.25

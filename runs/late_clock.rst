@@ -1,0 +1,106 @@
+.. ===========================================================================
+.. late_clock.rst : pick registers clocked from flat slack, run 78
+.. ===========================================================================
+
+==============================================
+Pick registers clocked from flat slack, run 78
+==============================================
+
+1 Cause
+=======
+
+The taken bits end at the pick's 65 registers: the 62 prediction registers
+(prd_*) and the three touch_way registers. Until run 73 every prediction
+register took three delay buffers on its clock (about 47 ps at SS) and the
+touch_way registers none. The slack on both sides of each register was read
+in two places, at SS in func mode:
+
+- in the bank alone (run 73's final database with its own SPEF and the SDC
+  of spec 11.5), on the D pin and on the Q or QN pin;
+- in flat timing of run 74 after detailed route with bank run 73, on the
+  same pins in each of the eight copies.
+
+The next table sums the two sides, which no clock shift changes.
+
+============================ ================== ======================
+registers                    bank alone (ps)    flat, worst copy (ps)
+============================ ================== ======================
+prd_*, setup in              -63.9 to -120.0    -23.4 to -55.7
+prd_*, setup out             +3.4 to +19.6      -12.7 to +430
+prd_*, in plus out           -50.1 to -113.9    -25.0 and up
+touch_way, in plus out       +309 to +432       +372 and up
+============================ ================== ======================
+
+In the bank alone every prediction register is short by 50 to 114 ps in
+sum. The bank's budgets leave 0.44 T between the taken bits' 0.73 T and the
+prediction outputs' 0.83 T, and the pick, setup, twice the uncertainty and
+the 137 ps from clock to port take more. Both budgets are set by the worst
+bit of any copy, and the bank alone carries about 35 ps of derate on the
+reference register's clock that flat timing does not, so no clock in the
+bank closes it there.
+
+Flat timing is looser. For each register the clock may move later by at
+least the worst input miss of the eight copies and by at most the smallest
+output slack. 62 of the 65 registers have room for that at SS; the three
+without it are prd_target[29] (short by 30.8 ps, its output slack in u_bank3
+is 16.9 ps), prd_target[8] (5.9 ps) and prd_target[15] (1.5 ps). The
+output slacks differ by register because only some of the prediction bits
+feed the top's select into the next lookup address. The three touch_way
+registers have more than 400 ps behind them, yet they held the worst
+endpoint of both the bank and flat timing.
+
+The fast corner bounds the shift too. A later capture clock takes hold
+slack from the paths into the register, and at FF in flat timing those are
+the taken bits through the pick from a minimum input delay of zero, with
+18.5 to 45.8 ps of hold slack. Hold repair on them would delay the same
+cells as the setup path.
+
+2 Change
+========
+
+Flat timing now writes both sides of every pick register in every copy
+(late_registers.tsv of each session). scripts/late_clock.py (make
+late-clock) takes the func sessions at SS and FF and sets each register's
+shift inside these bounds, all over the eight copies:
+
+- at least the worst input miss plus 10 ps;
+- at most the smallest output slack less 10 ps;
+- at most the smallest hold slack at SS and FF less 10 ps;
+- where the bounds meet, the middle, but no more than 30 ps past the
+  lower bound.
+
+The shift becomes a depth of BUFx12f delay buffers (15.7 ps each at SS),
+counted from the three buffers of run 73 for the prediction registers and
+from none for touch_way. flow/btb_bank/late_clock.tcl holds the depths and
+is committed with its generator. CTS builds one chain for each clock net
+and depth. From run 74's flat timing the hold bound limits 49 of the 65
+shifts, to between 8.5 ps (prd_type[1]) and 54.7 ps (touch_way[2]), 15
+registers are short of their setup bounds, and one lies inside every bound.
+Depths are 2 to 5 buffers.
+
+Run 78 is the bank from run 73's placement with this clock tree and a slew
+margin of 5% in repair_design at global route and in the repair stage (run
+73 left 325.3 ps against 320 ps at the scan-out port buffer, 95 um from the
+last flop of its chain).
+
+3 Results
+=========
+
+The next table gives the bank's own reports at SS, on the budgets of spec
+11.5, for run 73 and run 78 at each stage.
+
+================================== ============= =============
+stage                              run 73 (ps)   run 78 (ps)
+================================== ============= =============
+clock tree, setup WNS              -113.2        -93.5
+global route, setup WNS            -130.9        -87.3
+detailed route, setup WNS          -121.5        -111.7
+repair round 1, setup WNS          -124.1        -102.3
+repair round 1, failing endpoints  101           158
+================================== ============= =============
+
+The worst endpoint stays a prediction register fed by the taken bits
+(prd_target[38] after detailed route). More endpoints fail because the
+prediction outputs, now clocked later, meet their 0.83 T budget with less
+slack. The repair stage's second round, the final stage, the flat timing
+with the top and the bank's sign-off had not finished at this commit.

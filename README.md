@@ -24,8 +24,13 @@ earlier views, and it has not been signed off. The taken bits into the far
 banks have had their three attempts (the fence, the trunks, the port
 buffer; runs/bank_port_budgets.rst) and stay open: the bank's pick needs
 about 120 ps against its budget. The late change's patch now selects
-without the late compare; made on run 73's bank by the scripted stage (run
-75), it adds 18 cells and moves none, routes clean, and misses setup at SS by 443.1 ps in the stage's report, because the select still reaches the parity through the whole frozen tree (runs/bank_eco.rst).
+without the late compare, copies the class cells that the parity tree
+shares and adds the parity's changes after the tree, and the stage resizes
+the cells of the edited cones. Made on run 73's bank (run 79) it adds 31
+cells, resizes 449 and moves 30, and its sign-off passes equivalence, the
+frozen table, LVS and DRC; its own parity path misses setup at SS by 102.7
+ps behind the entry compare, where the frozen bank had 8.5 ps
+(runs/bank_eco.rst).
 
 ## Targets and results
 
@@ -60,7 +65,7 @@ so every figure that includes it is an estimate.
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
 | flat timing, eight contexts | no negative slack | setup -72.8 ps at SS (185 endpoints, TNS -7,104 ps, fetch_taken[8] into u_bank4), hold met at every corner, +8.2 ps at FF (run 65 with bank run 63, `make flat-timing`); trial run 74 after detailed route with bank run 73: -55.7 ps at SS, 148 endpoints, 146 once the func-mode false path through the banks' scan inputs removes the two scan hops (-27.8 and -8.7 ps), hold -1.9 ps at FF before its repair stage | open |
 | bank port budgets, eight copies | every group met | every group met with 10 ps or more on run 65, on the budgets of spec 11.5 with one for each lookup port (`make budgets`); not yet taken on run 73 | met on run 65 |
-| late change as an ECO, cells moved | 2% of the bank's cells | 0 moved, 18 added, 1 removed, 0 routing violations; setup -443.1 ps at SS in the stage's report, sign-off not run (run 75 on bank run 73); run 71 on run 63: equivalence, frozen, DRC and LVS pass, setup -601.8 ps | open |
+| late change as an ECO, cells moved | 2% of the bank's cells | 30 moved (limit 641), 31 added, 449 resized in the edited cones; sign-off OPEN: equivalence, frozen, LVS, DRC, bench and mutants pass, setup -121.6 ps at SS on the frozen taken bits and -102.7 ps on the change's parity path, SLVT 27.62% (run 79 on bank run 73, commit `dfbeacb`) | cells moved met, timing open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
 | mutants caught | 85%, control 70% | bank 96.7% / 95%, top 93.3% / 90% (signoff, run 63) | met |
 
@@ -95,10 +100,12 @@ Open: the taken bits into the far banks (review F20), after their three
 attempts: bank run 73 misses its 0.73 T budget by 122.9 ps in the pick,
 and flat timing of the trial top run 74 on it misses by 55.7 ps
 (runs/bank_port_budgets.rst); the clock of the prediction and touch_way
-registers; one slew at each level (the bank's scan-out port buffer, the
-top's change-stage repeater); the top on bank run 73's views with its
-repair, change and sign-off; the late change's timing on the routed bank
-(review L8), the top with the changed bank and release 1.0.
+registers, now set for each register from flat slack by the bank flow
+(runs/late_clock.rst, run 78); one slew at each level (the bank's
+scan-out port buffer, the top's change-stage repeater); the top on bank
+run 73's views with its repair, change and sign-off (run 76); the late
+change's parity and target timing on the routed bank (review L8), the top
+with the changed bank and release 1.0.
 
 ## RTL freeze
 
