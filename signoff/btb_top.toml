@@ -87,6 +87,15 @@ from   = ["ring_rst_reg"]
 to     = ["u_ring_core.u_ring_reset_sync.meta_reg"]
 reason = "distributed ring reset into a two-flop synchronizer on clk, which clears the core side of both handshakes (spec 7.2)"
 
+# Since the F7 change the bank takes ring_rst on both sides, so its timing
+# view relates the pin to clk as well as ring_clk. The clk side is the
+# bank's own two-flop synchronizer, which the bank's sign-off lists.
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_reg"]
+to     = ["u_bank*.ring_rst"]
+reason = "distributed ring reset into each bank's ring_rst pin; inside the bank it reaches the ring side on ring_clk and a two-flop synchronizer on clk (u_ring_core.u_ring_reset_sync), which clears the core side of both handshakes (spec 7.2)"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["ctrl_data[*]_reg"]
