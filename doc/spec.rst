@@ -788,6 +788,18 @@ prediction registers are clocked at 439.9 ps, 25.8 ps earlier than run
 hold the worst endpoint. The clock of both register groups is therefore
 the next part to close.
 
+Each of the pick's 65 registers now takes its own depth of delay buffers on
+the clock, set from flat timing by scripts/late_clock.py (make late-clock):
+later by the worst input miss of the eight copies plus 10 ps, earlier than
+its smallest output slack less 10 ps, and within its smallest hold slack at
+SS and FF less 10 ps. In the bank alone no depth closes these registers,
+because the 0.73 T and 0.83 T budgets leave the pick and the path to the
+prediction outputs 0.44 T together and they need about 100 ps more. In
+flat timing the hold bound at FF limits most shifts to 20 to 35 ps. Bank
+run 78 on depths from run 74 times flat at -44.6 ps at SS with run 76's top
+(-57.5 ps with run 73), and four prediction outputs without room on the
+output side then fail by up to 22.1 ps (runs/late_clock.rst).
+
 Note that the banks' registers are clocked 40 to 60 ps before the top's
 mean (the prediction register above at 465.7 ps against 518.0 ps in run
 65), so every path from the top into a bank starts that much behind. The

@@ -95,12 +95,29 @@ stage                              run 73 (ps)   run 78 (ps)
 clock tree, setup WNS              -113.2        -93.5
 global route, setup WNS            -130.9        -87.3
 detailed route, setup WNS          -121.5        -111.7
-repair round 1, setup WNS          -124.1        -102.3
-repair round 1, failing endpoints  101           158
+repair, setup WNS                  -122.4        -99.7
+final, setup WNS                   -122.3        -100.5
+final, failing endpoints           99            158
+final, hold WNS (FF)               +7.3          +9.4
 ================================== ============= =============
 
 The worst endpoint stays a prediction register fed by the taken bits
-(prd_target[38] after detailed route). More endpoints fail because the
-prediction outputs, now clocked later, meet their 0.83 T budget with less
-slack. The repair stage's second round, the final stage, the flat timing
-with the top and the bank's sign-off had not finished at this commit.
+(prd_target[41] after repair). More endpoints fail because the prediction
+outputs, now clocked later, meet their 0.83 T budget with less slack. The
+repair stage ran two rounds (405 cells added, 372 resized, 28 moved, 0
+routing violations).
+
+Flat timing of run 76's final top with run 78 (runs/top_run76.rst, section
+3) reads -44.6 ps at SS against -57.5 ps with run 73, and TNS -3.67 ns
+against -5.86 ns. The touch_way registers no longer fail. The four
+registers that late_clock.py found short of room on the output side now
+fail there (prd_taken, prd_target[8], prd_set1[5] and prd_target[29], to
+-22.1 ps), with the lookup pins that the top's select drives from them.
+Hold at FF is as with run 73.
+
+4 Not done
+==========
+
+The depths come from flat timing of run 74 after detailed route, not from
+run 76's final top, and were not derived again from run 78. No top was
+built on run 78's views.

@@ -92,7 +92,9 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 73   bank     096b975  repair    -122.4    -9,259      7.3    --       0     not read     bank_port_budgets.rst
 74   top      trial    groute    +10.9     0           2.6    0        --    not read     bank_port_budgets.rst
 75   bank     24cfb37  eco       -443.1    -57,654     7.2    --       0     not read     bank_eco.rst
+76   top      trial    final     -20.5     -64         -3.3   --       0     not read     top_run76.rst
 77   bank     d78fed4  eco       -154.4    -26,230     7.7    --       0     not read     bank_eco.rst
+78   bank     af9cf72  final     -100.5    -9,035      9.4    --       0     not read     late_clock.rst
 79   bank     dfbeacb  eco       -125.5    -16,073     8.1    --       0     not read     bank_eco.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
@@ -109,7 +111,7 @@ use ideal clocks, under which a path from one bank to another reads about
 from a session with the slow corner alone; the flow's own report, with both
 corners loaded, read -165.3 ps. The pictures
 btb_bank_place.png and btb_top_place.png are of runs 24 and 44,
-btb_bank_route.png of run 63 and btb_top_route.png of run 65.
+btb_bank_route.png of run 63 and btb_top_route.png of run 76.
 
 Up to run 41 the top read bank views written without wire parasitics,
 which put the bank's outputs about 130 ps early and its internal clock

@@ -10,27 +10,31 @@ clock reaches every bank.
 
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
-The picture shows the top as routed in run 65. The design is not signed
+The picture shows the top as routed in run 76. The design is not signed
 off. Both levels are routed and streamed to GDS and have had full sign-off
-runs. The bank of record is now run 73 (commit 096b975), with the taken-bit
-cone fenced at placement, the F7 reset change and the port budgets taken
-from flat timing (spec 11.5, one for each lookup port). Against those
-budgets it is open on setup at SS, -122.9 ps on the taken bits (99 endpoints) and -17.3 ps at TT, and on one slew, 325.3 ps at the scan-out port buffer's input against 320 ps. The top of record is
-still run 65 (commit c4f313d, on bank run 63), open on setup at SS (-18.1
-ps), one slew (2.4 ps over) and levels. A top trial on bank run 73's pins
-with inverter trunks (run 74) times flat at -55.7 ps on the taken bits
-after detailed route, against -72.8 ps for run 65; its repair stage ran on
-earlier views, and it has not been signed off. The taken bits into the far
-banks have had their three attempts (the fence, the trunks, the port
-buffer; runs/bank_port_budgets.rst) and stay open: the bank's pick needs
-about 120 ps against its budget. The late change's patch now selects
-without the late compare, copies the class cells that the parity tree
-shares and adds the parity's changes after the tree, and the stage resizes
-the cells of the edited cones. Made on run 73's bank (run 79) it adds 31
-cells, resizes 449 and moves 30, and its sign-off passes equivalence, the
-frozen table, LVS and DRC; its own parity path misses setup at SS by 102.7
-ps behind the entry compare, where the frozen bank had 8.5 ps
-(runs/bank_eco.rst).
+runs. The bank of record is run 73 (commit 096b975), with the taken-bit cone
+fenced at placement, the F7 reset change and the port budgets taken from
+flat timing (spec 11.5). Against those budgets it is open on setup at SS,
+-122.9 ps on the taken bits (99 endpoints), -17.3 ps at TT, and on one slew
+(325.3 ps at the scan-out port buffer's input against 320 ps). The top of
+record is now run 76, run 74's routed trial taken through repair, change
+and final stages on run 73's views. Its sign-off is open on setup at SS
+(-20.5 ps, 4 endpoints on the taken bits), on hold at FF (-3.3 ps, 5 scan
+hops that the change stage's clock edits broke) and on the bank abstract,
+since it was floorplanned with run 69's; its data slew now passes. Flat
+timing of the pair misses by 57.5 ps at SS on the taken bits
+(runs/top_run76.rst). The taken bits into the far banks have had their
+three attempts (runs/bank_port_budgets.rst). The pick's registers are now
+clocked one by one from flat slack: bank run 78 on that clock times flat at
+-44.6 ps with run 76's top, and the bank alone cannot close them within
+its budgets, which leave the pick and the prediction outputs 0.44 T for
+0.49 to 0.54 T of logic and wire (runs/late_clock.rst). The late change's
+patch copies the class cells that the parity tree shares, adds the
+parity's changes after the tree and resizes the cells of the edited cones.
+Made on run 73's bank (run 79) it adds 31 cells, resizes 449 and moves 30,
+and its sign-off passes equivalence, the frozen table, LVS and DRC; its own
+parity path misses setup at SS by 102.7 ps behind the entry compare, where
+the frozen bank had 8.5 ps (runs/bank_eco.rst).
 
 ## Targets and results
 
@@ -51,11 +55,11 @@ so every figure that includes it is an estimate.
 | bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass (run 73) | met |
 | bank data slew | 320 ps at SS | 325.3 ps at one pin, scan_out_buffer_0/A, the scan-out port buffer's input (signoff, run 73) | open |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
-| top setup WNS | 0 ps (bar -56 ps placed) | -18.1 ps routed at SS, fetch_taken[8] into u_bank4, 19 endpoints, TNS -0.141 ns (signoff, run 65, commit `c4f313d`; run 63: -56.3 ps) | open |
-| top hold WNS | 0 ps | +8.2 ps at FF, worst of every corner and mode (signoff, run 65) | met |
+| top setup WNS | 0 ps (bar -56 ps placed) | -20.5 ps routed at SS, fetch_taken[7] into u_bank3, 4 endpoints, TNS -0.064 ns (signoff, run 76 on bank run 73's views; run 65: -18.1 ps) | open |
+| top hold WNS | 0 ps | -3.3 ps at FF on 5 scan hops into u_issue.pending_pc, whose capture clocks the change stage moved without a hold repair (signoff, run 76; run 65: +8.2 ps) | open |
 | top port-register skew | 5% of the period, 55.6 ps | 30.1 ps at SS (signoff, run 65) | met |
-| top data slew | 320 ps at SS | 322.4 ps at one pin, wire12391/A, behind the change stage's BUFx6f repeater (signoff, run 65; the stage now reads 90% of the limit and repeats with a BUFx12f) | open |
-| top DRC, LVS | clean | 0 router violations, DRC passes (204,050 markers in the rules that stock blocks break too) and LVS passes (signoff, run 65) | met |
+| top data slew | 320 ps at SS | no pin over the limit (signoff, run 76, with the 5% slew margin in repair and the change stage's BUFx12f repeaters; run 65: 322.4 ps) | met |
+| top DRC, LVS | clean | 0 router violations and LVS passes (signoff, run 76); DRC of run 76 was still running at this commit; run 65: DRC passes (204,050 markers in the rules that stock blocks break too) | LVS met, DRC not read |
 | bank utilization | 54% | 54.9% routed (`make targets`, run 63); 3,440 um2 of cells and 5,618 um2 of SRAM in a 16,660 um2 core (signoff, run 63) | met |
 | top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 63, `make targets`) | met |
 | SLVT share | 28% | bank 26.00%, top 16.57%, routed (runs 63 and 65, `make targets`) | met |
@@ -63,8 +67,8 @@ so every figure that includes it is an estimate.
 | static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 63); top 1.26% VDD, 1.26% VSS (signoff, run 65); summed 1.71% (`make targets`) | met |
 | no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`), with both resets at their minimum length and with both falling at time zero, after the F7 change (review F7); a core reset alone after the ring side ran against an unreset core still leaves one in four-state simulation | met, one listed weakness |
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
-| flat timing, eight contexts | no negative slack | setup -72.8 ps at SS (185 endpoints, TNS -7,104 ps, fetch_taken[8] into u_bank4), hold met at every corner, +8.2 ps at FF (run 65 with bank run 63, `make flat-timing`); trial run 74 after detailed route with bank run 73: -55.7 ps at SS, 148 endpoints, 146 once the func-mode false path through the banks' scan inputs removes the two scan hops (-27.8 and -8.7 ps), hold -1.9 ps at FF before its repair stage | open |
-| bank port budgets, eight copies | every group met | every group met with 10 ps or more on run 65, on the budgets of spec 11.5 with one for each lookup port (`make budgets`); not yet taken on run 73 | met on run 65 |
+| flat timing, eight contexts | no negative slack | setup -57.5 ps at SS (176 endpoints, TNS -5,857 ps, fetch_taken[7] into u_bank3), hold -3.3 ps at FF (5 endpoints), shift mode setup met (run 76 with bank run 73, `make flat-timing`); with bank run 78, its pick registers clocked from flat slack: -44.6 ps, TNS -3,671 ps (runs/top_run76.rst) | open |
+| bank port budgets, eight copies | every group met | fails on run 76 with bank run 73: lkp_pc -98.9 ps, lkp_set1 -40.4 ps, lkp_tag0 -37.6 ps, lkp_tag1 -35.5 ps, lkp_sel -15.6 ps, prd_* -9.4 ps; fetch_taken +27.3 ps (`make budgets`, doc/bank_budgets.rst); every group met on run 65 | open |
 | late change as an ECO, cells moved | 2% of the bank's cells | 30 moved (limit 641), 31 added, 449 resized in the edited cones; sign-off OPEN: equivalence, frozen, LVS, DRC, bench and mutants pass, setup -121.6 ps at SS on the frozen taken bits and -102.7 ps on the change's parity path, SLVT 27.62% (run 79 on bank run 73, commit `dfbeacb`) | cells moved met, timing open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
 | mutants caught | 85%, control 70% | bank 96.7% / 95%, top 93.3% / 90% (signoff, run 63) | met |
@@ -97,15 +101,17 @@ top exactly and ran both sign-offs and every check to the end, with the
 misses of those two runs (runs/release.rst).
 
 Open: the taken bits into the far banks (review F20), after their three
-attempts: bank run 73 misses its 0.73 T budget by 122.9 ps in the pick,
-and flat timing of the trial top run 74 on it misses by 55.7 ps
-(runs/bank_port_budgets.rst); the clock of the prediction and touch_way
-registers, now set for each register from flat slack by the bank flow
-(runs/late_clock.rst, run 78); one slew at each level (the bank's
-scan-out port buffer, the top's change-stage repeater); the top on bank
-run 73's views with its repair, change and sign-off (run 76); the late
-change's parity and target timing on the routed bank (review L8), the top
-with the changed bank and release 1.0.
+attempts: bank run 73 misses its 0.73 T budget by 122.9 ps in the pick, and
+flat timing of top run 76 on it misses by 57.5 ps (runs/top_run76.rst). The
+pick registers' clock from flat slack (bank run 78) takes flat timing to
+-44.6 ps, and the hold bound at FF limits it (runs/late_clock.rst). Also
+open: the bank's scan-out slew (the repair stage now keeps a 5% margin, not
+yet run through a sign-off); the top's hold at FF after its change stage;
+the top built from floorplan on the bank of record's abstract; the bank
+budgets, which the top of run 76 misses on the lookup ports; the late
+change's parity and target timing on the routed bank (review L8); the top
+with the changed bank and release 1.0. The top's data slew is closed (run
+76).
 
 ## RTL freeze
 
