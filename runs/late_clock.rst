@@ -115,6 +115,31 @@ fail there (prd_taken, prd_target[8], prd_set1[5] and prd_target[29], to
 -22.1 ps), with the lookup pins that the top's select drives from them.
 Hold at FF is as with run 73.
 
+Sign-off of run 78 (signoff run signoff/btb_bank.toml -j 4, 3,063 s, at
+commit e6a2c6f) ends SIGNOFF FAIL with 24 items passed. The next table
+compares it with run 73's.
+
+=========================== ===================== =====================
+item                        run 73                run 78
+=========================== ===================== =====================
+setup at SS                 -122.9 ps, 99 ends    -100.3 ps, 105 ends
+setup at TT                 -17.3 ps, 64 ends     -15.0 ps, 18 ends
+prediction outputs at SS    met                   -35.4 ps, 53 of 79
+port-register skew at SS    met                   55.9 ps against 55.6
+data slew                   325.3 ps at the       met
+                            scan-out buffer
+hold                        +7.3 ps               +9.4 ps
+=========================== ===================== =====================
+
+The slew margin closed the scan-out slew. The output side now fails, as
+section 1 predicts for the bank alone. The clock of prd_target[10] and one
+other prediction register arrives 55.9 ps after the mean of the port
+registers (293.5 ps), over the limit of 5% of the period. That limit bounds
+the late clock of every port register, so late_clock.py must also keep
+each register's arrival within 55.6 ps of the mean, which it does not
+read now. The record item fails only because run 78's setup figure is not
+the one recorded for the bank of record (run 73).
+
 4 Not done
 ==========
 

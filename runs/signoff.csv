@@ -31,16 +31,16 @@ btb_bank_eco,timed_endpoints,11204
 btb_bank_eco,wire_length_um,211539
 btb_top,bench_blocks_per_cycle,2
 btb_top,bench_cycles,7140
-btb_top,cell_area_um2,2965.25
+btb_top,cell_area_um2,3000.88
 btb_top,core_area_um2,168176
 btb_top,die_area_um2,168804
-btb_top,excepted_endpoints,72
-btb_top,exceptions,7
-btb_top,hold_slack_ns,0.008156
+btb_top,excepted_endpoints,156
+btb_top,exceptions,8
+btb_top,hold_slack_ns,-0.003331
 btb_top,max_delays_ns,9.9999
 btb_top,period_ns,1.111
-btb_top,power_mw,161.901
-btb_top,setup_slack_ns,-0.01814
-btb_top,synth_cells,14018
-btb_top,timed_endpoints,14778
-btb_top,wire_length_um,399634
+btb_top,power_mw,5.8995
+btb_top,setup_slack_ns,-0.020458
+btb_top,synth_cells,14011
+btb_top,timed_endpoints,14738
+btb_top,wire_length_um,397462

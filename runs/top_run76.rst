@@ -51,8 +51,15 @@ abstract and is now checked against run 73's, whose obstructions differ in
 12 places. The data slew that was open since run 63 is closed: both pending
 slew rows now match nothing. The slack item fails on setup at SS (-20.5
 ps, 4 endpoints) and hold at FF in both modes (-3.3 ps, 5 endpoints).
-Equivalence, LVS, routing, IR drop, mutants and the timing views' other
-items pass. DRC was still running when this record was committed.
+The run ends SIGNOFF FAIL (6,244 s): 23 items pass, among them equivalence,
+LVS, DRC (212,304 markers in the 15 rules that stock blocks break too, not
+judged), routing, IR drop, the bench, gatesim and mutants. Failed: slack,
+macros, crossings (closed by the entry above), electrical (only the two
+stale slew rows, since removed) and levels, which needs the bank's own run
+to pass on the same GDS, and run 73's does not. The power figure that
+sign-off records for the top is 5.9 mW against 161.9 mW in run 65; it
+counts the banks only through their Liberty views, and why run 73's views
+add so much less was not looked into.
 
 3 Flat timing
 =============

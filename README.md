@@ -18,10 +18,11 @@ flat timing (spec 11.5). Against those budgets it is open on setup at SS,
 -122.9 ps on the taken bits (99 endpoints), -17.3 ps at TT, and on one slew
 (325.3 ps at the scan-out port buffer's input against 320 ps). The top of
 record is now run 76, run 74's routed trial taken through repair, change
-and final stages on run 73's views. Its sign-off is open on setup at SS
+and final stages on run 73's views. Its sign-off fails on setup at SS
 (-20.5 ps, 4 endpoints on the taken bits), on hold at FF (-3.3 ps, 5 scan
-hops that the change stage's clock edits broke) and on the bank abstract,
-since it was floorplanned with run 69's; its data slew now passes. Flat
+hops that the change stage's clock edits broke), on the bank abstract,
+since it was floorplanned with run 69's, and on levels, since the bank's
+own run does not pass; its data slew, DRC and LVS pass. Flat
 timing of the pair misses by 57.5 ps at SS on the taken bits
 (runs/top_run76.rst). The taken bits into the far banks have had their
 three attempts (runs/bank_port_budgets.rst). The pick's registers are now
@@ -49,7 +50,7 @@ so every figure that includes it is an estimate.
 | taken prediction to next lookup | 3 cycles | 3 cycles (asserted in every bench run) | met |
 | record latency | 5 cycles, far 6 | 4 cycles (asserted in every bench run) | met |
 | bank cells after synthesis | 42,000 | 26,434 (WAYS 7, signoff of run 73; run 63: 26,194) | met |
-| top cells after synthesis | 27,000 | 14,018 (commit `8e356f8`, signoff of run 63) | met |
+| top cells after synthesis | 27,000 | 14,011 (synthesis of run 74 at commit `6f17265`, signoff of run 76); run 63: 14,018 | met |
 | bank setup WNS, routed | 0 ps | -122.9 ps at SS, fetch_taken[19] into touch_way[1]_reg, 99 endpoints, TNS -9.341 ns, on the budgets of spec 11.5; -17.3 ps at TT (signoff, run 73, commit `096b975`; run 63 on the first budgets: -75.8 ps) | open |
 | bank hold WNS, routed | 0 ps | +7.3 ps at FF, worst of all corners and modes (signoff, run 73; run 63: +9.1 ps) | met |
 | bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass (run 73) | met |
@@ -59,7 +60,7 @@ so every figure that includes it is an estimate.
 | top hold WNS | 0 ps | -3.3 ps at FF on 5 scan hops into u_issue.pending_pc, whose capture clocks the change stage moved without a hold repair (signoff, run 76; run 65: +8.2 ps) | open |
 | top port-register skew | 5% of the period, 55.6 ps | 30.1 ps at SS (signoff, run 65) | met |
 | top data slew | 320 ps at SS | no pin over the limit (signoff, run 76, with the 5% slew margin in repair and the change stage's BUFx12f repeaters; run 65: 322.4 ps) | met |
-| top DRC, LVS | clean | 0 router violations and LVS passes (signoff, run 76); DRC of run 76 was still running at this commit; run 65: DRC passes (204,050 markers in the rules that stock blocks break too) | LVS met, DRC not read |
+| top DRC, LVS | clean | 0 router violations, DRC passes (212,304 markers in the rules that stock blocks break too) and LVS passes (signoff, run 76) | met |
 | bank utilization | 54% | 54.9% routed (`make targets`, run 63); 3,440 um2 of cells and 5,618 um2 of SRAM in a 16,660 um2 core (signoff, run 63) | met |
 | top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 63, `make targets`) | met |
 | SLVT share | 28% | bank 26.00%, top 16.57%, routed (runs 63 and 65, `make targets`) | met |
@@ -105,8 +106,10 @@ attempts: bank run 73 misses its 0.73 T budget by 122.9 ps in the pick, and
 flat timing of top run 76 on it misses by 57.5 ps (runs/top_run76.rst). The
 pick registers' clock from flat slack (bank run 78) takes flat timing to
 -44.6 ps, and the hold bound at FF limits it (runs/late_clock.rst). Also
-open: the bank's scan-out slew (the repair stage now keeps a 5% margin, not
-yet run through a sign-off); the top's hold at FF after its change stage;
+open: the bank's scan-out slew in the bank of record (the repair stage's
+5% margin closed it in run 78's sign-off); the port-register skew limit,
+which run 78's later prediction clocks exceed by 0.4 ps on two registers
+and which late_clock.py does not read yet; the top's hold at FF after its change stage;
 the top built from floorplan on the bank of record's abstract; the bank
 budgets, which the top of run 76 misses on the lookup ports; the late
 change's parity and target timing on the routed bank (review L8); the top
