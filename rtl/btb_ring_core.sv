@@ -117,4 +117,13 @@ module btb_ring_core (
   assign wake = ctrl_req_sync | ctrl_ack | stat_req | stat_ack_sync | status_asked | refresh_pending | count_changed
               | ring_rst_sync;
 
+  // -------------------------------------------------------------------------
+  // Assertions
+  // -------------------------------------------------------------------------
+
+  // Timed on the free clock, because the gated one may have stopped while
+  // the request passed the synchronizer
+  ctrl_data_held : assert property (@(posedge clk_free) disable iff (side_rst)
+    !ctrl_accept | ((ctrl_data == $past(ctrl_data)) & (ctrl_data == $past(ctrl_data, 2))));
+
 endmodule

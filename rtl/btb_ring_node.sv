@@ -180,4 +180,13 @@ module btb_ring_node
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Assertions
+  // -------------------------------------------------------------------------
+
+  // The synchronizer saw the request two edges before the capture, so the
+  // data must not have moved since
+  stat_data_held : assert property (@(posedge ring_clk) disable iff (ring_rst)
+    !stat_accept | ((stat_data == $past(stat_data)) & (stat_data == $past(stat_data, 2))));
+
 endmodule

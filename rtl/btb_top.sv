@@ -663,4 +663,12 @@ module btb_top
     .ring_out_frame (ring_frame[8])
   );
 
+  // =========================================================================
+  // Assertions
+  // =========================================================================
+
+  // No port takes a transfer while the core reset is high
+  ports_closed_in_reset : assert property (@(posedge clk) !(rst & (redirect_ready | resolve_ready | pred_valid)));
+  banks_idle_in_reset   : assert property (@(posedge clk) !(rst & (|upd_valid)));
+
 endmodule
