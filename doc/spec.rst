@@ -522,9 +522,21 @@ yet is thereby withdrawn, and a CTRL copy taken from such a ring side returns
 to its reset value. STATUS is sent again once the ring reset ends, with the
 request for CTRL.
 
-A CTRL write is in the core copy within 6 ring_clk and 6 clk cycles after its
-data byte enters the node. STATUS follows the counter within the same time,
-once the counter stops changing.
+Each edge of a request or an acknowledge passes a crossing, the two flops of
+its synchronizer and one register, so one pass takes a crossing and up to
+three cycles of the receiving clock. A CTRL write whose data byte enters the
+node at the ring_clk edge at which the request for an earlier value rises
+waits for that handshake to end and for a new request, which is three passes
+into clk and two into ring_clk. A CTRL write is therefore in the core copy at
+most 6 ring_clk and 9 clk cycles and five crossings after its data byte
+enters the node, unless a later write has replaced it. A count that changes
+at the clk edge at which a STATUS request rises waits in the same way for
+three passes into ring_clk and two into clk. A STATUS read therefore returns
+a value that the counter held at most 9 ring_clk and 6 clk cycles and five
+crossings before the read's data byte enters the node, also while the counter
+keeps changing. With each crossing at its bound of 0.9 clk periods (Section
+9.1), the two bounds are 45.0 ns and 56.7 ns at 200 MHz ring_clk and 900 MHz
+clk.
 
 9 Clocks, modes and scan
 ========================
@@ -543,8 +555,8 @@ ring_clk   5 ns, 200 MHz     10 ns, 100 MHz   ring nodes, CTRL, SCRATCH, STATUS
 
 In functional mode test_mode and scan_en are 0. In shift mode both are 1.
 Every flop is a scan flop and every reset is synchronous. Crossings are
-bounded by a maximum delay of one period of the receiving clock with the hold
-check cut.
+bounded by a maximum delay of 0.9 clk periods (1.0 ns in func mode) with the
+hold check cut.
 
 9.2 Bank clock gate
 -------------------
