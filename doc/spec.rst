@@ -12,9 +12,9 @@ Idabel-BTB main branch target buffer
 Idabel-BTB is the main branch target buffer of one core's front end. In each
 cycle it looks up two consecutive 64-byte fetch blocks of 16 instruction slots
 and predicts the first taken branch after the fetch offset, with its target.
-It learns from one branch resolution per cycle and hands one prediction record
-per lookup to the fetch queue. The clock is 900 MHz at the slow corner (SS,
-0.63 V, 100 C).
+It learns from up to one branch resolution per cycle, spread over the banks,
+and hands one prediction record per lookup to the fetch queue. The clock is
+900 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 The block is built at two levels. The bank is hardened once and placed eight
 times around a spine that holds the top logic.
@@ -155,8 +155,10 @@ taken in this order.
 1. Before the first redirect after a core reset, and until the post-reset sweep
    has ended, no lookup issues.
 2. In the cycle after a redirect transfer, the redirect's lookup issues.
-3. Otherwise, if any bank raised upd_urgent in the previous cycle and this
-   rule did not hold issue in the previous cycle, no lookup issues.
+3. Otherwise, if any bank raised upd_urgent in the previous cycle and the
+   previous cycle was not a hold, the cycle is a hold and no lookup issues. A
+   flush lookup under rule 2 still issues in a hold cycle, which counts as a
+   hold.
 4. Otherwise, with no free credit (Section 3.5), no lookup issues.
 5. Otherwise, a taken prediction found in L0' of this cycle issues its target.
 6. Otherwise, a target that was found earlier and could not issue issues now.
@@ -206,11 +208,12 @@ one cycle later.
 A lookup takes a credit when it issues. A credit is held for six issue cycles:
 the issue cycle *t*, L1, L2, L0' (the record is written), *t+4* (the record is
 offered and transfers), and *t+5* (the registered transfer). It can be taken
-again in cycle *t+6*. A squashed lookup returns its credit one cycle after it
-is squashed. Six credits therefore allow one lookup in every cycle with
-pred_ready held high, and fewer than six would not. The queue has exactly six
-entries, one for each credit, so it never overflows. A flush returns every
-credit, and the redirect's lookup takes one of them.
+again in cycle *t+6*. A squashed lookup's credit can be taken again two cycles
+after the L0' cycle of the taken lookup that squashed it. Six credits
+therefore allow one lookup in every cycle with pred_ready held high, and fewer
+than six would not. The queue has exactly six entries, one for each credit,
+so it never overflows. A flush returns every credit, and the redirect's
+lookup takes one of them.
 
 The lookup stream is shown on fetch_valid and fetch_pc in the cycle after each
 issue. The direction predictor returns the taken bits of that lookup on
@@ -269,8 +272,11 @@ valid bit and CTRL bit 0) gate them in the next-lookup mux. The record, the
 lookup PC register and the held target take the full select, which uses
 prd_block.
 
-A bank whose CTRL bit 0 is clear reports no taken prediction. With the top's
-CTRL bit 0 clear every record is not taken.
+A bank whose CTRL bit 0 is clear makes no taken prediction, so its lookups
+touch no pseudo-LRU bit and STATUS does not count them. With the top's CTRL
+bit 0 clear every record is not taken. A lookup takes its banks' predict
+enables in its L2 cycle and the top's in its L0' cycle, and the top's register
+follows its core copy by one cycle.
 
 5 Update path
 =============
@@ -279,15 +285,22 @@ CTRL bit 0 clear every record is not taken.
 --------------------
 
 Resolutions enter a queue of four entries at the south edge. resolve_ready is
-low during a core reset and the sweep, and while the queue is full. The head
-is prepared in two stages: its bank, set, tag, slot and offset are computed, and
-a taken far target is matched against the region table, which allocates the
-next entry on a miss. One resolution is matched and allocated in one cycle,
-and the table is written at the end of that cycle, before the next resolution
-is matched. Two equal far targets in a row therefore allocate one entry, even
-when they are sent in consecutive cycles. The update is then offered to its
-bank, which takes it when its upd_ready is high. Updates leave the queue in
-order.
+low during a core reset and the sweep, and while the queue is full. It is high
+at all other times. The head is prepared in two stages: its bank, set, tag,
+slot and offset are computed, and a taken far target is matched against the
+region table, which allocates the next entry on a miss. One resolution is
+matched and allocated in one cycle, and the table is written at the end of
+that cycle, before the next resolution is matched. Two equal far targets in a
+row therefore allocate one entry, even when they are sent in consecutive
+cycles. The match cycle is two cycles after the transfer at the earliest, and
+later when updates ahead wait for their banks. It comes before the update's
+write bound, and a lookup whose L0' cycle follows it reads the new region.
+
+The update is then offered to its bank, which takes it when its upd_ready is
+high. Updates leave the queue in order. A bank whose update enable is set
+takes at most one update every four cycles, or every three when the update
+writes nothing, so resolutions to one bank are taken at that rate. With the
+enable clear it takes one in every cycle and drops it.
 
 5.2 Update rules
 ----------------
@@ -334,9 +347,10 @@ at most nine cycles. The top never holds issue in two consecutive cycles. A
 flush lookup still issues in the cycle of a hold, so redirects in consecutive
 cycles can keep the access waiting longer. A bank with CTRL bit 1 clear takes
 updates and drops them, after the resolution queue has allocated any region
-entry that they need. A top with CTRL bit 1 clear takes resolutions and drops
-them as they enter the queue, before any allocation. Resolutions already
-queued are still sent.
+entry that they need. A bank applies or drops an update by its update enable
+in the cycle in which it takes the update. A top with CTRL bit 1 clear takes
+resolutions and drops them as they enter the queue, before any allocation.
+Resolutions already queued are still sent.
 
 5.4 Order
 ---------
@@ -1035,7 +1049,8 @@ bank's update enable clear                      the bank drops the update whole 
                                                 the queue has already allocated its region entry, if a far
                                                 target needed one, and the top's STATUS counts it
 bank's update enable switching as an update is  the update is applied whole (mark, class and target
-taken                                           together) or dropped whole
+taken                                           together) or dropped whole, by the enable in the cycle of
+                                                the take (Section 5.3)
 ring access or ring reset during a miss         no effect on any entry
 pseudo-LRU                                      rows 2 and 3 are not allocations and write no tree bit;
                                                 lookup touches go on as in Section 6

@@ -5,8 +5,8 @@ ASAP7 at 900 MHz at the slow corner. In each cycle it looks up two consecutive
 64-byte fetch blocks and predicts the first taken branch after the fetch offset
 with its target. It holds 14,336 entries in eight hardened banks of four
 256x128 SRAMs each, placed in two rows around a spine of top logic, and learns
-from one branch resolution per cycle. A daisy-chained control ring on its own
-clock reaches every bank.
+from up to one branch resolution per cycle, spread over the banks. A
+daisy-chained control ring on its own clock reaches every bank.
 
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
