@@ -75,6 +75,11 @@ ring_rst_n  4 ring_clk cycles (20 ns) 18 clk cycles
 
 After a core reset the block sweeps every SRAM row for 256 cycles and
 accepts no resolution and issues no lookup until the sweep ends.
+redirect_ready rises at the fourth rising edge of clk after rst_n rises. The
+sweep writes its rows at the 4th to the 259th edge, resolve_ready rises at the
+259th, and a redirect held through the sweep issues at the 260th. A ring byte
+that enters a node from the fourth rising edge of ring_clk after ring_rst_n
+rises on is served, and one that enters at the third is lost.
 
 4 Power
 =======

@@ -425,13 +425,20 @@ every bank writes zero to all 256 rows of its four SRAMs, one row per cycle.
 The ring domain is not touched. After the reset the core copy of each CTRL
 register holds its reset value until the ring node sends it again (Section 8.4).
 
+redirect_ready rises at the fourth rising edge of clk after rst_n rises. The
+sweep writes its rows at the 4th to the 259th edge, resolve_ready rises at the
+259th, and a redirect held through the sweep issues at the 260th.
+
 7.2 Ring reset
 --------------
 
 ring_rst_n is taken through a two-flop synchronizer on ring_clk and
-distributed through one register stage. A ring reset clears the ring data
-registers (a packet in flight is lost), SCRATCH, CTRL and the ring side of
-both handshakes. Each bank and the top also take the distributed ring reset
+distributed through one register stage, so it acts at the third rising edge
+of ring_clk after it falls and ends three edges after it rises. A byte that
+enters a node from the fourth edge after the rise on is served, and one that
+enters at the third is lost. A ring reset clears the ring data registers (a
+packet in flight is lost), SCRATCH, CTRL and the ring side of both
+handshakes. Each bank and the top also take the distributed ring reset
 through a two-flop synchronizer on clk, which clears the core side of both
 handshakes two or three clk cycles after the ring side and holds it clear
 until two or three clk cycles after the ring reset ends (Section 8.4). The
