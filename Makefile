@@ -21,8 +21,13 @@ ROUTER      := env FLOW_THREADS=8 openroad -no_splash -threads 8 -exit
 # Bank size override, as WAYS=6 (6 to 8), else the RTL default
 BANK_PARAMS ?=
 
+# The bank that the top places: the changed bank, or btb_bank for a top on
+# the frozen one. The top's sign-off configuration follows it.
+TOP_BANK    ?= btb_bank_eco
+TOP_SIGNOFF := $(if $(filter btb_bank_eco,$(TOP_BANK)),btb_top_eco,btb_top)
+
 BUILD_ROOT  := $(BUILD)
-export FLOW_HOME SIGNOFF_MODE BUILD_ROOT
+export FLOW_HOME SIGNOFF_MODE BUILD_ROOT TOP_BANK
 
 .PHONY: FORCE ci ci-bank-function ci-top-function ci-layout all bank bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
         top top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-repair top-eco top-final \
@@ -197,11 +202,11 @@ $(BUILD)/btb_top/1_synth.v: $(RTL) flow/synth.tcl flow/lib/platform.tcl
 	  SYNTH_BLACKBOX=btb_bank $(YOSYS) -c flow/synth.tcl)
 
 # The top places the bank from its abstract
-$(BUILD)/btb_top/2_floorplan.odb: $(BUILD)/btb_bank/btb_bank.lef
+$(BUILD)/btb_top/2_floorplan.odb: $(BUILD)/$(TOP_BANK)/$(TOP_BANK).lef
 
 # After placement, both corners with the bank's timing views
 TOP_DEPS := flow/btb_top/setup.tcl $(FLOW_LIB) constraints/btb_top.sdc \
-            $(wildcard $(BUILD)/btb_bank/btb_bank*.lib)
+            $(wildcard $(BUILD)/$(TOP_BANK)/$(TOP_BANK)*.lib)
 
 $(BUILD)/btb_top/5_cts.odb: $(BUILD)/btb_top/4_place.odb flow/btb_top/cts.tcl $(TOP_DEPS)
 	$(call run_stage,$(OPENROAD) flow/btb_top/cts.tcl)
@@ -228,12 +233,12 @@ ASAP7       := $(FLOW_HOME)/platforms/asap7
 VT_NAMES    := L R SL
 TOP_LEFS    := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,$(VT_NAMES),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-               $(ASAP7)/lef/fakeram_256x128.lef $(BUILD)/btb_bank/btb_bank.lef
+               $(ASAP7)/lef/fakeram_256x128.lef $(BUILD)/$(TOP_BANK)/$(TOP_BANK).lef
 TOP_LAYOUTS := $(foreach vt,$(VT_NAMES),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-               $(BUILD)/btb_bank/6_final.gds
+               $(BUILD)/$(TOP_BANK)/6_final.gds
 GDS_EMPTY   ?= fakeram.*
 
-$(BUILD)/btb_top/6_final.gds: $(BUILD)/btb_top/6_final.odb $(BUILD)/btb_bank/6_final.gds flow/btb_top/gds.py
+$(BUILD)/btb_top/6_final.gds: $(BUILD)/btb_top/6_final.odb $(BUILD)/$(TOP_BANK)/6_final.gds flow/btb_top/gds.py
 	@echo "== $(@D) 6_gds"
 	@klayout -b -r flow/btb_top/gds.py -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
 	  -rd def_file=$(@D)/6_final.def -rd top=btb_top -rd layouts="$(TOP_LAYOUTS)" \
@@ -260,14 +265,12 @@ $(BUILD)/btb_bank/btb_bank.lef: $(BUILD)/btb_bank/4_place.odb flow/btb_bank/abst
 # ============================================================================
 
 # The views that chip integration takes, one folder a level under
-# $(HANDOFF), each file under a fixed name. The changed bank is included
-# once its database exists, or with HANDOFF_ECO=1, which builds it through
-# bank-eco.
+# $(HANDOFF), each file under a fixed name: the frozen bank, the changed
+# bank and the top, whose views are written on the bank it places.
 .PHONY: handoff bank-eco-views
 
 HANDOFF         := $(BUILD)/handoff
-HANDOFF_ECO     ?= $(if $(wildcard $(BUILD)/btb_bank_eco/6_final.odb),1,0)
-HANDOFF_LEVELS  := btb_bank $(if $(filter 1,$(HANDOFF_ECO)),btb_bank_eco) btb_top
+HANDOFF_LEVELS  := btb_bank btb_bank_eco btb_top
 VIEW_CORNERS    := slow typical fast
 SDC_MODES       := func shift
 
@@ -275,7 +278,6 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _power.v \
                   $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(SDC_MODES:%=_%.sdc))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
-	$(if $(filter 1,$(HANDOFF_ECO)),,@echo "handoff: btb_bank_eco left out (HANDOFF_ECO=0, set when it has no 6_final.odb)")
 	scripts/check_handoff.sh $(HANDOFF) $(HANDOFF_LEVELS)
 
 # Sessions log to $(HANDOFF)/logs, so that the level folders hold views only
@@ -303,6 +305,8 @@ $(VIEW_CORNERS:%=$(BUILD)/btb_bank_eco/btb_bank_eco_%.lib): $(BUILD)/btb_bank_ec
 	@mv $@.new $@
 	@if [ $* = slow ]; then mv $(@D)/btb_bank_eco.lef.new $(@D)/btb_bank_eco.lef; fi
 
+$(BUILD)/btb_bank_eco/btb_bank_eco.lef: $(BUILD)/btb_bank_eco/btb_bank_eco_slow.lib
+
 # Both banks' Liberty, abstract and SPEF are copied from their view
 # stages, so the top's views and integration read the same files. The
 # bank's btb_bank.lef is also written by the placed abstract stage, so the
@@ -323,11 +327,11 @@ endef
 $(eval $(call bank_handoff,btb_bank))
 $(eval $(call bank_handoff,btb_bank_eco))
 
-# Top views, one corner a session, on the bank views of the same corner.
-# The abstract is written with the slow view.
+# Top views, one corner a session, on the placed bank's views of the same
+# corner. The abstract is written with the slow view.
 $(HANDOFF)/btb_top/btb_top_%.lib $(HANDOFF)/btb_top/btb_top_%.spef: $(BUILD)/btb_top/6_final.odb \
-    $(HANDOFF)/btb_bank/btb_bank_%.lib flow/btb_top/views.tcl $(TOP_DEPS)
-	$(call handoff_stage,env VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_BANK_LIB=$(HANDOFF)/btb_bank/btb_bank_$*.lib \
+    $(HANDOFF)/$(TOP_BANK)/$(TOP_BANK)_%.lib flow/btb_top/views.tcl $(TOP_DEPS)
+	$(call handoff_stage,env VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_BANK_LIB=$(HANDOFF)/$(TOP_BANK)/$(TOP_BANK)_$*.lib \
 	  SIGNOFF_MODE=func $(OPENROAD) flow/btb_top/views.tcl)
 
 $(HANDOFF)/btb_top/btb_top.lef: $(HANDOFF)/btb_top/btb_top_slow.lib
@@ -429,7 +433,7 @@ scan-sim-cases:
 
 # The bank's scan inputs reach only SI pins whose SE is 0 in func mode,
 # which the func-mode false path in constraints/btb_top.sdc relies on
-SCAN_INPUTS_NETLIST ?= $(CI_OUT)/btb_bank/layout/final.v
+SCAN_INPUTS_NETLIST ?= $(CI_OUT)/$(TOP_BANK)/layout/final.v
 
 scan-inputs:
 	timeout 600 $(PYTHON_EXE) scripts/check_scan_inputs.py -v $(SCAN_INPUTS_NETLIST)
@@ -438,7 +442,7 @@ scan-inputs-cases:
 	OUT_DIR=$(BUILD)/scan_inputs/cases scripts/check_scan_inputs_cases.sh
 
 targets:
-	OUT_DIR=$(BUILD)/targets SIGNOFF_DIR=$(CI_OUT) scripts/targets.sh
+	OUT_DIR=$(BUILD)/targets SIGNOFF_DIR=$(CI_OUT) BANK_LEVEL=$(TOP_BANK) TOP_RUN=$(TOP_SIGNOFF) scripts/targets.sh
 
 # ============================================================================
 # Flat timing
@@ -449,8 +453,8 @@ targets:
 # and CORNER in a SPEF path becomes SS or FF.
 .PHONY: flat-timing budgets late-clock
 
-FLAT_BANK_RUN     ?= $(CI_OUT)/btb_bank
-FLAT_TOP_RUN      ?= $(CI_OUT)/btb_top
+FLAT_BANK_RUN     ?= $(CI_OUT)/$(TOP_BANK)
+FLAT_TOP_RUN      ?= $(CI_OUT)/$(TOP_SIGNOFF)
 FLAT_BANK_NETLIST ?= $(FLAT_BANK_RUN)/layout/final.v
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_BANK_SPEF    ?= $(FLAT_BANK_RUN)/parasitics/CORNER.spef
@@ -478,19 +482,24 @@ late-clock:
 # Full sign-off
 # ============================================================================
 
-# Every level rebuilt to GDS, the full signoff run of each, then the
-# project's own checks. Every step runs even after a failure, and the
-# target fails if any of them failed. It takes hours, so CI leaves it out.
+# Every level rebuilt to GDS, the late change included, the full signoff
+# run of each (the frozen bank, the changed bank and the top on the bank
+# it places), the formal checks of the change, then the project's own
+# checks. Every step runs even after a failure, and the target fails if any
+# of them failed. It takes hours, so CI leaves it out.
 .PHONY: signoff scan-sim-bank scan-sim-top
 
 SIGNOFF_STEPS := fourstate scan-sim-bank scan-sim-top scan-inputs targets flat-timing budgets
 # Cores for each full signoff run; the top's DRC takes about 45 minutes at 12
 SIGNOFF_JOBS  ?= 8
 
-signoff: $(BUILD)/btb_bank/6_final.gds bank-views $(BUILD)/btb_top/6_final.gds
+signoff: $(BUILD)/btb_bank/6_final.gds bank-views $(BUILD)/btb_bank_eco/6_final.gds bank-eco-views \
+    $(BUILD)/btb_top/6_final.gds
 	@failed=""; \
 	$(SIGNOFF) signoff/btb_bank.toml -j $(SIGNOFF_JOBS) --out $(CI_OUT)/btb_bank || failed="$$failed btb_bank"; \
-	$(SIGNOFF) signoff/btb_top.toml -j $(SIGNOFF_JOBS) --out $(CI_OUT)/btb_top || failed="$$failed btb_top"; \
+	$(SIGNOFF) signoff/btb_bank_eco.toml -j $(SIGNOFF_JOBS) --out $(CI_OUT)/btb_bank_eco || failed="$$failed btb_bank_eco"; \
+	$(MAKE) --no-print-directory eco-check || failed="$$failed eco-check"; \
+	$(SIGNOFF) signoff/$(TOP_SIGNOFF).toml -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$(TOP_SIGNOFF) || failed="$$failed $(TOP_SIGNOFF)"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -500,8 +509,9 @@ signoff: $(BUILD)/btb_bank/6_final.gds bank-views $(BUILD)/btb_top/6_final.gds
 scan-sim-bank:
 	$(MAKE) --no-print-directory scan-sim LEVEL=btb_bank
 
+# The top's chains run through the bank it places
 scan-sim-top:
-	$(MAKE) --no-print-directory scan-sim LEVEL=btb_top
+	BANK_DESIGN=$(BUILD)/$(TOP_BANK)/6_final.odb $(MAKE) --no-print-directory scan-sim LEVEL=btb_top
 
 # Pictures of the routed levels, for runs/
 .PHONY: pictures

@@ -9,9 +9,17 @@ set sdc       $repo_dir/constraints/btb_top.sdc
 set build_dir $build_root/btb_top
 set corners   {slow}
 
-# Hardened blocks inside this level
-set block_lefs [list $build_root/btb_bank/btb_bank.lef]
-set block_libs [list $build_root/btb_bank/btb_bank.lib]
+# Hardened blocks inside this level. TOP_BANK names the bank placed here,
+# the changed one unless a top on the frozen bank is built. Both views
+# hold the cell btb_bank.
+set top_bank   [expr {[info exists ::env(TOP_BANK)] ? $::env(TOP_BANK) : "btb_bank_eco"}]
+set bank_dir   $build_root/$top_bank
+set block_lefs [list $bank_dir/$top_bank.lef]
+if {$top_bank eq "btb_bank"} {
+  set block_libs [list $bank_dir/btb_bank.lib]
+} else {
+  set block_libs [list $bank_dir/${top_bank}_slow.lib]
+}
 
 # Endpoints allowed to stay unconstrained
 # Until the bank chains are stitched, a bank's scan pins connect to nothing
@@ -63,10 +71,9 @@ proc strip_clock_tree_paths {source target} {
   close $channel
 }
 
-set bank_dir $build_root/btb_bank
-if {[file exists $bank_dir/btb_bank_slow.lib] && [file exists $bank_dir/btb_bank_fast.lib]} {
+if {[file exists $bank_dir/${top_bank}_slow.lib] && [file exists $bank_dir/${top_bank}_fast.lib]} {
   set bank_views final
-  set bank_libs  [dict create slow $bank_dir/btb_bank_slow.lib fast $bank_dir/btb_bank_fast.lib]
+  set bank_libs  [dict create slow $bank_dir/${top_bank}_slow.lib fast $bank_dir/${top_bank}_fast.lib]
 } else {
   set bank_views early
   set early_lib  $build_dir/btb_bank_early.lib
@@ -218,7 +225,8 @@ proc gated_clock_nets {} {
 # Bank clock pins
 # ============================================================================
 
-# Mean register latency inside the bank at SS, from the routed bank's report
+# Mean register latency inside the bank at SS, from the routed bank's
+# report. The change keeps that bank's clock tree, so it serves both.
 proc bank_register_latency {} {
   global build_root
   set report $build_root/btb_bank/reports/6_final.rpt
