@@ -368,12 +368,24 @@ report: $(BUILD)/btb_bank/4_place.odb
 	  cat $(BUILD)/$$level/reports/summary.txt; \
 	done
 
-# Floorplan rules on every placed level
+.PHONY: check-final
+
+# Floorplan rules on every placed level. CI does not place the top, so its
+# pin sides and layers are also checked in its flow settings.
 check: $(BUILD)/btb_bank/4_place.odb
+	tclsh scripts/check_top_settings.tcl flow/btb_top
 	@for level in $(LEVELS); do \
 	  [ -f $(BUILD)/$$level/4_place.odb ] || continue; \
 	  FLOORPLAN_ODB=$(BUILD)/$$level/4_place.odb FLOORPLAN_LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || exit 1; \
 	done
+
+# The same rules on the final databases, where the scan chains are judged
+check-final:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  FLOORPLAN_ODB=$(BUILD)/$$level/6_final.odb FLOORPLAN_LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	done; \
+	exit $$failed
 
 # ============================================================================
 # Continuous integration
@@ -482,7 +494,7 @@ late-clock:
 # target fails if any of them failed. It takes hours, so CI leaves it out.
 .PHONY: signoff scan-sim-bank scan-sim-top
 
-SIGNOFF_STEPS := fourstate scan-sim-bank scan-sim-top scan-inputs targets flat-timing budgets
+SIGNOFF_STEPS := fourstate scan-sim-bank scan-sim-top scan-inputs targets flat-timing budgets check-final
 # Cores for each full signoff run; the top's DRC takes about 45 minutes at 12
 SIGNOFF_JOBS  ?= 8
 
