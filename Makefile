@@ -368,7 +368,7 @@ report: $(BUILD)/btb_bank/4_place.odb
 	  cat $(BUILD)/$$level/reports/summary.txt; \
 	done
 
-.PHONY: check-final
+.PHONY: check-final floorplan-cases
 
 # Floorplan rules on every placed level. CI does not place the top, so its
 # pin sides and layers are also checked in its flow settings.
@@ -387,6 +387,10 @@ check-final:
 	done; \
 	exit $$failed
 
+# Each floorplan and settings rule on small good and bad cases
+floorplan-cases:
+	OUT_DIR=$(BUILD)/floorplan/cases scripts/check_floorplan_cases.sh
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -394,11 +398,11 @@ check-final:
 # Three groups side by side, twelve threads in all: the function checks of
 # each level (bench and mutants), and the bank through placement with its
 # flow checks, the floorplan rules and the early sign-off of both levels.
-# The scan input cases add a few seconds on one thread.
+# The scan input and floorplan cases add a few seconds on one thread.
 SIGNOFF := signoff run
 CI_OUT  := $(BUILD)/signoff
 
-ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases
+ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases floorplan-cases
 
 ci-bank-function:
 	$(SIGNOFF) signoff/btb_bank.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/ci_bank_function
