@@ -150,13 +150,19 @@ It runs `signoff` (lock, design, bench, mutants and coverage) at both levels, ta
 bank through synthesis, floorplan, power grid and placement with the flow's
 own checks (unconstrained endpoints, constraints that match nothing, macro
 placement, supplies), holds the placed bank to the floorplan rules
-(`scripts/check_floorplan.tcl`), and runs `signoff --early` on the placed
-bank and on the top's netlist. It also runs the scan input check on the
-netlists in `tests/cases/` (`make scan-inputs-cases`).
+(`scripts/check_floorplan.tcl`) and the top's flow settings to its pin sides
+and routing layers (`scripts/check_top_settings.tcl`), and runs `signoff
+--early` on the placed bank and on the top's netlist. It also runs the scan
+input check on the netlists in `tests/cases/` (`make scan-inputs-cases`) and
+each floorplan, chain and settings rule on the good and bad cases there
+(`make floorplan-cases`).
 
 Other targets: `make bank` and `make top` (through placement, one database a
 stage under `build/LEVEL/`), `make report` (summary, worst paths and a
-picture of each placed level), `make check` (floorplan rules). The back
+picture of each placed level), `make check` (floorplan rules of the placed
+levels, where the scan chains are not stitched yet and are not judged) and
+`make check-final` (the same rules with the chains, on both final
+databases). The back
 end runs as `make bank-cts bank-grt bank-route bank-repair bank-final
 bank-gds bank-views` and `make top-cts top-groute top-route top-repair
 top-eco top-final`, and
