@@ -372,12 +372,28 @@ report: $(BUILD)/btb_bank/4_place.odb
 	  cat $(BUILD)/$$level/reports/summary.txt; \
 	done
 
-# Floorplan rules on every placed level
+.PHONY: check-final floorplan-cases
+
+# Floorplan rules on every placed level. CI does not place the top, so its
+# pin sides and layers are also checked in its flow settings.
 check: $(BUILD)/btb_bank/4_place.odb
+	tclsh scripts/check_top_settings.tcl flow/btb_top
 	@for level in $(LEVELS); do \
 	  [ -f $(BUILD)/$$level/4_place.odb ] || continue; \
 	  FLOORPLAN_ODB=$(BUILD)/$$level/4_place.odb FLOORPLAN_LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || exit 1; \
 	done
+
+# The same rules on the final databases, where the scan chains are judged
+check-final:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  FLOORPLAN_ODB=$(BUILD)/$$level/6_final.odb FLOORPLAN_LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# Each floorplan and settings rule on small good and bad cases
+floorplan-cases:
+	OUT_DIR=$(BUILD)/floorplan/cases scripts/check_floorplan_cases.sh
 
 # ============================================================================
 # Continuous integration
@@ -386,11 +402,11 @@ check: $(BUILD)/btb_bank/4_place.odb
 # Three groups side by side, twelve threads in all: the function checks of
 # each level (bench and mutants), and the bank through placement with its
 # flow checks, the floorplan rules and the early sign-off of both levels.
-# The scan input cases add a few seconds on one thread.
+# The scan input and floorplan cases add a few seconds on one thread.
 SIGNOFF := signoff run
 CI_OUT  := $(BUILD)/signoff
 
-ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases
+ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases floorplan-cases
 
 ci-bank-function:
 	$(SIGNOFF) signoff/btb_bank.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/ci_bank_function
@@ -489,7 +505,7 @@ late-clock:
 # of them failed. It takes hours, so CI leaves it out.
 .PHONY: signoff scan-sim-bank scan-sim-top
 
-SIGNOFF_STEPS := fourstate scan-sim-bank scan-sim-top scan-inputs targets flat-timing budgets
+SIGNOFF_STEPS := fourstate scan-sim-bank scan-sim-top scan-inputs targets flat-timing budgets check-final
 # Cores for each full signoff run; the top's DRC takes about 45 minutes at 12
 SIGNOFF_JOBS  ?= 8
 
