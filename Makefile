@@ -383,11 +383,13 @@ check: $(BUILD)/btb_bank/4_place.odb
 	  FLOORPLAN_ODB=$(BUILD)/$$level/4_place.odb FLOORPLAN_LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || exit 1; \
 	done
 
-# The same rules on the final databases, where the scan chains are judged
+# The same rules on the final databases, where the scan chains are judged,
+# the changed bank's among them
 check-final:
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  FLOORPLAN_ODB=$(BUILD)/$$level/6_final.odb FLOORPLAN_LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	for folder in btb_bank btb_bank_eco btb_top; do \
+	  level=$${folder%_eco}; \
+	  FLOORPLAN_ODB=$(BUILD)/$$folder/6_final.odb FLOORPLAN_LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
 	done; \
 	exit $$failed
 
@@ -406,7 +408,7 @@ floorplan-cases:
 SIGNOFF := signoff run
 CI_OUT  := $(BUILD)/signoff
 
-ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases floorplan-cases
+ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases floorplan-cases level-power-cases
 
 ci-bank-function:
 	$(SIGNOFF) signoff/btb_bank.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/ci_bank_function
@@ -432,7 +434,7 @@ clean-top:
 # final database unless SCAN_DESIGN names another (.odb or .v), and the
 # chain list from its reports. targets reads the final databases, else the
 # placed ones, and the IR figures of the signoff runs under $(CI_OUT).
-.PHONY: fourstate scan-sim scan-sim-cases scan-inputs scan-inputs-cases targets
+.PHONY: fourstate scan-sim scan-sim-cases scan-inputs scan-inputs-cases level-power-cases targets
 
 LEVEL ?= btb_bank
 
@@ -456,6 +458,10 @@ scan-inputs:
 
 scan-inputs-cases:
 	OUT_DIR=$(BUILD)/scan_inputs/cases scripts/check_scan_inputs_cases.sh
+
+# The level power check of targets on good and bad reports
+level-power-cases:
+	OUT_DIR=$(BUILD)/level_power/cases scripts/check_level_power_cases.sh
 
 targets:
 	OUT_DIR=$(BUILD)/targets SIGNOFF_DIR=$(CI_OUT) BANK_LEVEL=$(TOP_BANK) TOP_RUN=$(TOP_SIGNOFF) scripts/targets.sh

@@ -22,8 +22,6 @@ aspect_margin=0.01
 idle_limit=15.0
 annotated_limit=95.0
 ir_limit=3.0
-bank_copies=8
-macro_power_margin=5.0
 
 fail() {
   echo "TARGETS FAIL: $*"
@@ -106,21 +104,6 @@ run_level() {
 run_level btb_bank "$bank_db" "u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7"
 run_level btb_top "$top_db" "."
 
-# Figures of each level's signoff run
-figure_of() {
-  local report=$signoff_dir/$1/report.json
-  [ -f "$report" ] || { echo "missing"; return; }
-  python3 -c "
-import json, sys
-report = json.load(open('$report'))
-value = report.get('figures', {}).get('$2')
-print('missing' if value is None else value)"
-}
-bank_ir=$(figure_of "$bank_level" ir_drop_pct)
-top_ir=$(figure_of "$top_run" ir_drop_pct)
-bank_power=$(figure_of "$bank_level" power_mw)
-top_macro_power=$(figure_of "$top_run" macro_power_mw)
-
 # ============================================================================
 # Verdict
 # ============================================================================
@@ -202,24 +185,18 @@ ratio=$(awk "BEGIN { if ($workload > 0) printf \"%.2f\", 100.0 * $stall / $workl
 check "$(pass_if "$workload > 0 && $ratio <= $idle_limit")" \
   "idle power ratio $ratio % (limit $idle_limit): $stall W over $workload W" "$out_dir/btb_*.txt"
 
-if [ "$bank_ir" = missing ] || [ "$top_ir" = missing ]; then
-  check FAIL "IR drop sum: bank $bank_ir, top $top_ir" "$signoff_dir/{$bank_level,$top_run}/report.json"
-else
-  sum=$(awk "BEGIN { printf \"%.3f\", $bank_ir + $top_ir }")
-  check "$(pass_if "$sum <= $ir_limit")" "IR drop sum $sum % (bank $bank_ir, top $top_ir, limit $ir_limit)" \
-    "$signoff_dir/{$bank_level,$top_run}/report.json"
-fi
-
-# The top's grid carries the banks' supply, so its power and drop must
-# count every bank copy at the bank run's own power
-if [ "$bank_power" = missing ] || [ "$top_macro_power" = missing ]; then
-  check FAIL "bank power in the top: bank $bank_power mW, top's macros $top_macro_power mW" \
-    "$signoff_dir/{$bank_level,$top_run}/report.json"
-else
-  expected=$(awk "BEGIN { printf \"%.3f\", $bank_copies * $bank_power }")
-  check "$(pass_if "($top_macro_power - $expected) ^ 2 <= ($expected * $macro_power_margin / 100) ^ 2")" \
-    "top's macro power $top_macro_power mW ($bank_copies x $bank_power mW, within $macro_power_margin %)" \
-    "$signoff_dir/{$bank_level,$top_run}/report.json"
+# Bank power in the top and the summed drop, from both signoff runs
+power_log=$out_dir/level_power.log
+power_status=0
+python3 scripts/check_level_power.py --bank "$signoff_dir/$bank_level/report.json" \
+  --top "$signoff_dir/$top_run/report.json" --copies 8 --ir-limit-pct "$ir_limit" > "$power_log" 2>&1 || power_status=$?
+while read -r verdict text; do
+  case $verdict in
+    pass|FAIL) check "$verdict" "$text" "$signoff_dir/{$bank_level,$top_run}/report.json" ;;
+  esac
+done < "$power_log"
+if [ "$power_status" -ne 0 ] && ! grep -q '^FAIL' "$power_log"; then
+  check FAIL "$(tail -1 "$power_log")" "$signoff_dir/{$bank_level,$top_run}/report.json"
 fi
 
 echo
