@@ -157,7 +157,8 @@ prd_class          out   2      class of the target
 prd_target         out   44     near and mid: target PC; far: pointer in 33:28,
                                 PC bits 27:2 in 27:2, zero above
 prd_set1           out   8      set of the block after the target
-upd_valid          in    1      an update is offered to this bank
+upd_valid          in    1      an update is offered to this bank; low in every
+                                cycle in which rst is high
 upd_ready          out   1      registered; the update engine is free
 upd_urgent         out   1      registered; a waiting SRAM access needs a free cycle
 upd_set            in    8      set of the branch

@@ -425,6 +425,13 @@ every bank writes zero to all 256 rows of its four SRAMs, one row per cycle.
 The ring domain is not touched. After the reset the core copy of each CTRL
 register holds its reset value until the ring node sends it again (Section 8.4).
 
+The ports close in the first cycle of the reset, the cycle after the third
+edge: redirect_ready, resolve_ready and pred_valid are low from then until the
+reset ends, and the top offers no bank an update in any cycle with rst high.
+Their registers are cleared from the synchronizer, one edge ahead of the
+distribution stage, because a register cleared by rst itself would still be
+open in that first cycle.
+
 redirect_ready rises at the fourth rising edge of clk after rst_n rises. The
 sweep writes its rows at the 4th to the 259th edge, resolve_ready rises at the
 259th, and a redirect held through the sweep issues at the 260th.
@@ -443,8 +450,8 @@ through a two-flop synchronizer on clk, which clears the core side of both
 handshakes two or three clk cycles after the ring side and holds it clear
 until two or three clk cycles after the ring reset ends (Section 8.4). The
 core copy of CTRL is then at its reset value. Lookups and updates go on.
-After the reset each node sends CTRL to the core domain again, and the core
-side sends STATUS again.
+After the reset the core side sends STATUS again, which asks each node for
+CTRL, and each node then sends CTRL again.
 
 7.3 Minimum lengths
 -------------------
@@ -537,11 +544,23 @@ side for CTRL. The data of a handshake is held in a register from the request
 until the acknowledge.
 
 Each reset clears its own domain's side of both handshakes, and a ring reset
-also clears the core side through a synchronizer on clk (Section 7.2). A
-STATUS request that the core raised against a ring side that was not reset
-yet is thereby withdrawn, and a CTRL copy taken from such a ring side returns
-to its reset value. STATUS is sent again once the ring reset ends, with the
-request for CTRL.
+also clears the core side through a synchronizer on clk (Section 7.2). A reset
+withdraws a request but never clears handshake data, since the other side can
+still capture a withdrawn request up to three of its clock edges later. The
+handshakes that follow a reset carry the new values.
+
+After either reset the core side waits 15 clk cycles before its first STATUS
+request, by which time the ring side has captured or dropped a withdrawn one
+and its acknowledge is low again. That request carries the refresh bit, which
+asks for CTRL. From the reset until the ring side acknowledges it, the core
+side holds its CTRL acknowledge high and takes no CTRL. A CTRL request that
+the reset cut short thus ends without a capture, and the node sends CTRL
+afresh once the acknowledge falls. Both handshakes therefore leave a core
+reset alone in known states, also when the ring side held unknown values. A
+CTRL copy taken from a ring side that was not reset yet returns to its reset
+value with the ring reset. The core copy takes CTRL again at most 23 clk and
+6 ring_clk cycles and four crossings after the core side leaves reset (60 ns
+with the crossings at 0.9 clk periods).
 
 Each edge of a request or an acknowledge passes a crossing, the two flops of
 its synchronizer and one register, so one pass takes a crossing and up to

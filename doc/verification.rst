@@ -242,8 +242,9 @@ ring latency and contents                       every byte after 10 ring_clk cyc
                                                 registers as written
 ring reset                                      no framed byte out of a node in        7.2, 7.3
                                                 reset, bytes entering it lost
-CTRL crossing                                   core copy within 6 ring_clk and 6 clk  8.4
-                                                cycles of the data byte
+CTRL crossing                                   core copy within 6 ring_clk and 9 clk  8.4
+                                                cycles and five crossings of the data
+                                                byte
 STATUS                                          counters after traffic, modulo 256     8.3
 =============================================== ====================================== ==========
 
@@ -251,6 +252,13 @@ The bench module also holds four concurrent assertions on the ports:
 a_quiet_fields (not-taken records carry zero fields), a_class (no class 3),
 a_reset_quiet (no ready and no pred_valid after five sampled cycles of rst_n
 low) and a_ready_holds (redirect_ready falls only after a core reset).
+
+The RTL carries concurrent assertions of its own, which every bench run
+evaluates. Those on the resets are ports_closed_in_reset and
+banks_idle_in_reset in btb_top (no ready, no pred_valid and no upd_valid in
+a cycle with rst high), stat_data_held in btb_ring_node and ctrl_data_held in
+btb_ring_core (a handshake's data unchanged over the two edges before its
+capture).
 
 5 Bench bounds
 ==============
