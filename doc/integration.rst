@@ -73,8 +73,11 @@ rst_n       4 clk cycles (4.44 ns)    1 ring_clk cycle
 ring_rst_n  4 ring_clk cycles (20 ns) 18 clk cycles
 =========== ========================= ==========================
 
-After a core reset the block sweeps every SRAM row for 256 cycles and
-accepts no resolution and issues no lookup until the sweep ends.
+No port takes a transfer in any cycle of a core reset: redirect_ready,
+resolve_ready and pred_valid are low from the cycle after the third rising
+edge of clk after rst_n falls. After a core reset the block sweeps every SRAM
+row for 256 cycles and accepts no resolution and issues no lookup until the
+sweep ends.
 redirect_ready rises at the fourth rising edge of clk after rst_n rises. The
 sweep writes its rows at the 4th to the 259th edge, resolve_ready rises at the
 259th, and a redirect held through the sweep issues at the 260th. A ring byte
@@ -86,13 +89,16 @@ rises on is served, and one that enters at the third is lost.
 
 VDD and VSS are the only supplies. The top's grid has M8 and M9 straps 1.6
 um wide at a 25 um pitch, and joins each bank's M6 straps from M7. The
-static IR drop was computed with sources on the M9 straps under bumps every
-50 um in both directions: 1.26% at the top (run 65) and 0.44% inside a bank
-(run 63), 1.71% together against 3%. Each SRAM is counted at 4.0 mW, the
-kit's 2.55 mW clocked view plus 1.45 mW. Sign-off's power check of run 65
-gives 161.9 mW, of which 156.2 mW is in the banks. Every figure that
-includes an SRAM rests on the kit's typical-only SRAM view and is an
-estimate.
+static IR drop is computed with sources on the M9 straps under bumps every 50
+um in both directions, at the workload's power with every bank counted at its
+own sign-off run's figure. Run 65 gave 161.9 mW, of which 156.2 mW in the
+banks, and a drop of 1.26% at the top, and bank run 63 gave 0.44% inside a
+bank, 1.71% together against 3%. The top's later runs were measured without
+the banks' current, and the top has not been measured on the current RTL, so
+the drop is open (make targets checks the banks' share and the sum). Each
+SRAM is counted at 4.0 mW, the kit's 2.55 mW clocked view plus 1.45 mW. Every
+figure that includes an SRAM rests on the kit's typical-only SRAM view and is
+an estimate.
 
 5 Scan
 ======

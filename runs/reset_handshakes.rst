@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. reset_handshakes.rst : port and ring handshakes around a reset
+.. ===========================================================================
+
+============================================
+Port and ring handshakes around a reset
+============================================
+
+1 Ports in the first cycle of a core reset
+==========================================
+
+rst_n acts at the third rising edge of clk after it falls. redirect_ready,
+resolve_ready and the banks' upd_valid were registers cleared by rst, and
+pred_valid came from the record queue's pointers, which rst also clears. All
+of them took their reset value one edge after rst rose, so in the first cycle
+with rst high a redirect, a resolution or a record could still transfer and
+was then lost, and a bank could take an update that its own rst cleared at
+the same edge.
+
+The RTL assertion ports_closed_in_reset (btb_top) states the rule. On the RTL
+at 001f3dd the top bench ended with it failing in three runs:
+
+.. code-block:: text
+
+   fail run/test=resets: %Error: btb_top.sv:671: Assertion failed in btb_tb.dut.ports_closed_in_reset
+   fail run/test=handshake: %Error: btb_top.sv:671: Assertion failed in btb_tb.dut.ports_closed_in_reset
+   fail run/test=ring: %Error: btb_top.sv:671: Assertion failed in btb_tb.dut.ports_closed_in_reset
+
+The fix (8be58a9) clears those registers from port_rst = rst | rst_sync, the
+synchronizer's output one edge ahead of the distribution stage, and masks
+pred_valid with a register loaded from port_rst. The release edges stay as
+they were (redirect_ready at the fourth edge after rst_n rises). At the bank
+the top keeps upd_valid low, since a gate from the rst pin to upd_ready would
+not fit the port budgets of spec 11.5.
+
+2 Handshake data cleared by a reset
+===================================
+
+stat_data (core side) and ctrl_data (ring side) were cleared by their side's
+reset. A reset withdraws the request, but the other side can still capture it
+up to three of its clock edges later, and then took the cleared data or, at a
+real asynchronous edge, a mix. The assertions stat_data_held (btb_ring_node)
+and ctrl_data_held (btb_ring_core) now fail on such a capture. The data
+registers are no longer reset. The core side also waits 15 clk cycles after a
+reset before its first STATUS request, so that a withdrawn request is captured
+or dropped before the data moves.
+
+3 Four-state run with a core reset alone
+========================================
+
+make fourstate gained a third run, +core_release=400: both clocks from
+power-up, the ring reset at its minimum length at the start, rst_n high until
+cycle 396 and low for four cycles. The core ran unreset against the reset ring
+side, so the unreset counters raised unknown STATUS requests, which the ring
+side took. A core reset alone cannot clear the ring side.
+
+The first fix, the 15-cycle STATUS wait, brought the STATUS handshake back to
+known values within 20 cycles of the reset, but the run still failed with the
+same count: the unknown STATUS capture had also set the ring side's CTRL
+pending bit (the refresh bit asks for CTRL), and the CTRL request and the core
+acknowledge kept each other unknown. The core side now holds its CTRL
+acknowledge high from the reset until the ring side has acknowledged the
+refresh STATUS, which makes the ring side's request 0 and its pending bit 1,
+and only then lets the acknowledge fall, so the node sends CTRL afresh.
+
+================================= ====================== ======================
+run (make fourstate)              RTL at 001f3dd         RTL at 8be58a9
+================================= ====================== ======================
+both resets at minimum length     PASS, 0 unknown bits   PASS, 0 unknown bits
+both resets at time zero          PASS, 0 unknown bits   PASS, 0 unknown bits
+core reset alone, release at 400  FAIL, 61,220 unknown   PASS, 0 unknown bits
+                                  bits in 3,000 cycles
+================================= ====================== ======================
+
+In the failing run upd_ready of bank 3 was unknown from the first checked
+cycle, then upd_valid, and later lkp_sel, lkp_wake, prd_taken, fetch_valid
+and pred_valid. The passing run moved 1,417 records (301 taken) and 957 bank
+updates. The top bench (signoff --only design,bench) passes its 11 runs on
+8be58a9. Gate-level and layout runs on this RTL are in runs.rst.
