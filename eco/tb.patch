@@ -73,7 +73,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
  
    localparam int PR_ALWAYS  = 0;
    localparam int PR_NEVER   = 1;
-@@ -141,6 +140,15 @@
+@@ -145,6 +144,15 @@
    bit          res_from_far = 0;
    longint      n_redirects  = 0;
  
@@ -89,7 +89,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
    // =========================================================================
    // Port properties
    // =========================================================================
-@@ -342,6 +350,9 @@
+@@ -346,6 +354,9 @@
                 s.resolve_ready, pc_str(s.resolve_pc), s.resolve_taken, s.resolve_type);
      sb.step(cyc, s);
      checks_on = sb.active;
@@ -99,7 +99,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
  
      // transfers of this cycle
      if (redirect_valid && s.redirect_ready) begin
-@@ -418,6 +429,11 @@
+@@ -429,6 +440,11 @@
      if (cyc >= trace_from && cyc <= trace_to)
        $display("ring %0d core %0d rst %0d out %02h/%0d", rcyc, cyc, ring_rst_n, smp_ring_data, smp_ring_frame);
      rsb.sample(rcyc, smp_ring_data, smp_ring_frame);
@@ -111,7 +111,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
  
      if (ring_wild) begin
        b.data  = $urandom();
-@@ -2029,6 +2045,799 @@
+@@ -2085,6 +2101,799 @@
    endtask
  
    // =========================================================================
@@ -911,7 +911,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
    // Main
    // =========================================================================
    initial begin
-@@ -2037,6 +2846,7 @@
+@@ -2093,6 +2902,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("trace_from=%d", trace_from));
      void'($value$plusargs("trace_to=%d", trace_to));
@@ -919,7 +919,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
      void'($urandom(seed));
      half_ns     = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
      cycle_limit = 50000;
-@@ -2121,6 +2931,7 @@
+@@ -2177,6 +2987,7 @@
        "ring":         run_ring();
        "random":       run_random();
        "victims":      run_victims();

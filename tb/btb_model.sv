@@ -15,7 +15,7 @@ package btb_model_pkg;
   localparam int CREDITS     = 6;
   localparam int VISIBLE     = 33;
   localparam int AHEAD_MAX   = 12;
-  localparam int RST_IN      = 4;
+  localparam int RST_IN      = 3;
   localparam int RST_OUT     = 2;
   localparam int SWEEP_ROWS  = 256;
   localparam int SWEEP_LATE  = 300;
@@ -1025,9 +1025,10 @@ package btb_model_pkg;
     function void check_ports(longint c, core_sample_t s);
       if (in_edge(c)) return;
       if (in_rst(c)) begin
-        if (s.redirect_ready) fail("redirect_ready high during core reset");
-        if (s.resolve_ready)  fail("resolve_ready high during core reset");
-        if (s.pred_valid)     fail("pred_valid high during core reset");
+        longint n = c - rst_a - RST_IN + 1;
+        if (s.redirect_ready) fail($sformatf("redirect_ready high in cycle %0d of a core reset", n));
+        if (s.resolve_ready)  fail($sformatf("resolve_ready high in cycle %0d of a core reset", n));
+        if (s.pred_valid)     fail($sformatf("pred_valid high in cycle %0d of a core reset", n));
         if (s.fetch_valid && c > rst_a + RST_IN) fail("fetch_valid high during core reset");
         return;
       end

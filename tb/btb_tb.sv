@@ -134,6 +134,10 @@ module btb_tb;
   ring_byte_t  ring_q[$];
   int          ring_rate  = 0;
 
+  // transfers offered in the first cycle of a core reset
+  bit          refused_redirect[pc_t];
+  int          refused_update[pc_t];
+
   // traffic sources
   branch_t     prog[$];
   pc_t         prog_entry[$];
@@ -349,6 +353,13 @@ module btb_tb;
       if (rd_pend && redirect_pc == rd_pc_next) rd_pend = 0;
     end
     if (resolve_valid && s.resolve_ready && !wild && res_q.size() > 0) void'(res_q.pop_front());
+    if (s.fetch_valid && refused_redirect.exists(s.fetch_pc))
+      fail($sformatf("lookup of %s, a redirect offered as the core reset acted", pc_str(s.fetch_pc)));
+    if (sb.active && s.pred_valid && s.pred_ready && refused_update.exists(s.rec.pc)) begin
+      refused_update[s.rec.pc]++;
+      if (s.rec.taken && !s.rec.block)
+        fail($sformatf("record %s, from a resolution offered as the core reset acted", rec_str(s.rec)));
+    end
 
     // inputs of the next cycle
     fetch_taken = bits;
@@ -780,6 +791,51 @@ module btb_tb;
       rd_pend    = 1;
       cycles(330);
       traffic(300, 30, 10);
+    end
+
+    // core reset at random phases of traffic, a redirect and a resolution
+    // offered in the first cycle in which it holds the ports
+    for (int i = 0; i < 10; i++) begin
+      pc_t lost_rd  = {4'b1010, 8'($urandom()), 32'($urandom())} | 44'd1;
+      pc_t lost_res = make_pc(29'($urandom()) | 29'h1400_0000, $urandom_range(7), $urandom_range(255),
+                              $urandom_range(15));
+      int  len      = $urandom_range(4, 7);
+      pr_mode    = PR_RANDOM;
+      pr_percent = $urandom_range(30, 90);
+      res_rate   = 60;
+      rd_rate    = 20;
+      cycles($urandom_range(30, 160));
+
+      // records queued, then pred_ready high as the reset falls
+      if (i % 2 == 0) begin
+        pr_mode = PR_NEVER;
+        cycles($urandom_range(3, 8));
+        pr_mode = PR_ALWAYS;
+      end
+      @(stepped);
+      rst_n = 1'b0;
+      cycles(3);
+      refused_redirect[lost_rd] = 1;
+      refused_update[lost_res]  = 0;
+      redirect_valid = 1'b1;
+      redirect_pc    = lost_rd;
+      resolve_valid  = 1'b1;
+      resolve_pc     = lost_res;
+      resolve_target = block_of(lost_res, 5) | 44'd3;
+      resolve_type   = JUMP;
+      resolve_taken  = 1'b1;
+      res_rate   = 0;
+      rd_rate    = 0;
+      rd_pc_next = prog_pc();
+      rd_pend    = 1;
+      cycles(len - 3);
+      rst_n   = 1'b1;
+      pr_mode = PR_ALWAYS;
+      cycles(330);
+
+      probe(lost_res, 6);
+      if (refused_update[lost_res] == 0) fail($sformatf("no record for the probe of %s", pc_str(lost_res)));
+      traffic(150, 30, 10);
     end
 
     // ring reset alone in traffic, packet in its first cycle after
