@@ -1,7 +1,7 @@
 diff -ruN a/tb/btb_model.sv b/tb/btb_model.sv
 --- a/tb/btb_model.sv
 +++ b/tb/btb_model.sv
-@@ -24,10 +24,11 @@
+@@ -25,10 +25,11 @@
    localparam int URGENT_RUN  = 6;
    localparam int RING_HOPS   = 10;
  
@@ -17,7 +17,7 @@ diff -ruN a/tb/btb_model.sv b/tb/btb_model.sv
  
    localparam int REQ_NT = 0;
    localparam int REQ_TK = 1;
-@@ -73,6 +74,7 @@
+@@ -74,6 +75,7 @@
      logic [1:0]  cls;
      logic [31:0] field;
      logic [1:0]  hyst;
@@ -25,7 +25,7 @@ diff -ruN a/tb/btb_model.sv b/tb/btb_model.sv
    } entry_t;
  
    typedef struct packed {
-@@ -451,7 +453,8 @@
+@@ -449,7 +451,8 @@
        if (u.optional) out.push_back(s);
        if (u.taken) begin
          if (i < 0) begin
@@ -35,7 +35,7 @@ diff -ruN a/tb/btb_model.sv b/tb/btb_model.sv
            if (s.e.size() < WAYS) begin
              n = s.copy();
              n.put(e);
-@@ -468,13 +471,23 @@
+@@ -466,13 +469,23 @@
          end else begin
            n = s.copy();
            e = n.e[i];
@@ -111,7 +111,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
  
      if (ring_wild) begin
        b.data  = $urandom();
-@@ -2085,6 +2101,799 @@
+@@ -2186,6 +2202,799 @@
    endtask
  
    // =========================================================================
@@ -911,7 +911,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
    // Main
    // =========================================================================
    initial begin
-@@ -2093,6 +2902,7 @@
+@@ -2194,6 +3003,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("trace_from=%d", trace_from));
      void'($value$plusargs("trace_to=%d", trace_to));
@@ -919,7 +919,7 @@ diff -ruN a/tb/btb_tb.sv b/tb/btb_tb.sv
      void'($urandom(seed));
      half_ns     = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
      cycle_limit = 50000;
-@@ -2177,6 +2987,7 @@
+@@ -2278,6 +3088,7 @@
        "ring":         run_ring();
        "random":       run_random();
        "victims":      run_victims();

@@ -20,6 +20,7 @@ package btb_model_pkg;
   localparam int SWEEP_ROWS  = 256;
   localparam int SWEEP_LATE  = 300;
   localparam int READY_LATE  = 10;
+  localparam int STATUS_LATE = 12;
   localparam int CAND_LIMIT  = 1024;
   localparam int URGENT_RUN  = 6;
   localparam int RING_HOPS   = 10;
@@ -350,7 +351,6 @@ package btb_model_pkg;
     bit             region_unsure;
     longint         taken_min[8];
     longint         taken_max[8];
-    bit             status_zero_ok[9];
     ctrl_view       ctrl[9];
     int             lost_worlds;
     world_c         empty;
@@ -389,7 +389,6 @@ package btb_model_pkg;
         taken_min[i] = 0;
         taken_max[i] = 0;
       end
-      foreach (status_zero_ok[i]) status_zero_ok[i] = 0;
     endfunction
 
     // -----------------------------------------------------------------------
@@ -416,7 +415,6 @@ package btb_model_pkg;
       ring_held = 1;
       foreach (ring_ctrl[i]) ring_ctrl[i] = 2'b11;
       foreach (ctrl[i]) ctrl[i].change(2'b11, now, 1.0e12);
-      foreach (status_zero_ok[i]) status_zero_ok[i] = 1;
     endfunction
 
     function void ring_release(realtime now);
@@ -828,10 +826,10 @@ package btb_model_pkg;
       end
     endfunction
 
-    function bit status_ok(int node, logic [7:0] v);
+    function bit status_ok(int node, logic [7:0] v, bit zero_ok);
       longint lo;
       longint span;
-      if (status_zero_ok[node] && v == 8'h00) return 1;
+      if (zero_ok && v == 8'h00) return 1;
       if (node == 0) return v == alloc_count[7:0] || region_unsure;
       lo   = taken_min[node - 1];
       span = taken_max[node - 1] - lo;
@@ -1283,6 +1281,7 @@ package btb_model_pkg;
   typedef struct {
     bit         check;
     bit         status;
+    bit         zero_ok;
     int         node;
     logic [7:0] data;
     logic       frame;
@@ -1348,11 +1347,12 @@ package btb_model_pkg;
     function void drive(longint k, logic [7:0] d, logic f, realtime now);
       ring_exp_t e;
       int        node;
-      e.check  = active && !quiet_in(k);
-      e.status = 0;
-      e.node   = 0;
-      e.data   = d;
-      e.frame  = f;
+      e.check   = active && !quiet_in(k);
+      e.status  = 0;
+      e.zero_ok = k <= rr + STATUS_LATE;
+      e.node    = 0;
+      e.data    = d;
+      e.frame   = f;
       if (f) begin
         hdr       = d;
         after_hdr = 1;
@@ -1407,7 +1407,7 @@ package btb_model_pkg;
         return;
       end
       if (e.status) begin
-        if (!m.status_ok(e.node, d))
+        if (!m.status_ok(e.node, d, e.zero_ok))
           fail($sformatf("STATUS of node %0d read %0d, expected %s", e.node, d, m.status_str(e.node)));
         return;
       end

@@ -895,35 +895,86 @@ module btb_tb;
     traffic(400, 30, 10);
   endtask
 
-  // Core reset landing in each clk cycle of a CTRL handshake, ring reset in
-  // each ring cycle of one
+  // A CTRL write to node, a taken prediction in the bank of jump_pc and a
+  // region allocation at the top, timed for node to take the write's data
+  // byte at t_in, at the end of cycle e
+  task automatic start_handshakes(int node, logic [7:0] value, pc_t jump_pc, output realtime t_in,
+                                  output longint e);
+    ring_byte_t idle       = '{data: 8'h00, frame: 1'b0};
+    pc_t        far_pc     = make_pc(29'($urandom()) | 29'h1000_0000, $urandom_range(7), $urandom_range(255),
+                                     $urandom_range(15));
+    pc_t        far_target = {4'b0111, 8'($urandom()), 32'($urandom())};
+    longint     send;
+
+    // an idle byte ahead of the header gives the reset a lead of 18 cycles
+    @(rstepped);
+    ring_q.push_back(idle);
+    ring_packet(node, 2, 1'b1, value);
+    t_in = $realtime - 0.1 + 5.0 * real'(4 + node);
+
+    // the lookup issues in e-3, so its L0' is cycle e, and the far target
+    // transfers in e-2
+    @(stepped);
+    e    = cyc + longint'($ceil((t_in - $realtime + 0.1) / (2.0 * half_ns)));
+    send = e - 4;
+    redirect_at(e - 4, jump_pc);
+    fork
+      begin
+        while (cyc < send) @(stepped);
+        resolve(far_pc, far_target, JUMP, 1'b1);
+      end
+    join_none
+  endtask
+
+  // First bank from start on whose core copy predicts, so that a taken
+  // lookup there moves its counter
+  function automatic int predicting(logic [1:0] ctrl[9], int start);
+    for (int k = 0; k < 8; k++) if (ctrl[1 + (start + k) % 8][0]) return (start + k) % 8;
+    return start;
+  endfunction
+
+  // Core reset landing in each clk cycle of a CTRL handshake and of a bank's
+  // and the top's STATUS handshakes, ring reset in each ring cycle of a CTRL
+  // handshake and in each clk cycle of all three
   task automatic run_handshake();
     pc_t        base = rand_pc() & ~44'hFFFF;
     pc_t        br;
+    pc_t        jump[8];
     logic [1:0] val[9];
+    int         source = 0;
+    int         probed = 0;
     dir_mode    = DIR_ONE;
-    cycle_limit = 30000;
+    cycle_limit = 90000;
     build_program(base, 16, 8);
     start(base);
     foreach (val[i]) val[i] = 2'b11;
 
-    for (int d = -3; d <= 38; d++) begin
+    // a jump in each bank into code with no branches, so its lookup moves
+    // that bank's counter alone
+    foreach (jump[b]) begin
+      jump[b] = make_pc(29'($urandom()) | 29'h1000_0000, b, $urandom_range(255), $urandom_range(12));
+      resolve(jump[b], block_of(jump[b], 1 << 17), JUMP, 1'b1);
+    end
+    settle();
+
+    for (int d = -3; d <= 55; d++) begin
       int         node = (d % 3 == 0) ? 0 : 1 + ((d + 3) % 8);
       int         bank = (node == 0) ? (d + 3) % 8 : node - 1;
       realtime    t_in;
+      longint     e;
       logic [1:0] nv;
+
+      // counters still, and the values since the last reset through STATUS
+      quiesce();
+      ring_packet(1 + probed, 3, 1'b0, 8'h00);
+      ring_packet(0, 3, 1'b0, 8'h00);
+      ring_drain();
+
       nv        = {1'b1, ~val[node][0]};
       val[node] = nv;
-
-      // header in ring cycle k+2, data in k+3, captured by node n edges later
-      @(rstepped);
-      ring_packet(node, 2, 1'b1, {6'h2A, nv});
-      @(rstepped);
-      @(rstepped);
-      t_in = $realtime - 0.1 + 5.0 * real'(1 + node);
+      start_handshakes(node, {6'h2A, nv}, jump[source], t_in, e);
 
       // first low edge of a minimum core reset d clk cycles from there
-      @(stepped);
       while ($realtime - 0.1 + 2.0 * half_ns < t_in + 2.0 * half_ns * real'(d)) @(stepped);
       core_reset(4, 0);
 
@@ -931,13 +982,19 @@ module btb_tb;
       ring_cycles(10);
       ring_packet(node, 2, 1'b0, 8'h00);
       ring_packet(node, 3, 1'b0, 8'h00);
+      ring_packet(1 + source, 3, 1'b0, 8'h00);
+      ring_packet(0, 3, 1'b0, 8'h00);
       cycles(262);
 
-      // a jump in the bank and a lookup of it
-      br = make_pc(29'($urandom()) | 29'h1000_0000, bank, $urandom_range(255), $urandom_range(12));
-      resolve(br, block_of(br, 3), JUMP, 1'b1);
+      // the next counter's jump, a far jump in the bank and a lookup of it
+      source  = predicting(val, (d + 4) % 8);
+      br      = make_pc(29'($urandom()) | 29'h1000_0000, bank, $urandom_range(255), $urandom_range(12));
+      pr_mode = PR_ALWAYS;
+      resolve(jump[source], block_of(jump[source], 1 << 17), JUMP, 1'b1);
+      resolve(br, {4'b0111, 8'($urandom()), 32'($urandom())}, JUMP, 1'b1);
       settle();
       probe(br, 6);
+      probed = bank;
     end
 
     // ring reset in each ring cycle of a CTRL write and its handshake
@@ -957,6 +1014,50 @@ module btb_tb;
       cycles(60);
       rd_rate  = 0;
       res_rate = 0;
+    end
+
+    // Ring reset falling in each clk cycle around the three handshakes. The
+    // write carries the reset value, so any other value in a core copy
+    // shows in the lookups and updates that go on through the reset.
+    ring_reset(5);
+    ring_cycles(20);
+    foreach (jump[b]) resolve(jump[b], block_of(jump[b], 1 << 17), JUMP, 1'b1);
+    settle();
+    for (int d = -16; d <= 55; d++) begin
+      int      node   = (d + 16) % 9;
+      int      bank   = (node == 0) ? (d + 16) % 8 : node - 1;
+      int      source = (bank + 4) % 8;
+      pc_t     fresh  = make_pc(29'($urandom()) | 29'h1000_0000, bank, $urandom_range(255), $urandom_range(12));
+      realtime t_in;
+      longint  e;
+      longint  f;
+
+      quiesce();
+      start_handshakes(node, 8'h03, jump[source], t_in, e);
+      while ($realtime - 0.1 + 2.0 * half_ns < t_in + 2.0 * half_ns * real'(d)) @(stepped);
+      ring_rst_n = 1'b0;
+
+      // lookups of the bank's jump and of the program, and a new branch
+      // learned, while the reset acts
+      while (cyc < e + 1) @(stepped);
+      pr_mode = PR_ALWAYS;
+      f       = cyc + 2;
+      for (int i = 0; i < 10; i++) redirect_at(f + 6 * i, (i % 2) ? base : jump[bank]);
+      cycles($urandom_range(2, 16));
+      resolve(fresh, block_of(fresh, 3), JUMP, 1'b1);
+      ring_cycles(5);
+      ring_rst_n = 1'b1;
+      ring_cycles(12);
+      settle();
+      probe(fresh, 6);
+
+      // CTRL at its reset value, STATUS sent again
+      quiesce();
+      ring_packet(node, 2, 1'b0, 8'h00);
+      ring_packet(1 + source, 3, 1'b0, 8'h00);
+      ring_packet(1 + bank, 3, 1'b0, 8'h00);
+      ring_packet(0, 3, 1'b0, 8'h00);
+      ring_drain();
     end
   endtask
 
