@@ -419,6 +419,7 @@ LEVEL ?= btb_bank
 fourstate:
 	OUT_DIR=$(BUILD)/fourstate scripts/fourstate.sh
 	OUT_DIR=$(BUILD)/fourstate_together PLUSARGS=+start_together scripts/fourstate.sh
+	OUT_DIR=$(BUILD)/fourstate_late_core PLUSARGS=+core_release=400 scripts/fourstate.sh
 
 scan-sim:
 	OUT_DIR=$(BUILD)/scan_sim/$(LEVEL) scripts/scan_sim.sh $(LEVEL)

@@ -7,6 +7,7 @@ module btb_issue
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       port_rst,
 
   // Redirect port
   input  logic                       redirect_valid,
@@ -103,7 +104,7 @@ module btb_issue
   assign redirect_transfer = redirect_valid & redirect_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       redirect_ready <= 1'b0;
     end else begin
       redirect_ready <= 1'b1;

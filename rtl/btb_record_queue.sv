@@ -7,6 +7,7 @@ module btb_record_queue
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,
 
   // Write from L0'
   input  logic              push,
@@ -45,6 +46,17 @@ module btb_record_queue
   logic                tail_lap;
   logic                empty;
   logic                pop;
+  logic                closed;
+
+  // -------------------------------------------------------------------------
+  // Port closed in reset
+  // -------------------------------------------------------------------------
+
+  // The pointers clear one edge after rst rises, so the port is closed from
+  // the first cycle of the reset by a register of its own
+  always_ff @(posedge clk) begin
+    closed <= port_rst;
+  end
 
   // -------------------------------------------------------------------------
   // Pointers
@@ -53,7 +65,7 @@ module btb_record_queue
   // Each pointer carries a lap bit, so equal pointers mean empty. Credits
   // keep the queue from overflowing.
   assign empty      = (head == tail) & (head_lap == tail_lap);
-  assign pred_valid = ~empty & ~flush;
+  assign pred_valid = ~empty & ~flush & ~closed;
   assign pop        = pred_valid & pred_ready;
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module btb_resolve
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         port_rst,
   input  logic                         enable,
   input  logic                         sweeping,
   input  logic                         sweep_last,
@@ -82,7 +83,7 @@ module btb_resolve
 
   // Registered ready, low through reset and the sweep
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       resolve_ready <= 1'b0;
     end else begin
       resolve_ready <= ~full_next & (~sweeping | sweep_last);
@@ -181,8 +182,9 @@ module btb_resolve
 
   assign dispatch_free = ~(|(upd_valid & ~upd_ready));
 
+  // The banks take no update while their rst is high
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       upd_valid <= '0;
     end else if (dispatch_free) begin
       upd_valid <= {BANKS{stage1_valid}} & (BANKS'(1) << stage1_bank);

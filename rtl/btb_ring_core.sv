@@ -63,14 +63,28 @@ module btb_ring_core (
   // -------------------------------------------------------------------------
 
   logic ctrl_accept;
+  logic ctrl_hold;
 
-  assign ctrl_accept = ctrl_req_sync & ~ctrl_ack;
+  assign ctrl_accept = ctrl_req_sync & ~ctrl_ack & ~ctrl_hold;
+
+  // After a reset the acknowledge stands high until the ring side has taken
+  // the refresh STATUS, which asks it for CTRL. A request that the reset cut
+  // short is thereby ended without a capture, and the ring side sends CTRL
+  // afresh once the acknowledge falls, also when a core reset alone found
+  // it in an unknown state.
+  always_ff @(posedge clk) begin
+    if (side_rst) begin
+      ctrl_hold <= 1'b1;
+    end else if (stat_req & stat_ack_sync & stat_data[8]) begin
+      ctrl_hold <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (side_rst) begin
-      ctrl_ack <= 1'b0;
+      ctrl_ack <= 1'b1;
     end else begin
-      ctrl_ack <= ctrl_req_sync;
+      ctrl_ack <= ctrl_req_sync | ctrl_hold;
     end
   end
 
@@ -86,27 +100,43 @@ module btb_ring_core (
   // STATUS handshake, core side
   // -------------------------------------------------------------------------
 
-  logic status_asked;
-  logic refresh_pending;
-  logic count_changed;
-  logic stat_start;
+  logic       status_asked;
+  logic       refresh_pending;
+  logic       count_changed;
+  logic       stat_start;
+  logic [3:0] stat_wait;
 
   assign count_changed = count != stat_data[7:0];
-  assign stat_start    = ~stat_req & ~stat_ack_sync & (status_asked | refresh_pending | count_changed);
+  assign stat_start    = ~stat_req & ~stat_ack_sync & (stat_wait == 4'd0)
+                       & (status_asked | refresh_pending | count_changed);
+
+  // A reset withdraws the request, which the ring side may still capture up
+  // to three ring_clk edges later. The data is therefore never reset, and the
+  // next request waits 15 cycles after the reset, by which time the ring
+  // side has captured or let go and its acknowledge is back.
+  always_ff @(posedge clk) begin
+    if (side_rst) begin
+      stat_wait <= 4'd15;
+    end else if (stat_wait != 4'd0) begin
+      stat_wait <= stat_wait - 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (side_rst) begin
       stat_req        <= 1'b0;
-      stat_data       <= 9'h000;
       status_asked    <= 1'b0;
       refresh_pending <= 1'b1;
     end else begin
       stat_req        <= stat_start | (stat_req & ~stat_ack_sync);
       status_asked    <= (ctrl_accept & ctrl_data[2]) | (status_asked & ~stat_start);
       refresh_pending <= refresh_pending & ~stat_start;
-      if (stat_start) begin
-        stat_data <= {refresh_pending, count};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stat_start & ~side_rst) begin
+      stat_data <= {refresh_pending, count};
     end
   end
 

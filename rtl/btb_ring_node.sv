@@ -154,14 +154,18 @@ module btb_ring_node
       ctrl_req        <= 1'b0;
       ctrl_pending    <= 1'b1;
       refresh_pending <= 1'b1;
-      ctrl_data       <= 3'b000;
     end else begin
       ctrl_req        <= ctrl_start | (ctrl_req & ~ctrl_ack_sync);
       ctrl_pending    <= ctrl_write | ctrl_asked | (ctrl_pending & ~ctrl_start);
       refresh_pending <= refresh_pending & ~ctrl_start;
-      if (ctrl_start) begin
-        ctrl_data <= {refresh_pending, ctrl};
-      end
+    end
+  end
+
+  // The core side can still capture a request that the reset withdrew, so
+  // the data is never reset
+  always_ff @(posedge ring_clk) begin
+    if (ctrl_start & ~ring_rst) begin
+      ctrl_data <= {refresh_pending, ctrl};
     end
   end
 

@@ -80,6 +80,12 @@ module btb_top
     rst <= rst_sync;
   end
 
+  // The port handshakes clear from the synchronizer, one edge ahead of
+  // rst, so that no port takes a transfer in the first cycle of a reset
+  logic port_rst;
+
+  assign port_rst = rst | rst_sync;
+
   always_ff @(posedge ring_clk) begin
     ring_rst <= ring_rst_sync;
   end
@@ -217,6 +223,7 @@ module btb_top
   btb_issue u_issue (
     .clk            (clk),
     .rst            (rst),
+    .port_rst       (port_rst),
     .redirect_valid (redirect_valid),
     .redirect_pc    (redirect_pc),
     .redirect_ready (redirect_ready),
@@ -247,6 +254,7 @@ module btb_top
   btb_record_queue u_record_queue (
     .clk         (clk),
     .rst         (rst),
+    .port_rst    (port_rst),
     .push        (record_push),
     .push_pc     (record_pc),
     .push_taken  (taken),
@@ -304,6 +312,7 @@ module btb_top
   btb_resolve u_resolve (
     .clk                  (clk),
     .rst                  (rst),
+    .port_rst             (port_rst),
     .enable               (ctrl_value[1]),
     .sweeping             (sweeping),
     .sweep_last           (sweep_last),

@@ -19,7 +19,9 @@ module fourstate_tb;
   // Both resets at their minimum length and released together, so each
   // domain's reset has acted while the other's is still held. With
   // +start_together both fall at time zero instead, and the core leaves
-  // reset long before the ring domain has been reset.
+  // reset long before the ring domain has been reset. +core_release=N
+  // holds rst_n high from power-up and releases it at cycle N instead, so
+  // that the unreset core runs against the reset ring side first.
   localparam real   RING_RELEASE = RING_START + RING_HALF + (RESET_CYCLES - 1) * 2.0 * RING_HALF + 0.1;
   localparam int    CORE_RELEASE = $rtoi((RING_RELEASE - CLK_HALF) / (2.0 * CLK_HALF)) + 1;
 
@@ -197,6 +199,7 @@ module fourstate_tb;
   // Sample 0.1 ns before each edge, drive 0.1 ns after it
   initial begin
     release_cycle = $test$plusargs("start_together") ? RESET_CYCLES : CORE_RELEASE;
+    void'($value$plusargs("core_release=%d", release_cycle));
     if (release_cycle == RESET_CYCLES) rst_n = 1'b0;
     #(CLK_HALF - 0.1);
     forever begin
