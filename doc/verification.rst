@@ -142,11 +142,19 @@ run                        stimulus                                             
                            of reset and sweep; core reset alone, ring reset
                            alone and both together in traffic; redirect,
                            resolution and ring packet held or sent in the first
-                           cycle after each reset; no redirect for 450 cycles
-+test=handshake            a CTRL write with a 4-cycle core reset landing in     7.1, 7.3, 8.4
-                           each clk cycle from 3 before to 38 after its data
-                           byte enters the node; a ring reset in each ring_clk
-                           cycle of a CTRL write
+                           cycle after each reset; no redirect for 450 cycles;
+                           ten core resets of 4 to 7 cycles at random phases
+                           of traffic with records queued, each with a
+                           redirect and a taken jump offered in its first
+                           cycle, neither of which may be taken
++test=handshake            a CTRL write, a taken lookup that moves one bank's    7.1, 7.2, 7.3,
+                           counter and a region allocation at the top, all in    8.4
+                           one cycle, with a 4-cycle core reset whose first low
+                           edge falls in each clk cycle from 3 before to 55
+                           after; a ring reset in each ring_clk cycle of a CTRL
+                           write; the three handshakes again with a ring reset
+                           falling in each clk cycle from 16 before to 55
+                           after, lookups and a new branch going on through it
 +test=flush                second redirect in each cycle after a taken lookup;   3.3, 3.4
                            redirects in consecutive cycles; redirect at each
                            offset from the end of a 40-cycle stall; random
@@ -231,9 +239,13 @@ resolve_ready                                   high once every accepted update 
                                                 written, outside reset and sweep
 redirect_ready                                  low in reset, high within 10 cycles    3.4
                                                 after it, then high until the next
-ports in reset                                  no ready or pred_valid from the 5th    7.3
-                                                cycle of rst_n low to the 2nd cycle
+ports in reset                                  no ready or pred_valid from the 4th    7.1, 7.3
+                                                cycle of rst_n low, the first after
+                                                the reset acts, to the 2nd cycle
                                                 after it rises
+refused transfers                               a redirect or resolution offered in    7.3
+                                                that 4th cycle never reaches a lookup
+                                                or a record
 update visibility                               seen by lookups 33 cycles after an     5.4
                                                 idle transfer, never by earlier ones
 pseudo-LRU victim                               the tree's way after a known order,    5.2, 6
@@ -261,8 +273,8 @@ table gives the value used and its reason.
 ========================================== ========== =================================================
 bound                                      value      reason
 ========================================== ========== =================================================
-ports may still transfer after rst_n falls 4 cycles   two synchronizer flops, the distribution
-                                                      register and the registered ready
+ports may still transfer after rst_n falls 3 cycles   two synchronizer flops and the distribution
+                                                      register
 last cycle surely in core reset after      2 cycles   the same path on release
 rst_n rises
 redirect_ready high after rst_n rises      10 cycles  synchronizer, distribution, bank stage and the
@@ -273,6 +285,9 @@ possible urgent hold                       6 cycles   a bank selected in 6 conse
                                                       and the top holds one cycle after upd_urgent
 ring bytes unchecked around a ring reset   14 cycles  ten nodes and the synchronizer
 CTRL after a ring or core reset settles    150, 250   ns, no stated bound
+STATUS may still read zero after a ring    14 cycles  of ring_clk after the pin rises, for three
+reset                                                 release edges, the core side's synchronizer, its
+                                                      15-cycle wait and one STATUS handshake
 ========================================== ========== =================================================
 
 6 Open points of the specification
@@ -284,9 +299,8 @@ The bench takes the readings below where the specification is not explicit.
   never send a not-taken conditional for an entry of another type.
 * With the top's update enable clear, it is not stated whether far resolutions
   still allocate region entries. The runs send no far resolution then.
-* After a ring reset, STATUS may read zero or the current count until the
-  counter next changes. With a bank's predict enable clear, its counter may or
-  may not count. Both are accepted.
+* With a bank's predict enable clear, its counter may or may not count. Both
+  are accepted.
 * A redirect in every cycle on one bank keeps its update engine from the SRAM
   longer than nine cycles, since rule 2 precedes the urgent hold.
 

@@ -20,7 +20,7 @@ package btb_model_pkg;
   localparam int SWEEP_ROWS  = 256;
   localparam int SWEEP_LATE  = 300;
   localparam int READY_LATE  = 10;
-  localparam int STATUS_LATE = 12;
+  localparam int STATUS_LATE = 14;
   localparam int CAND_LIMIT  = 1024;
   localparam int URGENT_RUN  = 6;
   localparam int RING_HOPS   = 10;
