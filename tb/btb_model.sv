@@ -15,11 +15,12 @@ package btb_model_pkg;
   localparam int CREDITS     = 6;
   localparam int VISIBLE     = 33;
   localparam int AHEAD_MAX   = 12;
-  localparam int RST_IN      = 4;
+  localparam int RST_IN      = 3;
   localparam int RST_OUT     = 2;
   localparam int SWEEP_ROWS  = 256;
   localparam int SWEEP_LATE  = 300;
   localparam int READY_LATE  = 10;
+  localparam int STATUS_LATE = 14;
   localparam int CAND_LIMIT  = 1024;
   localparam int URGENT_RUN  = 6;
   localparam int RING_HOPS   = 10;
@@ -350,7 +351,6 @@ package btb_model_pkg;
     bit             region_unsure;
     longint         taken_min[8];
     longint         taken_max[8];
-    bit             status_zero_ok[9];
     ctrl_view       ctrl[9];
     int             lost_worlds;
     world_c         empty;
@@ -389,7 +389,6 @@ package btb_model_pkg;
         taken_min[i] = 0;
         taken_max[i] = 0;
       end
-      foreach (status_zero_ok[i]) status_zero_ok[i] = 0;
     endfunction
 
     // -----------------------------------------------------------------------
@@ -416,7 +415,6 @@ package btb_model_pkg;
       ring_held = 1;
       foreach (ring_ctrl[i]) ring_ctrl[i] = 2'b11;
       foreach (ctrl[i]) ctrl[i].change(2'b11, now, 1.0e12);
-      foreach (status_zero_ok[i]) status_zero_ok[i] = 1;
     endfunction
 
     function void ring_release(realtime now);
@@ -828,10 +826,10 @@ package btb_model_pkg;
       end
     endfunction
 
-    function bit status_ok(int node, logic [7:0] v);
+    function bit status_ok(int node, logic [7:0] v, bit zero_ok);
       longint lo;
       longint span;
-      if (status_zero_ok[node] && v == 8'h00) return 1;
+      if (zero_ok && v == 8'h00) return 1;
       if (node == 0) return v == alloc_count[7:0] || region_unsure;
       lo   = taken_min[node - 1];
       span = taken_max[node - 1] - lo;
@@ -1025,9 +1023,10 @@ package btb_model_pkg;
     function void check_ports(longint c, core_sample_t s);
       if (in_edge(c)) return;
       if (in_rst(c)) begin
-        if (s.redirect_ready) fail("redirect_ready high during core reset");
-        if (s.resolve_ready)  fail("resolve_ready high during core reset");
-        if (s.pred_valid)     fail("pred_valid high during core reset");
+        longint n = c - rst_a - RST_IN + 1;
+        if (s.redirect_ready) fail($sformatf("redirect_ready high in cycle %0d of a core reset", n));
+        if (s.resolve_ready)  fail($sformatf("resolve_ready high in cycle %0d of a core reset", n));
+        if (s.pred_valid)     fail($sformatf("pred_valid high in cycle %0d of a core reset", n));
         if (s.fetch_valid && c > rst_a + RST_IN) fail("fetch_valid high during core reset");
         return;
       end
@@ -1282,6 +1281,7 @@ package btb_model_pkg;
   typedef struct {
     bit         check;
     bit         status;
+    bit         zero_ok;
     int         node;
     logic [7:0] data;
     logic       frame;
@@ -1347,11 +1347,12 @@ package btb_model_pkg;
     function void drive(longint k, logic [7:0] d, logic f, realtime now);
       ring_exp_t e;
       int        node;
-      e.check  = active && !quiet_in(k);
-      e.status = 0;
-      e.node   = 0;
-      e.data   = d;
-      e.frame  = f;
+      e.check   = active && !quiet_in(k);
+      e.status  = 0;
+      e.zero_ok = k <= rr + STATUS_LATE;
+      e.node    = 0;
+      e.data    = d;
+      e.frame   = f;
       if (f) begin
         hdr       = d;
         after_hdr = 1;
@@ -1406,7 +1407,7 @@ package btb_model_pkg;
         return;
       end
       if (e.status) begin
-        if (!m.status_ok(e.node, d))
+        if (!m.status_ok(e.node, d, e.zero_ok))
           fail($sformatf("STATUS of node %0d read %0d, expected %s", e.node, d, m.status_str(e.node)));
         return;
       end

@@ -134,6 +134,10 @@ module btb_tb;
   ring_byte_t  ring_q[$];
   int          ring_rate  = 0;
 
+  // transfers offered in the first cycle of a core reset
+  bit          refused_redirect[pc_t];
+  int          refused_update[pc_t];
+
   // traffic sources
   branch_t     prog[$];
   pc_t         prog_entry[$];
@@ -349,6 +353,13 @@ module btb_tb;
       if (rd_pend && redirect_pc == rd_pc_next) rd_pend = 0;
     end
     if (resolve_valid && s.resolve_ready && !wild && res_q.size() > 0) void'(res_q.pop_front());
+    if (s.fetch_valid && refused_redirect.exists(s.fetch_pc))
+      fail($sformatf("lookup of %s, a redirect offered as the core reset acted", pc_str(s.fetch_pc)));
+    if (sb.active && s.pred_valid && s.pred_ready && refused_update.exists(s.rec.pc)) begin
+      refused_update[s.rec.pc]++;
+      if (s.rec.taken && !s.rec.block)
+        fail($sformatf("record %s, from a resolution offered as the core reset acted", rec_str(s.rec)));
+    end
 
     // inputs of the next cycle
     fetch_taken = bits;
@@ -782,6 +793,51 @@ module btb_tb;
       traffic(300, 30, 10);
     end
 
+    // core reset at random phases of traffic, a redirect and a resolution
+    // offered in the first cycle in which it holds the ports
+    for (int i = 0; i < 10; i++) begin
+      pc_t lost_rd  = {4'b1010, 8'($urandom()), 32'($urandom())} | 44'd1;
+      pc_t lost_res = make_pc(29'($urandom()) | 29'h1400_0000, $urandom_range(7), $urandom_range(255),
+                              $urandom_range(15));
+      int  len      = $urandom_range(4, 7);
+      pr_mode    = PR_RANDOM;
+      pr_percent = $urandom_range(30, 90);
+      res_rate   = 60;
+      rd_rate    = 20;
+      cycles($urandom_range(30, 160));
+
+      // records queued, then pred_ready high as the reset falls
+      if (i % 2 == 0) begin
+        pr_mode = PR_NEVER;
+        cycles($urandom_range(3, 8));
+        pr_mode = PR_ALWAYS;
+      end
+      @(stepped);
+      rst_n = 1'b0;
+      cycles(3);
+      refused_redirect[lost_rd] = 1;
+      refused_update[lost_res]  = 0;
+      redirect_valid = 1'b1;
+      redirect_pc    = lost_rd;
+      resolve_valid  = 1'b1;
+      resolve_pc     = lost_res;
+      resolve_target = block_of(lost_res, 5) | 44'd3;
+      resolve_type   = JUMP;
+      resolve_taken  = 1'b1;
+      res_rate   = 0;
+      rd_rate    = 0;
+      rd_pc_next = prog_pc();
+      rd_pend    = 1;
+      cycles(len - 3);
+      rst_n   = 1'b1;
+      pr_mode = PR_ALWAYS;
+      cycles(330);
+
+      probe(lost_res, 6);
+      if (refused_update[lost_res] == 0) fail($sformatf("no record for the probe of %s", pc_str(lost_res)));
+      traffic(150, 30, 10);
+    end
+
     // ring reset alone in traffic, packet in its first cycle after
     res_rate = 30;
     rd_rate  = 10;
@@ -839,35 +895,86 @@ module btb_tb;
     traffic(400, 30, 10);
   endtask
 
-  // Core reset landing in each clk cycle of a CTRL handshake, ring reset in
-  // each ring cycle of one
+  // A CTRL write to node, a taken prediction in the bank of jump_pc and a
+  // region allocation at the top, timed for node to take the write's data
+  // byte at t_in, at the end of cycle e
+  task automatic start_handshakes(int node, logic [7:0] value, pc_t jump_pc, output realtime t_in,
+                                  output longint e);
+    ring_byte_t idle       = '{data: 8'h00, frame: 1'b0};
+    pc_t        far_pc     = make_pc(29'($urandom()) | 29'h1000_0000, $urandom_range(7), $urandom_range(255),
+                                     $urandom_range(15));
+    pc_t        far_target = {4'b0111, 8'($urandom()), 32'($urandom())};
+    longint     send;
+
+    // an idle byte ahead of the header gives the reset a lead of 18 cycles
+    @(rstepped);
+    ring_q.push_back(idle);
+    ring_packet(node, 2, 1'b1, value);
+    t_in = $realtime - 0.1 + 5.0 * real'(4 + node);
+
+    // the lookup issues in e-3, so its L0' is cycle e, and the far target
+    // transfers in e-2
+    @(stepped);
+    e    = cyc + longint'($ceil((t_in - $realtime + 0.1) / (2.0 * half_ns)));
+    send = e - 4;
+    redirect_at(e - 4, jump_pc);
+    fork
+      begin
+        while (cyc < send) @(stepped);
+        resolve(far_pc, far_target, JUMP, 1'b1);
+      end
+    join_none
+  endtask
+
+  // First bank from start on whose core copy predicts, so that a taken
+  // lookup there moves its counter
+  function automatic int predicting(logic [1:0] ctrl[9], int start);
+    for (int k = 0; k < 8; k++) if (ctrl[1 + (start + k) % 8][0]) return (start + k) % 8;
+    return start;
+  endfunction
+
+  // Core reset landing in each clk cycle of a CTRL handshake and of a bank's
+  // and the top's STATUS handshakes, ring reset in each ring cycle of a CTRL
+  // handshake and in each clk cycle of all three
   task automatic run_handshake();
     pc_t        base = rand_pc() & ~44'hFFFF;
     pc_t        br;
+    pc_t        jump[8];
     logic [1:0] val[9];
+    int         source = 0;
+    int         probed = 0;
     dir_mode    = DIR_ONE;
-    cycle_limit = 30000;
+    cycle_limit = 90000;
     build_program(base, 16, 8);
     start(base);
     foreach (val[i]) val[i] = 2'b11;
 
-    for (int d = -3; d <= 38; d++) begin
+    // a jump in each bank into code with no branches, so its lookup moves
+    // that bank's counter alone
+    foreach (jump[b]) begin
+      jump[b] = make_pc(29'($urandom()) | 29'h1000_0000, b, $urandom_range(255), $urandom_range(12));
+      resolve(jump[b], block_of(jump[b], 1 << 17), JUMP, 1'b1);
+    end
+    settle();
+
+    for (int d = -3; d <= 55; d++) begin
       int         node = (d % 3 == 0) ? 0 : 1 + ((d + 3) % 8);
       int         bank = (node == 0) ? (d + 3) % 8 : node - 1;
       realtime    t_in;
+      longint     e;
       logic [1:0] nv;
+
+      // counters still, and the values since the last reset through STATUS
+      quiesce();
+      ring_packet(1 + probed, 3, 1'b0, 8'h00);
+      ring_packet(0, 3, 1'b0, 8'h00);
+      ring_drain();
+
       nv        = {1'b1, ~val[node][0]};
       val[node] = nv;
-
-      // header in ring cycle k+2, data in k+3, captured by node n edges later
-      @(rstepped);
-      ring_packet(node, 2, 1'b1, {6'h2A, nv});
-      @(rstepped);
-      @(rstepped);
-      t_in = $realtime - 0.1 + 5.0 * real'(1 + node);
+      start_handshakes(node, {6'h2A, nv}, jump[source], t_in, e);
 
       // first low edge of a minimum core reset d clk cycles from there
-      @(stepped);
       while ($realtime - 0.1 + 2.0 * half_ns < t_in + 2.0 * half_ns * real'(d)) @(stepped);
       core_reset(4, 0);
 
@@ -875,13 +982,19 @@ module btb_tb;
       ring_cycles(10);
       ring_packet(node, 2, 1'b0, 8'h00);
       ring_packet(node, 3, 1'b0, 8'h00);
+      ring_packet(1 + source, 3, 1'b0, 8'h00);
+      ring_packet(0, 3, 1'b0, 8'h00);
       cycles(262);
 
-      // a jump in the bank and a lookup of it
-      br = make_pc(29'($urandom()) | 29'h1000_0000, bank, $urandom_range(255), $urandom_range(12));
-      resolve(br, block_of(br, 3), JUMP, 1'b1);
+      // the next counter's jump, a far jump in the bank and a lookup of it
+      source  = predicting(val, (d + 4) % 8);
+      br      = make_pc(29'($urandom()) | 29'h1000_0000, bank, $urandom_range(255), $urandom_range(12));
+      pr_mode = PR_ALWAYS;
+      resolve(jump[source], block_of(jump[source], 1 << 17), JUMP, 1'b1);
+      resolve(br, {4'b0111, 8'($urandom()), 32'($urandom())}, JUMP, 1'b1);
       settle();
       probe(br, 6);
+      probed = bank;
     end
 
     // ring reset in each ring cycle of a CTRL write and its handshake
@@ -901,6 +1014,50 @@ module btb_tb;
       cycles(60);
       rd_rate  = 0;
       res_rate = 0;
+    end
+
+    // Ring reset falling in each clk cycle around the three handshakes. The
+    // write carries the reset value, so any other value in a core copy
+    // shows in the lookups and updates that go on through the reset.
+    ring_reset(5);
+    ring_cycles(20);
+    foreach (jump[b]) resolve(jump[b], block_of(jump[b], 1 << 17), JUMP, 1'b1);
+    settle();
+    for (int d = -16; d <= 55; d++) begin
+      int      node   = (d + 16) % 9;
+      int      bank   = (node == 0) ? (d + 16) % 8 : node - 1;
+      int      source = (bank + 4) % 8;
+      pc_t     fresh  = make_pc(29'($urandom()) | 29'h1000_0000, bank, $urandom_range(255), $urandom_range(12));
+      realtime t_in;
+      longint  e;
+      longint  f;
+
+      quiesce();
+      start_handshakes(node, 8'h03, jump[source], t_in, e);
+      while ($realtime - 0.1 + 2.0 * half_ns < t_in + 2.0 * half_ns * real'(d)) @(stepped);
+      ring_rst_n = 1'b0;
+
+      // lookups of the bank's jump and of the program, and a new branch
+      // learned, while the reset acts
+      while (cyc < e + 1) @(stepped);
+      pr_mode = PR_ALWAYS;
+      f       = cyc + 2;
+      for (int i = 0; i < 10; i++) redirect_at(f + 6 * i, (i % 2) ? base : jump[bank]);
+      cycles($urandom_range(2, 16));
+      resolve(fresh, block_of(fresh, 3), JUMP, 1'b1);
+      ring_cycles(5);
+      ring_rst_n = 1'b1;
+      ring_cycles(12);
+      settle();
+      probe(fresh, 6);
+
+      // CTRL at its reset value, STATUS sent again
+      quiesce();
+      ring_packet(node, 2, 1'b0, 8'h00);
+      ring_packet(1 + source, 3, 1'b0, 8'h00);
+      ring_packet(1 + bank, 3, 1'b0, 8'h00);
+      ring_packet(0, 3, 1'b0, 8'h00);
+      ring_drain();
     end
   endtask
 
