@@ -307,8 +307,8 @@ The bench takes the readings below where the specification is not explicit.
   never send a not-taken conditional for an entry of another type.
 * With the top's update enable clear, it is not stated whether far resolutions
   still allocate region entries. The runs send no far resolution then.
-* With a bank's predict enable clear, its counter may or may not count. Both
-  are accepted.
+* With a bank's predict enable clear, its lookups do not count (specification
+  4.3), but the bench accepts a count too.
 * A redirect in every cycle on one bank keeps its update engine from the SRAM
   longer than nine cycles, since rule 2 precedes the urgent hold.
 
