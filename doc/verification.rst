@@ -320,7 +320,13 @@ The bank's root clock gate and lkp_wake (specification Section 9.2) change
 only power, so a gate enable held high, lkp_wake high in a cycle in which no
 lookup may issue, or a test enable held low at the gate passes every run. The
 test enable is also 0 throughout functional mode, so only a shift-mode run can
-show it.
+show it. A core side's status_asked held high keeps its STATUS handshake
+running, which also keeps the bank's clock gate open and refreshes STATUS
+within the same bound, so no port shows it either. It survives the bank's
+mutant draw on the RTL at commit 8be58a9 (control, 18 of 20 caught, with the
+clock gate enable; 29 of 30 in the whole draw). The top's draw on that RTL
+caught the new pred_valid mask register (closed stuck at 0) with the resets
+run and kept the four survivors of Section 9.2.
 
 Without redirects a bank is selected in at most two consecutive cycles, so
 only a burst of redirects raises upd_urgent in the runs, and the urgent hold

@@ -65,8 +65,8 @@ so every figure that includes it is an estimate.
 | top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 63, `make targets`) | met |
 | SLVT share | 28% | bank 26.00%, top 16.57%, routed (runs 63 and 65, `make targets`) | met |
 | idle over full-load standard-cell power | 15% | 12.48%, 4.69 mW over 37.6 mW (`make targets`, routed bank of run 63 and top of run 65, typical corner; an estimate) | met |
-| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 63); top 1.26% VDD, 1.26% VSS (signoff, run 65); summed 1.71% (`make targets`) | met |
-| no unknown control output after reset | none | none in 3,000 cycles (`make fourstate`), with both resets at their minimum length and with both falling at time zero, after the F7 change (review F7); a core reset alone after the ring side ran against an unreset core still leaves one in four-state simulation | met, one listed weakness |
+| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 63); top 1.26% (signoff, run 65, with 156.2 mW in the banks); the top's later runs counted the banks at 0 mW (run 76: 5.9 mW in all), and the top has not been measured on the current RTL. `make targets` now fails unless the top counts eight bank runs' power | open |
+| no unknown control output after reset | none | none in 3,000 cycles in each of the three runs of `make fourstate`: both resets at their minimum length, both falling at time zero, and a core reset alone at cycle 396 after the core ran unreset against the reset ring side (RTL at commit 8be58a9; that run had 61,220 unknown bits before, runs/reset_handshakes.rst) | met |
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
 | flat timing, eight contexts | no negative slack | setup -57.5 ps at SS (176 endpoints, TNS -5,857 ps, fetch_taken[7] into u_bank3), hold -3.3 ps at FF (5 endpoints), shift mode setup met (run 76 with bank run 73, `make flat-timing`); with bank run 78, its pick registers clocked from flat slack: -44.6 ps, TNS -3,671 ps (runs/top_run76.rst) | open |
 | bank port budgets, eight copies | every group met | fails on run 76 with bank run 73: lkp_pc -98.9 ps, lkp_set1 -40.4 ps, lkp_tag0 -37.6 ps, lkp_tag1 -35.5 ps, lkp_sel -15.6 ps, prd_* -9.4 ps; fetch_taken +27.3 ps (`make budgets`, doc/bank_budgets.rst); every group met on run 65 | open |
@@ -119,11 +119,16 @@ with the changed bank and release 1.0. The top's data slew is closed (run
 ## RTL freeze
 
 The RTL was frozen at commit 8e356f8. From there an RTL change needs a
-reason from a report, a review or a failing test. One change has followed,
-for the four-state run with both resets falling together, which failed: the
-ring reset now also clears the core side of both ring handshakes (review F7,
-commit bb8d4b2). Runs up to 66 use the netlists of the frozen RTL, and runs
-from 67 on include the change. The taken bits (review F20) are left to the layout and the
+reason from a report, a review or a failing test. Two changes have
+followed. For the four-state run with both resets falling together, which
+failed, the ring reset also clears the core side of both ring handshakes
+(review F7, commit bb8d4b2); runs 67 to 79 include it. For ports that took a
+transfer in the first cycle of a core reset, handshake data cleared while the
+other side could still capture it, and a four-state run with a core reset
+alone that failed, commit 8be58a9 closes the ports from the reset
+synchronizer, no longer resets handshake data, and adds a STATUS wait and a
+CTRL acknowledge hold after each reset (runs/reset_handshakes.rst); runs
+from 80 on include it. The taken bits (review F20) are left to the layout and the
 constraints: the prediction registers' clock inside the bank, the bank's
 output load on prd_*, repair of the top's prediction paths and the trunks'
 layer (runs/top_eco.rst, section 5, and runs/prd_clock.rst).
@@ -155,7 +160,8 @@ and routing layers (`scripts/check_top_settings.tcl`), and runs `signoff
 --early` on the placed bank and on the top's netlist. It also runs the scan
 input check on the netlists in `tests/cases/` (`make scan-inputs-cases`) and
 each floorplan, chain and settings rule on the good and bad cases there
-(`make floorplan-cases`).
+(`make floorplan-cases`), and the level power check on good and bad reports
+(`make level-power-cases`).
 
 Other targets: `make bank` and `make top` (through placement, one database a
 stage under `build/LEVEL/`), `make report` (summary, worst paths and a
@@ -174,12 +180,19 @@ fourstate` (four-state Icarus run), `make scan-sim LEVEL=btb_bank` (scan
 shift through every chain), `make scan-inputs` (the bank's scan_in pins reach
 only SI pins held by scan_en, the ground of the func-mode false path in
 `constraints/btb_top.sdc`), `make targets` (SLVT share, utilization,
-channels, aspect, idle power ratio, summed IR drop), `make flat-timing`
+channels, aspect, idle power ratio, the banks' power in the top and the
+summed IR drop), `make flat-timing`
 (both routed levels linked with each bank's parasitics) and `make budgets`
 (each bank copy's port timing against the bank's budgets). `make signoff`
-rebuilds every level to GDS, runs `signoff` at both levels (on
-`SIGNOFF_JOBS` cores, 8 by default) and then every one of these checks;
-it takes about 7.5 hours here and is not part of CI (runs/release.rst).
+rebuilds every level to GDS with the late change, runs `signoff` on the
+frozen bank, the changed bank and the top (on `SIGNOFF_JOBS` cores, 8 by
+default), runs `make eco-check`, and then every one of these checks, with
+flat timing, the budgets and the targets on the changed bank. The top
+places the bank that `TOP_BANK` names, `btb_bank_eco` by default, and is
+signed off by `signoff/btb_top_eco.toml`; `TOP_BANK=btb_bank` builds the
+top on the frozen bank for `signoff/btb_top.toml`. The full target took
+about 7.5 hours before the change was included and is not part of CI
+(runs/release.rst).
 
 The late change stays out of rtl/ and tb/. `make eco-src` copies both to
 `build/eco/src` and applies `eco/rtl.patch` and `eco/tb.patch`, and fails
@@ -187,7 +200,8 @@ on any offset or fuzz. `make eco-check` runs the bounded formal checks of
 the changed update engine (eco/checks/), `make bank-eco-synth` synthesizes
 the changed bank, and `make bank-eco` makes the change on the routed bank
 in `build/btb_bank/6_final.odb` and writes `build/btb_bank_eco/` through
-GDS, and `make bank-eco-views` its timing views and abstract. Its sign-off configuration is `signoff/btb_bank_eco.toml`.
+GDS, and `make bank-eco-views` its timing views and abstract. Its sign-off configuration is `signoff/btb_bank_eco.toml`, and
+`make handoff` builds and checks its views beside the frozen bank's.
 
 ## Contents
 
