@@ -457,8 +457,18 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     # later in first.
     patch = Patch(frozen, functions)
     anchors = {}
+    # The old word's terms count only in early, which also needs an indirect
+    # request. Where synthesis never forms a term of the hit way alone, a net
+    # that equals it whenever the request is indirect serves as well (run 80:
+    # old_type1 only as its compare with the request type).
+    request_type = [~stimulus.fixed['QN:u_engine.req_type[%d]_reg' % bit] & mask for bit in range(2)]
+    indirect = hit & request_type[0] & request_type[1]
     for term, term_mask in (('taken', mask), ('hit', mask), ('old_type0', hit), ('old_type1', hit), ('old_spare0', hit), ('rewrite', mask)):
         true_nets, inverse = nets_like(frozen_values, stimulus.reference[term], term_mask)
+        if not true_nets and not inverse and term.startswith('old_'):
+            true_nets, inverse = nets_like(frozen_values, stimulus.reference[term], indirect)
+            if true_nets or inverse:
+                log.append('%-10s taken where the request is indirect' % term)
         if not true_nets and not inverse and term == 'rewrite':
             equal, unequal = nets_like(frozen_values, stimulus.reference['same'], hit)
             if unequal:
@@ -670,21 +680,43 @@ def build(frozen_path, changed_path, lib_dir, width, seed):
     # The class change: where a taken hit retains the entry, the word keeps
     # the old class where the frozen tree took the request's, so the parity
     # changes by the parity of both class pairs.
+    # A class bit that synthesis holds only as its compare with the request's
+    # bit (run 80: old_class1) is taken as that compare, and the change is
+    # then rc0 ^ oc0 ^ (oc1 ^ rc1).
+    request_qn = [frozen.module.cells['u_engine.req_class[%d]_reg' % bit][1]['QN'] for bit in range(2)]
+    request_true = [~stimulus.fixed['QN:u_engine.req_class[%d]_reg' % bit] & mask for bit in range(2)]
     polarity = 0
     class_nets = []
-    for term in ('old_class0', 'old_class1'):
-        true_nets, inverse = nets_like(frozen_values, stimulus.reference[term], hit)
+    compared = False
+    for bit, term in enumerate(('old_class0', 'old_class1')):
+        true_nets, inverse = [], []
+        for term_mask in (hit, indirect):
+            if not true_nets and not inverse:
+                true_nets, inverse = nets_like(frozen_values, stimulus.reference[term], term_mask)
+        form = term
+        if not true_nets and not inverse and bit == 1:
+            for term_mask in (hit, indirect):
+                if not true_nets and not inverse:
+                    true_nets, inverse = nets_like(frozen_values, stimulus.reference[term] ^ request_true[bit], term_mask)
+            form = 'old_class1 ^ req_class1'
+            compared = True
         if not true_nets and not inverse:
             raise SystemExit('\n'.join(log) + '\neco_patch: no net holds %s or its inverse' % term)
         class_nets.append(true_nets[0] if true_nets else inverse[0])
         polarity ^= 0 if true_nets else 1
-        log.append('%-10s %s on %s' % (term, 'true' if true_nets else 'inverse', class_nets[-1]))
-    # The QN of both request registers: their XOR is that of the true bits
-    request_pair = patch.gate('XOR2', [frozen.module.cells['u_engine.req_class[%d]_reg' % bit][1]['QN'] for bit in range(2)],
-                              'eco_class_request', XOR_MASTER)
-    old_pair = patch.gate('XOR2', class_nets, 'eco_class_old', XOR_MASTER)
-    class_change = patch.gate('XNOR2' if polarity else 'XOR2', [request_pair, old_pair], 'eco_class_change',
-                              XNOR_MASTER if polarity else XOR_MASTER)
+        log.append('%-10s %s on %s' % (form, 'true' if true_nets else 'inverse', class_nets[-1]))
+    if compared:
+        # rc0 ^ oc0 from the QN of the request register, one inversion more
+        pair = patch.gate('XOR2', [request_qn[0], class_nets[0]], 'eco_class_pair', XOR_MASTER)
+        polarity ^= 1
+        class_change = patch.gate('XNOR2' if polarity else 'XOR2', [pair, class_nets[1]], 'eco_class_change',
+                                  XNOR_MASTER if polarity else XOR_MASTER)
+    else:
+        # The QN of both request registers: their XOR is that of the true bits
+        request_pair = patch.gate('XOR2', request_qn, 'eco_class_request', XOR_MASTER)
+        old_pair = patch.gate('XOR2', class_nets, 'eco_class_old', XOR_MASTER)
+        class_change = patch.gate('XNOR2' if polarity else 'XOR2', [request_pair, old_pair], 'eco_class_change',
+                                  XNOR_MASTER if polarity else XOR_MASTER)
     retained = patch.gate('NOR2', [taken_inverse, early_inverse], 'eco_retained', FAST['NOR2'])
     class_flip_n = patch.gate('NAND2', [retained, class_change], 'eco_class_flip_n', FAST['NAND2'])
     flip = patch.gate('XNOR2', [flip, class_flip_n], 'eco_word_flip', XNOR_MASTER)
