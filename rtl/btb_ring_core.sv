@@ -151,9 +151,20 @@ module btb_ring_core (
   // Assertions
   // -------------------------------------------------------------------------
 
+  // Judged from the first ring reset on, before which the ring side may run
+  // unreset. The initial value is for simulation, and synthesis drops the
+  // flag with the assertions.
+  logic ring_reset_seen = 1'b0;
+
+  always_ff @(posedge clk_free) begin
+    if (ring_rst_sync) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
   // Timed on the free clock, because the gated one may have stopped while
   // the request passed the synchronizer
-  ctrl_data_held : assert property (@(posedge clk_free) disable iff (side_rst)
+  ctrl_data_held : assert property (@(posedge clk_free) disable iff (side_rst | ~ring_reset_seen)
     !ctrl_accept | ((ctrl_data == $past(ctrl_data)) & (ctrl_data == $past(ctrl_data, 2))));
 
 endmodule
