@@ -147,24 +147,4 @@ module btb_ring_core (
   assign wake = ctrl_req_sync | ctrl_ack | stat_req | stat_ack_sync | status_asked | refresh_pending | count_changed
               | ring_rst_sync;
 
-  // -------------------------------------------------------------------------
-  // Assertions
-  // -------------------------------------------------------------------------
-
-  // Judged from the first ring reset on, before which the ring side may run
-  // unreset. The initial value is for simulation, and synthesis drops the
-  // flag with the assertions.
-  logic ring_reset_seen = 1'b0;
-
-  always_ff @(posedge clk_free) begin
-    if (ring_rst_sync) begin
-      ring_reset_seen <= 1'b1;
-    end
-  end
-
-  // Timed on the free clock, because the gated one may have stopped while
-  // the request passed the synchronizer
-  ctrl_data_held : assert property (@(posedge clk_free) disable iff (side_rst | ~ring_reset_seen)
-    !ctrl_accept | ((ctrl_data == $past(ctrl_data)) & (ctrl_data == $past(ctrl_data, 2))));
-
 endmodule

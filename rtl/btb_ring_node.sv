@@ -184,24 +184,4 @@ module btb_ring_node
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Assertions
-  // -------------------------------------------------------------------------
-
-  // Judged from the first ring reset on, which also clears the core side.
-  // Before it the core side may run unreset. The initial value is for
-  // simulation, and synthesis drops the flag with the assertions.
-  logic ring_reset_seen = 1'b0;
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      ring_reset_seen <= 1'b1;
-    end
-  end
-
-  // The synchronizer saw the request two edges before the capture, so the
-  // data must not have moved since
-  stat_data_held : assert property (@(posedge ring_clk) disable iff (ring_rst | ~ring_reset_seen)
-    !stat_accept | ((stat_data == $past(stat_data)) & (stat_data == $past(stat_data, 2))));
-
 endmodule

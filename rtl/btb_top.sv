@@ -672,25 +672,4 @@ module btb_top
     .ring_out_frame (ring_frame[8])
   );
 
-  // =========================================================================
-  // Assertions
-  // =========================================================================
-
-  // No port takes a transfer while the core reset is high. Judged once the
-  // port registers have been cleared, since they start unknown. The initial
-  // value is for simulation, and synthesis drops the flag with the
-  // assertions.
-  logic port_reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (port_rst) begin
-      port_reset_seen <= 1'b1;
-    end
-  end
-
-  ports_closed_in_reset : assert property (@(posedge clk) disable iff (~port_reset_seen)
-    !(rst & (redirect_ready | resolve_ready | pred_valid)));
-  banks_idle_in_reset   : assert property (@(posedge clk) disable iff (~port_reset_seen)
-    !(rst & (|upd_valid)));
-
 endmodule

@@ -24,20 +24,21 @@ start  = "$frozen/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the change rewires the update engine's new word with spare and new gates; ports, pin shapes and order, the outline and the clock tree stay as routed"
 
-# 2% of the 31,740 cells of the routed bank, fill aside, may move. Only
-# the cells of the edited cones may be resized, 503 on run 73's bank. On
-# run 73's bank the change builds 32 gates (spec 12.5):
-# the first-miss terms and selects, four select buffers, clones of the four
+# 2% of the routed bank's cells, fill aside, may move (654 on run 80's
+# bank). Only the cells of the edited cones may be resized, 552 on
+# run 80's bank. The change builds 31 gates on run 80's bank (spec 12.5):
+# the first-miss terms and selects, five select buffers, clones of the four
 # class cells that the parity tree shares, the class and mark changes of
-# the parity, and the two inverse terms that netlist lacks. Every one may be
-# a new cell; a spare gate taken instead adds none.
+# the parity, and the inverse terms that netlist lacks. Every one may be a
+# new cell; a spare gate taken instead adds none. The goals stand one gate
+# above that count, as on run 73's bank.
 [[goal]]
 figure = "cells_moved"
-max    = 634
+max    = 654
 
 [[goal]]
 figure = "cells_resized"
-max    = 503
+max    = 552
 
 [[goal]]
 figure = "cells_added"
