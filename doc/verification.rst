@@ -265,13 +265,6 @@ a_quiet_fields (not-taken records carry zero fields), a_class (no class 3),
 a_reset_quiet (no ready and no pred_valid after five sampled cycles of rst_n
 low) and a_ready_holds (redirect_ready falls only after a core reset).
 
-The RTL carries concurrent assertions of its own, which every bench run
-evaluates. Those on the resets are ports_closed_in_reset and
-banks_idle_in_reset in btb_top (no ready, no pred_valid and no upd_valid in
-a cycle with rst high), stat_data_held in btb_ring_node and ctrl_data_held in
-btb_ring_core (a handshake's data unchanged over the two edges before its
-capture).
-
 5 Bench bounds
 ==============
 

@@ -17,8 +17,8 @@ with rst high a redirect, a resolution or a record could still transfer and
 was then lost, and a bank could take an update that its own rst cleared at
 the same edge.
 
-The RTL assertion ports_closed_in_reset (btb_top) states the rule. On the RTL
-at 001f3dd the top bench ended with it failing in three runs:
+An RTL assertion of the rule, ports_closed_in_reset in btb_top, failed in
+three runs of the top bench on the RTL at 001f3dd:
 
 .. code-block:: text
 
@@ -39,8 +39,9 @@ not fit the port budgets of spec 11.5.
 stat_data (core side) and ctrl_data (ring side) were cleared by their side's
 reset. A reset withdraws the request, but the other side can still capture it
 up to three of its clock edges later, and then took the cleared data or, at a
-real asynchronous edge, a mix. The assertions stat_data_held (btb_ring_node)
-and ctrl_data_held (btb_ring_core) now fail on such a capture. The data
+real asynchronous edge, a mix. RTL assertions of the rule (stat_data_held in
+btb_ring_node, ctrl_data_held in btb_ring_core) failed 16 and 6 times in the
+resets and handshake runs on the RTL with only the ports mended. The data
 registers are no longer reset. The core side also waits 15 clk cycles after a
 reset before its first STATUS request, so that a withdrawn request is captured
 or dropped before the data moves.
@@ -77,3 +78,17 @@ cycle, then upd_valid, and later lkp_sel, lkp_wake, prd_taken, fetch_valid
 and pred_valid. The passing run moved 1,417 records (301 taken) and 957 bank
 updates. The top bench (signoff --only design,bench) passes its 11 runs on
 8be58a9. Gate-level and layout runs on this RTL are in runs.rst.
+
+4 Assertions out of the RTL
+===========================
+
+Gate simulation of bank run 80 runs the top's RTL around the bank's netlist
+from three random starts and from all ones. Every run from seeds 2 and 3 and
+from all ones stopped at 8 ns on the top node's stat_data_held, before any
+reset had acted, since an unreset core side moves its data freely. Arming the
+check by a flag or by a fixed word that the first reset loads did not help,
+because an all-ones start looks like a reset. The four assertions were taken
+out of the RTL (commit 7ec86c3). The top bench checks the ports from the first
+cycle of each reset, and the handshake data is checked at the ports of the
+ring core and node in a bench of their own.
+
