@@ -219,3 +219,41 @@ hold                 +8.1 ps, worst of every corner and mode
 The SLVT share of the changed bank is 27.62% of its 28,974 cells (run 73:
 26.00%), counted from its netlist as make targets counts it. The limit is
 28%, so the next sizing step has about 100 cells of room.
+
+6 Run 82 on bank run 80
+=======================
+
+Run 82 is the stage on bank run 80, the bank laid out again on the RTL at
+commit 8be58a9. The first attempt stopped in the patch generator:
+
+.. code-block:: text
+
+   eco_patch: no net holds old_type1 or its inverse
+
+Run 80's synthesis forms the old word's type bit 1 and class bit 1 of the hit
+way only inside their compares with the request (old_type1 == req_type1,
+old_class1 ^ req_class1), never alone. Both terms count only where early
+holds, which needs an indirect request. The generator now takes, where the
+term itself is missing, a net that equals it wherever the request is
+indirect (the type bit), or the compare itself, with the class change
+formed as rc0 ^ oc0 ^ (oc1 ^ rc1) (commit c8afaf7). The check after the
+patch found no differing register on either seed.
+
+=========================== ================================================
+figure                      run 82
+=========================== ================================================
+gates of the patch          31 (1 on a spare gate, 30 new cells), 75 pins
+                            moved, 1 dead cell removed
+cells added, resized, moved 30, 336 of the 552 in the edited cones, 23 (limit
+                            654)
+nets changed, re-routed     165, 134, with 0 routing and 0 antenna
+                            violations after one detailed route
+stage                       2,458 s on 8 threads
+setup at SS (flow report)   -109.9 ps, TNS -11.45 ns (run 80 before the
+                            change: -119.4 ps, TNS -8.93 ns)
+hold at FF (flow report)    +2.7 ps (run 80: +6.7 ps)
+=========================== ================================================
+
+The change's own worst path at SS is the parity into
+g_half[0].u_meta.wdata[36]_reg, -109.9 ps: the SRAM read at 576 ps, the
+frozen parity tree to 1,346 ps and the patch's XOR after it at 1,391 ps.
