@@ -10,51 +10,49 @@ daisy-chained control ring on its own clock reaches every bank.
 
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
-The picture shows the top as routed in run 76. The design is not signed
-off. Both levels are routed and streamed to GDS and have had full sign-off
-runs. The bank of record is run 73 (commit 096b975), with the taken-bit cone
-fenced at placement, the F7 reset change and the port budgets taken from
-flat timing (spec 11.5). Against those budgets it is open on setup at SS,
--122.9 ps on the taken bits (99 endpoints), -17.3 ps at TT, and on one slew
-(325.3 ps at the scan-out port buffer's input against 320 ps). The top of
-record is now run 76, run 74's routed trial taken through repair, change
-and final stages on run 73's views. Its sign-off fails on setup at SS
-(-20.5 ps, 4 endpoints on the taken bits), on hold at FF (-3.3 ps, 5 scan
-hops that the change stage's clock edits broke), on the bank abstract,
-since it was floorplanned with run 69's, and on levels, since the bank's
-own run does not pass; its data slew, DRC and LVS pass. Flat
-timing of the pair misses by 57.5 ps at SS on the taken bits
-(runs/top_run76.rst). The taken bits into the far banks have had their
-three attempts (runs/bank_port_budgets.rst). The pick's registers are now
-clocked one by one from flat slack: bank run 78 on that clock times flat at
--44.6 ps with run 76's top, and the bank alone cannot close them within
-its budgets, which leave the pick and the prediction outputs 0.44 T for
-0.49 to 0.54 T of logic and wire (runs/late_clock.rst). The late change's
-patch copies the class cells that the parity tree shares, adds the
-parity's changes after the tree and resizes the cells of the edited cones.
-Made on run 73's bank (run 79) it adds 31 cells, resizes 449 and moves 30,
-and its sign-off passes equivalence, the frozen table, LVS and DRC; its own
-parity path misses setup at SS by 102.7 ps behind the entry compare, where
-the frozen bank had 8.5 ps (runs/bank_eco.rst).
+The picture shows the top as routed in run 76, on the RTL before commit
+8be58a9. The design is not signed off. Commit 8be58a9 mended three reset
+faults (ports that took a transfer in the first cycle of a core reset,
+handshake data cleared while the other side could still capture it, and a
+four-state run with a core reset alone that failed; runs/reset_handshakes.rst),
+so both levels are being laid out again. The bank of record is now run 80,
+from synthesis on that RTL with the pick registers clocked from flat slack.
+Its sign-off fails on setup at SS on the taken bits (-119.0 ps, 106
+endpoints), at TT (-12.8 ps), on the prediction outputs (-44.0 ps) and the
+port-register skew (61.7 ps against 55.6 ps) that the late pick clock costs,
+and on gate simulation, whose RTL assertions of the reset rules fired
+before any reset from random starts and have since been taken out of the
+RTL; equivalence, LVS, DRC, crossings, the bench and mutants pass, and the
+scan-out slew is closed. The late change made on it (run 82) adds 30 cells,
+resizes 336 and moves 23, and its sign-off passes equivalence, the frozen
+table, LVS and crossings; its own parity path misses setup at SS by 109.9
+ps behind the frozen parity tree (runs/bank_eco.rst). The top (run 81) is
+floorplanned with run 80's routed abstract, which equals run 82's, and is
+being routed on run 82's views; it has not been signed off. The taken bits
+into the far banks have had their three attempts (runs/bank_port_budgets.rst,
+runs/late_clock.rst), and flat timing and the bank budgets were last run
+on the RTL before 8be58a9 (runs/top_run76.rst).
 
 ## Targets and results
 
 The next table holds the targets against what has been measured. Figures are
 at SS with 5% derates and 35 ps of setup uncertainty, with scan flops and clock
 gates in. Run numbers refer to runs/runs.rst. The SRAM has a typical view only,
-so every figure that includes it is an estimate.
+so every figure that includes it is an estimate. Bank figures from run 80 on
+are of the RTL at commit 8be58a9; the top's figures, flat timing, the budgets,
+utilization, SLVT share and idle power are of runs on the RTL before it.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | blocks per cycle, sequential lookups | 2.0 | 2.000 (bench workload run) | met |
 | taken prediction to next lookup | 3 cycles | 3 cycles (asserted in every bench run) | met |
 | record latency | 5 cycles, far 6 | 4 cycles (asserted in every bench run) | met |
-| bank cells after synthesis | 42,000 | 26,434 (WAYS 7, signoff of run 73; run 63: 26,194) | met |
+| bank cells after synthesis | 42,000 | 26,879 (WAYS 7, signoff of run 80; run 73: 26,434) | met |
 | top cells after synthesis | 27,000 | 14,011 (synthesis of run 74 at commit `6f17265`, signoff of run 76); run 63: 14,018 | met |
-| bank setup WNS, routed | 0 ps | -122.9 ps at SS, fetch_taken[19] into touch_way[1]_reg, 99 endpoints, TNS -9.341 ns, on the budgets of spec 11.5; -17.3 ps at TT (signoff, run 73, commit `096b975`; run 63 on the first budgets: -75.8 ps) | open |
-| bank hold WNS, routed | 0 ps | +7.3 ps at FF, worst of all corners and modes (signoff, run 73; run 63: +9.1 ps) | met |
-| bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass (run 73) | met |
-| bank data slew | 320 ps at SS | 325.3 ps at one pin, scan_out_buffer_0/A, the scan-out port buffer's input (signoff, run 73) | open |
+| bank setup WNS, routed | 0 ps | -119.0 ps at SS, fetch_taken[4] into touch_way[0]_reg, 106 endpoints, TNS -7.92 ns, on the budgets of spec 11.5; -12.8 ps at TT; prediction outputs -44.0 ps at SS (signoff, run 80, commit `8be58a9`; run 73: -122.9 ps) | open |
+| bank hold WNS, routed | 0 ps | +7.2 ps at FF, worst of all corners and modes (signoff, run 80; run 73: +7.3 ps) | met |
+| bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass (run 80) | met |
+| bank data slew | 320 ps at SS | no pin over the limit (signoff, run 80, with the 5% slew margin in repair; run 73: 325.3 ps) | met |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
 | top setup WNS | 0 ps (bar -56 ps placed) | -20.5 ps routed at SS, fetch_taken[7] into u_bank3, 4 endpoints, TNS -0.064 ns (signoff, run 76 on bank run 73's views; run 65: -18.1 ps) | open |
 | top hold WNS | 0 ps | -3.3 ps at FF on 5 scan hops into u_issue.pending_pc, whose capture clocks the change stage moved without a hold repair (signoff, run 76; run 65: +8.2 ps) | open |
@@ -70,9 +68,9 @@ so every figure that includes it is an estimate.
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
 | flat timing, eight contexts | no negative slack | setup -57.5 ps at SS (176 endpoints, TNS -5,857 ps, fetch_taken[7] into u_bank3), hold -3.3 ps at FF (5 endpoints), shift mode setup met (run 76 with bank run 73, `make flat-timing`); with bank run 78, its pick registers clocked from flat slack: -44.6 ps, TNS -3,671 ps (runs/top_run76.rst) | open |
 | bank port budgets, eight copies | every group met | fails on run 76 with bank run 73: lkp_pc -98.9 ps, lkp_set1 -40.4 ps, lkp_tag0 -37.6 ps, lkp_tag1 -35.5 ps, lkp_sel -15.6 ps, prd_* -9.4 ps; fetch_taken +27.3 ps (`make budgets`, doc/bank_budgets.rst); every group met on run 65 | open |
-| late change as an ECO, cells moved | 2% of the bank's cells | 30 moved (limit 641), 31 added, 449 resized in the edited cones; sign-off OPEN: equivalence, frozen, LVS, DRC, bench and mutants pass, setup -121.6 ps at SS on the frozen taken bits and -102.7 ps on the change's parity path, SLVT 27.62% (run 79 on bank run 73, commit `dfbeacb`) | cells moved met, timing open |
+| late change as an ECO, cells moved | 2% of the bank's cells | 23 moved (limit 654), 30 added, 336 resized in the edited cones; sign-off: equivalence, frozen, LVS and crossings pass, setup -120.2 ps at SS on the frozen taken bits and -109.9 ps on the change's parity path, clock slew 60.3 ps at TT on 6 pins (run 82 on bank run 80, commit `c8afaf7`) | cells moved met, timing open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
-| mutants caught | 85%, control 70% | bank 96.7% / 95%, top 93.3% / 90% (signoff, run 63) | met |
+| mutants caught | 85%, control 70% | bank 96.7% / 90%, top 93.3% / 90% (signoff of run 80 and CI on the RTL at 8be58a9; the bank's new survivor, status_asked stuck high, changes only the clock gate, doc/verification.rst section 7) | met |
 
 ## Closed and open
 
