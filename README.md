@@ -100,19 +100,15 @@ top exactly and ran both sign-offs and every check to the end, with the
 misses of those two runs (runs/release.rst).
 
 Open: the taken bits into the far banks (review F20), after their three
-attempts: bank run 73 misses its 0.73 T budget by 122.9 ps in the pick, and
-flat timing of top run 76 on it misses by 57.5 ps (runs/top_run76.rst). The
-pick registers' clock from flat slack (bank run 78) takes flat timing to
--44.6 ps, and the hold bound at FF limits it (runs/late_clock.rst). Also
-open: the bank's scan-out slew in the bank of record (the repair stage's
-5% margin closed it in run 78's sign-off); the port-register skew limit,
-which run 78's later prediction clocks exceed by 0.4 ps on two registers
-and which late_clock.py does not read yet; the top's hold at FF after its change stage;
-the top built from floorplan on the bank of record's abstract; the bank
-budgets, which the top of run 76 misses on the lookup ports; the late
-change's parity and target timing on the routed bank (review L8); the top
-with the changed bank and release 1.0. The top's data slew is closed (run
-76).
+attempts: bank run 80 misses its 0.73 T budget by 119.0 ps in the pick, and
+its late pick clock costs the prediction outputs 44.0 ps and the
+port-register skew limit, which late_clock.py does not read yet
+(runs/late_clock.rst). Also open: gate simulation of run 80, to be run again
+without the RTL assertions; the late change's parity timing and one clock
+slew at TT on the routed bank (run 82); the top on the changed bank (run 81)
+through routing, repair, change stage and sign-off, with its IR drop counted
+with every bank's current; flat timing and the bank budgets on the new
+layouts; and release 1.0.
 
 ## RTL freeze
 
