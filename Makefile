@@ -408,7 +408,8 @@ floorplan-cases:
 SIGNOFF := signoff run
 CI_OUT  := $(BUILD)/signoff
 
-ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases floorplan-cases level-power-cases
+ci: ci-bank-function ci-top-function ci-layout scan-inputs-cases floorplan-cases level-power-cases \
+    ring-handshake-cases
 
 ci-bank-function:
 	$(SIGNOFF) signoff/btb_bank.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/ci_bank_function
@@ -462,6 +463,15 @@ scan-inputs-cases:
 # The level power check of targets on good and bad reports
 level-power-cases:
 	OUT_DIR=$(BUILD)/level_power/cases scripts/check_level_power_cases.sh
+
+# Ring handshakes of one bank under both resets, and the bench on broken RTL
+.PHONY: ring-handshake ring-handshake-cases
+
+ring-handshake:
+	OUT_DIR=$(BUILD)/ring_handshake scripts/ring_handshake.sh
+
+ring-handshake-cases:
+	OUT_DIR=$(BUILD)/ring_handshake/cases scripts/ring_handshake_cases.sh
 
 targets:
 	OUT_DIR=$(BUILD)/targets SIGNOFF_DIR=$(CI_OUT) BANK_LEVEL=$(TOP_BANK) TOP_RUN=$(TOP_SIGNOFF) scripts/targets.sh
