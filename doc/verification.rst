@@ -607,3 +607,105 @@ ECO_RTL=rtl, on the frozen engine, rows, invariant and direct fail. direct
 was also seen to fail, within a second, on a copy of the changed engine
 whose retain leaves out the request type.
 
+
+10 Ring handshake bench
+=======================
+
+10.1 Bench
+----------
+
+tb/ring_handshake_tb.sv holds the btb_ring_core and btb_ring_node of bank 0,
+wired as in btb_bank. The core side runs behind a clock gate enabled by rst
+and wake. clk runs at 1.111 ns and ring_clk at 5 ns, and before each trial one
+low phase of ring_clk is stretched, so that its phase against clk moves from
+trial to trial. rst and ring_rst are driven as synchronous resets. The taken
+count steps by one and is cleared by rst, as in the bank.
+
+Each request and acknowledge reaches the other module either without delay
+or late, which is 1.0 ns plus one period of the receiving clock and stands for
+a crossing at its bound whose first synchronizer edge resolves late. The data
+crosses without delay in both modes, so a change of the data arrives ahead of
+its request.
+
+A run has these steps:
+
+#. both resets from power-up, rst ending first,
+#. 4 us of traffic, in which the count steps in a third of the clk cycles and
+   CTRL writes of every value, CTRL reads and STATUS reads follow one another,
+#. one trial of each handshake without a reset, which gives its length,
+#. for each crossing mode, each handshake (STATUS after a count step, CTRL
+   after a CTRL write) and each reset (rst for 4 to 6 clk cycles, ring_rst
+   for 3 or 4 ring_clk edges, and both together), a trial with the reset
+   starting in each clk cycle from the trigger to 10 cycles past that length,
+#. 4 us of traffic again.
+
+ring_rst rises between ring_clk edges at a point that moves within the clk
+cycle from trial to trial. After each trial the bench waits until the
+handshakes are quiet and reads STATUS.
+
+10.2 Checks
+-----------
+
+The next table lists the checks with the sections of the specification.
+
+================== =============================================================== =========
+check              rule                                                            section
+================== =============================================================== =========
+data held          unchanged from the request at the receiving side until the      8.4
+                   acknowledge rises, and for three more edges of the receiving
+                   clock when the request falls first
+core copy of CTRL  2'b11 or a value that the node's CTRL held in the 45.0 ns        8.4
+                   before
+STATUS read        a count held in the 56.7 ns before the data byte entered. Up     8.4
+                   to 116.7 ns after a reset the window opens 56.7 ns before the
+                   reset, and 0 also passes
+CTRL read          the node's CTRL as written since the last ring reset            8.3
+after a trial      STATUS reads the count and the core copy equals the node's CTRL 7.1, 7.2
+known              both requests, both acknowledges and the core copy after the    7.1
+                   first resets, and the data with its request
+quiet              both handshakes quiet within 2 us of each trial                 8.4
+================== =============================================================== =========
+
+The last line of the run is RING HANDSHAKE PASS only if no check failed and
+each direction completed at least 600 handshakes. make ring-handshake runs it
+on rtl/, and RTL_DIR selects another folder.
+
+10.3 Cases
+----------
+
+make ring-handshake-cases runs the bench on rtl/ and on four copies, each
+changed by its sed scripts tests/cases/ring_CASE.MODULE.sed. A copy must fail
+with the message of the next table.
+
+============ ========================================================= ==================
+case         change                                                    message
+============ ========================================================= ==================
+data_reset   stat_data cleared by side_rst, ctrl_data by ring_rst      RING ERROR data held
+reset_value  core copy of CTRL reset to 01                             RING ERROR value
+status_value STATUS captured with bit 7 inverted                       RING ERROR status read
+unknown_ack  ctrl_hold without a reset                                 RING ERROR unknown
+============ ========================================================= ==================
+
+10.4 Results
+------------
+
+On the RTL of commit 7ec86c3 the run passes in about 3 s:
+
+.. code-block:: text
+
+    RING HANDSHAKE: 1308 STATUS and 837 CTRL handshakes held to the acknowledge, 75 and 34 withdrawn
+    RING HANDSHAKE: 518 trials, sweeps of 48 (STATUS) and 38 (CTRL) clk cycles, 1219 STATUS and 594 CTRL reads
+    RING HANDSHAKE PASS
+
+On the RTL of commit 001f3dd, before the handshake data was kept through a
+reset, it fails with 104 errors. The first is a withdrawn STATUS request whose
+data the core reset cleared (``STATUS data 001 became 000 before the
+acknowledge``). With late crossings the ring reset clears the CTRL data of a
+request that the core side has not yet acknowledged, and in one trial the
+core copy takes the cleared value (``ctrl_value took 00``). After some core resets that
+copy also stays at 2'b11 while the node holds 01.
+
+Without delay the core side acknowledges a CTRL request within one ring_clk
+period, so no ring reset can withdraw it first. Only the late mode reaches
+that case. A late synchronizer edge is modelled as delay alone, and a torn or
+metastable value is not modelled.
