@@ -404,7 +404,8 @@ floorplan-cases:
 # Three groups side by side, twelve threads in all: the function checks of
 # each level (bench and mutants), and the bank through placement with its
 # flow checks, the floorplan rules and the early sign-off of both levels.
-# The scan input and floorplan cases add a few seconds on one thread.
+# The cases of the scan input, floorplan, level power and ring handshake
+# checks add a few seconds each on one thread.
 SIGNOFF := signoff run
 CI_OUT  := $(BUILD)/signoff
 

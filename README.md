@@ -154,8 +154,10 @@ and routing layers (`scripts/check_top_settings.tcl`), and runs `signoff
 --early` on the placed bank and on the top's netlist. It also runs the scan
 input check on the netlists in `tests/cases/` (`make scan-inputs-cases`) and
 each floorplan, chain and settings rule on the good and bad cases there
-(`make floorplan-cases`), and the level power check on good and bad reports
-(`make level-power-cases`).
+(`make floorplan-cases`), the level power check on good and bad reports
+(`make level-power-cases`), and the ring handshake bench of
+`btb_ring_core` with `btb_ring_node` under core and ring resets on the RTL
+and on bad copies of it (`make ring-handshake-cases`).
 
 Other targets: `make bank` and `make top` (through placement, one database a
 stage under `build/LEVEL/`), `make report` (summary, worst paths and a
