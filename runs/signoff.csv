@@ -1,34 +1,34 @@
 name,figure,value
 btb_bank,bench_blocks_per_cycle,2
 btb_bank,bench_cycles,7140
-btb_bank,cell_area_um2,3477.14
+btb_bank,cell_area_um2,3553.44
 btb_bank,core_area_um2,16659.9
 btb_bank,die_area_um2,16807.4
 btb_bank,excepted_endpoints,90
 btb_bank,exceptions,6
-btb_bank,hold_slack_ns,0.007276
+btb_bank,hold_slack_ns,0.007218
 btb_bank,max_delays_ns,25.9998
 btb_bank,period_ns,1.111
-btb_bank,power_mw,19.6202
-btb_bank,setup_slack_ns,-0.122934
-btb_bank,synth_cells,26434
-btb_bank,timed_endpoints,11204
-btb_bank,wire_length_um,211109
+btb_bank,power_mw,20.1378
+btb_bank,setup_slack_ns,-0.119011
+btb_bank,synth_cells,26879
+btb_bank,timed_endpoints,11224
+btb_bank,wire_length_um,215855
 btb_bank_eco,bench_blocks_per_cycle,2
 btb_bank_eco,bench_cycles,7140
-btb_bank_eco,cell_area_um2,3483.8
+btb_bank_eco,cell_area_um2,3558.67
 btb_bank_eco,core_area_um2,16659.9
 btb_bank_eco,die_area_um2,16807.4
 btb_bank_eco,excepted_endpoints,90
 btb_bank_eco,exceptions,6
-btb_bank_eco,hold_slack_ns,0.008058
+btb_bank_eco,hold_slack_ns,0.008962
 btb_bank_eco,max_delays_ns,25.9998
 btb_bank_eco,period_ns,1.111
-btb_bank_eco,power_mw,19.634
-btb_bank_eco,setup_slack_ns,-0.121608
-btb_bank_eco,synth_cells,26645
-btb_bank_eco,timed_endpoints,11204
-btb_bank_eco,wire_length_um,211539
+btb_bank_eco,power_mw,20.1486
+btb_bank_eco,setup_slack_ns,-0.12019
+btb_bank_eco,synth_cells,26601
+btb_bank_eco,timed_endpoints,11224
+btb_bank_eco,wire_length_um,216280
 btb_top,bench_blocks_per_cycle,2
 btb_top,bench_cycles,7140
 btb_top,cell_area_um2,3000.88
