@@ -137,7 +137,7 @@ At freeze:
 ## Using it
 
 The project needs these installed tools: `signoff` (the sign-off command),
-Yosys with read_slang, OpenROAD, Verilator, and the ASAP7 platform of
+Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 The test command, which CI runs, is
