@@ -257,3 +257,25 @@ hold at FF (flow report)    +2.7 ps (run 80: +6.7 ps)
 The change's own worst path at SS is the parity into
 g_half[0].u_meta.wdata[36]_reg, -109.9 ps: the SRAM read at 576 ps, the
 frozen parity tree to 1,346 ps and the patch's XOR after it at 1,391 ps.
+
+Sign-off of run 82 (signoff/btb_bank_eco.toml -j 5 --record) ends SIGNOFF
+FAIL with 24 items passed: equivalence against the patched RTL, the frozen
+table, LVS, DRC, crossings, the bench, mutants, coverage, IR drop and the
+goals (30 cells added, 336 resized, 23 moved). Gate simulation failed on the
+RTL assertions that were since taken out, and passes its 24 runs without them
+(--only gatesim). The open items are in the next table.
+
+==================== =================================================================
+item                 run 82
+==================== =================================================================
+setup, func, SS      -120.2 ps, fetch_taken[4] into touch_way[0]_reg (the frozen
+                     taken-bit class), 246 of 5,533 endpoints, TNS -11.15 ns; the
+                     change's parity into wdata[36], -109.9 ps
+setup, func, TT      -15.4 ps, lkp_set0[7] into an SRAM address, 21 endpoints
+prediction outputs   -43.0 ps at SS, 54 of 79, the frozen bank's late pick clock
+port-register skew   61.5 ps against 55.6 ps, 35 of 489 registers, as in run 80
+clock slew, TT       60.3 ps against 60 ps at 6 of 2,361 clock pins, a frozen leaf
+                     beside re-routed nets (run 80: within the limit)
+hold                 +9.0 ps, worst of every corner and mode
+==================== =================================================================
+

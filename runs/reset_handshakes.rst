@@ -92,3 +92,9 @@ out of the RTL (commit 7ec86c3). The top bench checks the ports from the first
 cycle of each reset, and the handshake data is checked at the ports of the
 ring core and node in a bench of their own.
 
+With the assertions out, run 80's second sign-off (signoff/btb_bank.toml,
+-j 4, 1,909 s in mutants) ends SIGNOFF OPEN with 26 items passed, gate
+simulation among them (22 runs), and only slack and clocks open. Gate
+simulation of the late change on it (run 82, --only gatesim) passes its 24
+runs.
+
