@@ -1174,6 +1174,12 @@ pins, since the read leaves about 250 ps to the write data registers (run
 75). Only the inverter of the request type, which a register drives, may go
 on a free spare gate of Section 10.1 within 25 um. Where a netlist holds
 one of the six terms only in its true form, an inverter is added for it.
+Where it holds the old word's type bit 1 or class bit 1 of the hit way only
+inside a compare with the request's bit, as run 80's bank does, the script
+takes a net that equals the term wherever the request is indirect, which is
+all that retain needs, or the class compare itself, and then forms the class
+change as rc0 ^ oc0 ^ (oc1 ^ rc1), one XOR fewer. On run 80's bank the
+script builds 31 gates.
 The select settles behind the SRAM read, where the baseline's was a
 register, and the frozen cells of the target and class selects and the
 merge behind it are small RVT cells. The stage therefore lets timing repair
