@@ -98,3 +98,26 @@ simulation among them (22 runs), and only slack and clocks open. Gate
 simulation of the late change on it (run 82, --only gatesim) passes its 24
 runs.
 
+5 Layout on the mended RTL
+==========================
+
+The next table gives the runs on the RTL at 8be58a9 (runs.rst rows 80 to 82).
+
+============================ ============================== ===================================
+run                          stage reached                  figures
+============================ ============================== ===================================
+80, bank from synthesis      final, views, GDS              sign-off OPEN, 26 passed: setup
+                                                            -119.0 ps at SS, -12.8 ps at TT,
+                                                            outputs -44.0 ps, port skew 61.7 ps
+82, late change on run 80    final, views, GDS              sign-off FAIL, 24 passed (gate
+                                                            simulation passes when run again
+                                                            alone): setup -120.2 ps, parity
+                                                            -109.9 ps, clock slew 60.3 ps at TT
+81, top on run 80 and 82     detailed route, 0 violations   -37.0 ps at SS (TNS -445 ps), hold
+                                                            +9.3 ps SS, 0.0 ps FF, before repair
+============================ ============================== ===================================
+
+Run 80's routed abstract equals run 82's, so the top floorplanned with the
+first carries the second. Flat timing, the budgets and the top's sign-off
+wait for run 81's final database.
+

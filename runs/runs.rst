@@ -97,7 +97,7 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 78   bank     af9cf72  final     -100.5    -9,035      9.4    --       0     not read     late_clock.rst
 79   bank     dfbeacb  eco       -125.5    -16,073     8.1    --       0     not read     bank_eco.rst
 80   bank     8be58a9  final     -119.4    -8,925      6.7    0        0     3,553 um2    reset_handshakes.rst
-81   top      72b3c79  groute    -26.7     -139        -11.3  0        --    not read     reset_handshakes.rst
+81   top      72b3c79  route     -37.0     -445        0.0    0        0     not read     reset_handshakes.rst
 82   bank     c8afaf7  eco       -109.9    -11,455     2.7    --       0     not read     bank_eco.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
@@ -191,5 +191,8 @@ Run 80 is the bank from synthesis on the RTL at commit 8be58a9, with the
 pick registers' late clock of run 78. Run 82 is the late change on run 80's
 routed bank. Run 81 is the top from synthesis on that RTL, floorplanned with
 run 80's routed abstract, which equals run 82's, and taken on with run 82's
-views from detailed route; its row is the global route on run 80's views.
+views from detailed route, which took 4,587 s on 8 threads and left no
+violation. At global route on run 80's views it read -26.7 ps at SS with 0
+overflow; its row is the detailed route on run 82's views, before the repair
+stage, which was running when these records were written.
 
