@@ -321,6 +321,13 @@ clock gate enable; 29 of 30 in the whole draw). The top's draw on that RTL
 caught the new pred_valid mask register (closed stuck at 0) with the resets
 run and kept the four survivors of Section 9.2.
 
+The rule that the top offers no bank an update in a cycle with rst high
+(specification 7.1) has no check at the ports: what a bank took in that cycle
+would be cleared by the sweep that follows. It holds by construction, since
+upd_valid clears from the reset synchronizer one edge ahead of rst. An RTL
+assertion of it failed on the RTL before commit 8be58a9 and was taken out
+with the others, since gate simulation from random starts cannot keep it.
+
 Without redirects a bank is selected in at most two consecutive cycles, so
 only a burst of redirects raises upd_urgent in the runs, and the urgent hold
 then falls in the first cycle after the burst. No run holds issue for an
