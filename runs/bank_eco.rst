@@ -279,3 +279,7 @@ clock slew, TT       60.3 ps against 60 ps at 6 of 2,361 clock pins, a frozen le
 hold                 +9.0 ps, worst of every corner and mode
 ==================== =================================================================
 
+A second full sign-off of run 82 with the assertions out and the pending rows
+above (-j 6) ends SIGNOFF OPEN with 27 items passed, gate simulation (24 runs)
+and mutants among them; slack and clocks stay open on their rows.
+

@@ -109,10 +109,10 @@ run                          stage reached                  figures
 80, bank from synthesis      final, views, GDS              sign-off OPEN, 26 passed: setup
                                                             -119.0 ps at SS, -12.8 ps at TT,
                                                             outputs -44.0 ps, port skew 61.7 ps
-82, late change on run 80    final, views, GDS              sign-off FAIL, 24 passed (gate
-                                                            simulation passes when run again
-                                                            alone): setup -120.2 ps, parity
-                                                            -109.9 ps, clock slew 60.3 ps at TT
+82, late change on run 80    final, views, GDS              second sign-off OPEN, 27 passed:
+                                                            setup -120.2 ps, parity -109.9 ps,
+                                                            clock slew 60.3 ps at TT, port skew
+                                                            61.5 ps
 81, top on run 80 and 82     detailed route, 0 violations   -37.0 ps at SS (TNS -445 ps), hold
                                                             +9.3 ps SS, 0.0 ps FF, before repair
 ============================ ============================== ===================================

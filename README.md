@@ -25,9 +25,10 @@ simulation, mutants and IR drop pass, and the scan-out slew is closed. Its
 first sign-off failed gate simulation on RTL assertions of the reset rules
 that fired before any reset from random starts; they were taken out of the
 RTL (commit 7ec86c3) before the second. The late change made on it (run 82) adds 30 cells,
-resizes 336 and moves 23, and its sign-off passes equivalence, the frozen
-table, LVS and crossings; its own parity path misses setup at SS by 109.9
-ps behind the frozen parity tree (runs/bank_eco.rst). The top (run 81) is
+resizes 336 and moves 23, and its sign-off ends SIGNOFF OPEN with 27 items
+passed, equivalence, the frozen table, LVS, DRC and gate simulation among
+them; its own parity path misses setup at SS by 109.9 ps behind the frozen
+parity tree (runs/bank_eco.rst). The top (run 81) is
 floorplanned with run 80's routed abstract, which equals run 82's, and is
 being routed on run 82's views; it has not been signed off. The taken bits
 into the far banks have had their three attempts (runs/bank_port_budgets.rst,
@@ -69,7 +70,7 @@ utilization, SLVT share and idle power are of runs on the RTL before it.
 | scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
 | flat timing, eight contexts | no negative slack | setup -57.5 ps at SS (176 endpoints, TNS -5,857 ps, fetch_taken[7] into u_bank3), hold -3.3 ps at FF (5 endpoints), shift mode setup met (run 76 with bank run 73, `make flat-timing`); with bank run 78, its pick registers clocked from flat slack: -44.6 ps, TNS -3,671 ps (runs/top_run76.rst) | open |
 | bank port budgets, eight copies | every group met | fails on run 76 with bank run 73: lkp_pc -98.9 ps, lkp_set1 -40.4 ps, lkp_tag0 -37.6 ps, lkp_tag1 -35.5 ps, lkp_sel -15.6 ps, prd_* -9.4 ps; fetch_taken +27.3 ps (`make budgets`, doc/bank_budgets.rst); every group met on run 65 | open |
-| late change as an ECO, cells moved | 2% of the bank's cells | 23 moved (limit 654), 30 added, 336 resized in the edited cones; sign-off: equivalence, frozen, LVS and crossings pass, setup -120.2 ps at SS on the frozen taken bits and -109.9 ps on the change's parity path, clock slew 60.3 ps at TT on 6 pins (run 82 on bank run 80, commit `c8afaf7`) | cells moved met, timing open |
+| late change as an ECO, cells moved | 2% of the bank's cells | 23 moved (limit 654), 30 added, 336 resized in the edited cones; sign-off OPEN, 27 passed (equivalence, frozen, LVS, DRC, gate simulation among them), setup -120.2 ps at SS on the frozen taken bits and -109.9 ps on the change's parity path, clock slew 60.3 ps at TT on 6 pins (run 82 on bank run 80, commit `c8afaf7`) | cells moved met, timing open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
 | mutants caught | 85%, control 70% | bank 96.7% / 90%, top 93.3% / 90% (signoff of run 80 and CI on the RTL at 8be58a9; the bank's new survivor, status_asked stuck high, changes only the clock gate, doc/verification.rst section 7) | met |
 
