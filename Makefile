@@ -30,7 +30,7 @@ BUILD_ROOT  := $(BUILD)
 export FLOW_HOME SIGNOFF_MODE BUILD_ROOT TOP_BANK
 
 .PHONY: FORCE ci ci-bank-function ci-top-function ci-layout all bank bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
-        top top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-repair top-eco top-final \
+        top top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-repair top-eco top-hold top-final \
         report check ci clean-bank clean-top
 
 all: bank top
@@ -194,6 +194,7 @@ top-groute:    $(BUILD)/btb_top/5_1_groute.odb
 top-route:     $(BUILD)/btb_top/5_2_route.odb
 top-repair:    $(BUILD)/btb_top/5_3_repair.odb
 top-eco:       $(BUILD)/btb_top/5_4_eco.odb
+top-hold:      $(BUILD)/btb_top/5_5_hold.odb
 top-final:     $(BUILD)/btb_top/6_final.gds
 
 # The bank is hardened apart and stays a black box here
@@ -224,7 +225,11 @@ $(BUILD)/btb_top/5_3_repair.odb: $(BUILD)/btb_top/5_2_route.odb flow/btb_top/rep
 $(BUILD)/btb_top/5_4_eco.odb: $(BUILD)/btb_top/5_3_repair.odb flow/btb_top/eco.tcl $(TOP_DEPS)
 	$(call run_stage,$(ROUTER) flow/btb_top/eco.tcl)
 
-$(BUILD)/btb_top/6_final.odb: $(BUILD)/btb_top/5_4_eco.odb flow/btb_top/finish.tcl $(TOP_DEPS)
+# Hold again on the changed clocks, in a session of its own
+$(BUILD)/btb_top/5_5_hold.odb: $(BUILD)/btb_top/5_4_eco.odb flow/btb_top/hold.tcl $(TOP_DEPS)
+	$(call run_stage,$(ROUTER) flow/btb_top/hold.tcl)
+
+$(BUILD)/btb_top/6_final.odb: $(BUILD)/btb_top/5_5_hold.odb flow/btb_top/finish.tcl $(TOP_DEPS)
 	$(call run_stage,$(OPENROAD) flow/btb_top/finish.tcl)
 
 # Stream from the DEF, with the cells' and the bank's layouts. The kit has

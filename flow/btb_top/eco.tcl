@@ -9,7 +9,7 @@
 #   repair limit at the slow corner, on extracted wires, becomes a BUFx6f
 #   of its threshold voltage. A stronger one gets a repeater on its wire.
 # 2 Clock leaves. Registers far from their leaf buffer get one of their
-#   own.
+#   own, and a register on a branch net moves to the nearest leaf.
 # 3 Port registers late on the clock. The clock gates of two named groups
 #   of port registers take their SLVT version, which has the same shapes,
 #   so that no wire changes.
@@ -180,6 +180,57 @@ foreach net [$block getNets] {
   lappend split_leaves "[$net getName]:[llength $far]>$buffer"
 }
 utl::info FLW 144 "clock leaves split: [llength $split_leaves] $split_leaves"
+
+# Registers on a branch of the tree. The clock tree can hang a register on
+# a net that otherwise drives leaf buffers, and at the far end of such a net
+# the edge is slow: in run 81 u_resolve.head[1]_reg sat on
+# clknet_2_2_0_clk_regs, driven from a BUFx12f about 120 um away, at 104.8
+# ps of clock slew at TT against 60. Such a register moves to the output of
+# the nearest leaf buffer on the same net, one buffer later, as the other
+# registers are.
+set branch_registers {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![string match clknet_* $name] || [string match clknet_*leaf* $name]} continue
+  set registers {}
+  set leaves {}
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} continue
+    set inst [$it getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $it
+    } elseif {[is_buffer $inst]} {
+      set out [[$inst findITerm [buffer_pin $inst output]] getNet]
+      if {$out ne "NULL" && [string match clknet_*leaf* [$out getName]]} {
+        lappend leaves [list $inst $out]
+      }
+    }
+  }
+  if {![llength $registers]} continue
+  if {![llength $leaves]} {
+    utl::warn FLW 183 "[llength $registers] registers on branch net $name with no leaf buffer, left"
+    continue
+  }
+  foreach it $registers {
+    lassign [$it getAvgXY] ok x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign [[[lindex $leaf 0] findITerm [buffer_pin [lindex $leaf 0] input]] getAvgXY] ok lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set leaf_net [lindex $best 1]
+    $it disconnect
+    $it connect $leaf_net
+    lappend branch_registers "[[$it getInst] getName]:$name>[$leaf_net getName]"
+  }
+}
+utl::info FLW 184 "registers moved from branch nets to leaves: [llength $branch_registers] $branch_registers"
 
 # ============================================================================
 # 3 Port registers late on the clock

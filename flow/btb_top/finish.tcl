@@ -5,7 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # The SDC is read after the final SPEF, below
-load_views $build_dir/5_4_eco.odb
+load_views $build_dir/5_5_hold.odb
 
 # ============================================================================
 # Fill
