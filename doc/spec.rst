@@ -569,13 +569,21 @@ node at the ring_clk edge at which the request for an earlier value rises
 waits for that handshake to end and for a new request, which is three passes
 into clk and two into ring_clk. A CTRL write is therefore in the core copy at
 most 6 ring_clk and 9 clk cycles and five crossings after its data byte
-enters the node, unless a later write has replaced it. A count that changes
-at the clk edge at which a STATUS request rises waits in the same way for
-three passes into ring_clk and two into clk. A STATUS read therefore returns
+enters the node, or by the resend bound above if the write lands while the
+core side holds its acknowledge after a reset and that bound is later, unless
+a later write has replaced it. A count that changes at the clk edge at which
+a STATUS request rises waits in the same way for three passes into ring_clk
+and two into clk. A STATUS read therefore returns
 a value that the counter held at most 9 ring_clk and 6 clk cycles and five
 crossings before the read's data byte enters the node, also while the counter
-keeps changing. With each crossing at its bound of 0.9 clk periods (Section
-9.1), the two bounds are 45.0 ns and 56.7 ns at 200 MHz ring_clk and 900 MHz
+keeps changing, outside resets. After a ring reset STATUS reads 0x00, and
+during a core reset and after it the count from before the reset, until the
+refresh STATUS reaches the node: its request rises at the 16th clk edge after
+the core side leaves reset, and the node loads STATUS at most 3 ring_clk
+cycles and one crossing later. The bound above holds from then on. With each
+crossing at its bound of 0.9 clk periods (Section 9.1), the CTRL and STATUS
+bounds are 45.0 ns and 56.7 ns, and the refresh STATUS reaches the node
+33.8 ns after the core side leaves reset, at 200 MHz ring_clk and 900 MHz
 clk.
 
 9 Clocks, modes and scan
