@@ -172,7 +172,9 @@ proc annotate {table prefix} {
       # QN carries the register inverted
       set output [expr {[$master findMTerm QN] ne "NULL" ? "QN" : "Q"}]
       set pin [sta::find_pin $name/$output]
-      if {![regexp {^(.*)_reg$} $name -> base] || ![dict exists $table $prefix$base] || $pin in {"" NULL}} {
+      # A module that synthesis kept whole names its cells with a slash,
+      # where the RTL's scopes have a dot
+      if {![regexp {^(.*)_reg$} [string map {/ .} $name] -> base] || ![dict exists $table $prefix$base] || $pin in {"" NULL}} {
         lappend ::unmatched $name
         continue
       }
