@@ -15,8 +15,8 @@ top logic. It routes M1 to M7 and carries power on M8 and M9. Every port
 is synchronous to clk (900 MHz) except the ring ports, which are
 synchronous to ring_clk (200 MHz), and the resets, which are asynchronous at
 the pins. The ports and their transfer rules are specified in
-doc/interface.rst. The figures below come from run 65 (top) on bank run
-63, which are not signed off (README).
+doc/interface.rst. The figures below come from run 83 (top) on the changed
+bank of run 82, which are not signed off (README).
 
 2 Ports and budgets
 ===================
@@ -41,15 +41,16 @@ clk, ring_clk, rst_n, ring_rst_n            north   none
 
 Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output
 to drive 4 fF. Input and output delays count from the mean clock arrival at
-the top's registers (459 ps at SS and 300 ps at FF after the clk pin in run
-65), as the SDC's at_mean_arrival reference sets them. The top's only setup
-misses at SS are on fetch_taken into the far banks (u_bank3 and u_bank4):
-18.1 ps in its sign-off of run 65 and 72.8 ps in flat timing.
+the top's registers (483.2 ps at SS and 316.3 ps at FF after the clk pin in
+run 83's sign-off), as the SDC's at_mean_arrival reference sets them. The
+top's only setup misses at SS are on fetch_taken into the far banks
+(u_bank3 and u_bank4): 23.6 ps in its sign-off of run 83 and 58.8 ps in flat
+timing.
 
 The taken bits cross the spine on M6 in a repeated trunk of their own, one
 for each bit: a stage at the port, one at each bank column and one halfway
-between columns, 74 um apart, eight stages to the far banks. The flow now
-builds the stages as INVx13 (run 65 still had BUFx12f). The trunk wires are
+between columns, 74 um apart, eight stages to the far banks. The flow
+builds the stages as SLVT INVx13 (224 of them in run 83). The trunk wires are
 kept on M6 by the top's global route, which stops if one is not.
 
 3 Clocks and resets
@@ -58,9 +59,9 @@ kept on M6 by the top's global route, which stops if one is not.
 clk and ring_clk are asynchronous to each other. Crossings are bounded by
 set_max_delay with the hold check cut, and each passes a two-flop
 synchronizer. Each bank gates clk at its root. Inside a routed bank the
-mean register latency from its clk pin is 285.7 ps at SS and 164.1 ps at
-FF (bank run 63), and the top's tree delivers clk to the bank pins early
-by that much.
+mean register latency from its clk pin is 291.5 ps at SS and 170.6 ps at
+FF (sign-off of bank run 82), and the top's tree delivers clk to the bank
+pins early by that much.
 
 rst_n and ring_rst_n are active low, asserted asynchronously and released
 through two-flop synchronizers. The next table gives their minimum length
@@ -91,11 +92,10 @@ VDD and VSS are the only supplies. The top's grid has M8 and M9 straps 1.6
 um wide at a 25 um pitch, and joins each bank's M6 straps from M7. The
 static IR drop is computed with sources on the M9 straps under bumps every 50
 um in both directions, at the workload's power with every bank counted at its
-own sign-off run's figure. Run 65 gave 161.9 mW, of which 156.2 mW in the
-banks, and a drop of 1.26% at the top, and bank run 63 gave 0.44% inside a
-bank, 1.71% together against 3%. The top's later runs were measured without
-the banks' current, and the top has not been measured on the current RTL, so
-the drop is open (make targets checks the banks' share and the sum). Each
+own sign-off run's figure. Run 83's sign-off gave 167.2 mW, of which 161.2
+mW in the banks (8 x 20.15 mW from bank run 82's sign-off), and a drop of
+1.31% (9.14 mV) at the top, and bank run 82 gave 0.436% inside a bank, 1.74%
+together against 3% (make targets, which also checks the banks' share). Each
 SRAM is counted at 4.0 mW, the kit's 2.55 mW clocked view plus 1.45 mW. Every
 figure that includes an SRAM rests on the kit's typical-only SRAM view and is
 an estimate.
@@ -106,7 +106,7 @@ an estimate.
 Every flop is a scan flop, and the block has 54 chains, each with its own
 scan_in and scan_out port: six in each bank (five on clk, one on ring_clk)
 and six in the top. A chain stays in one clock domain and one partition and
-holds at most 532 flops. scan_en and test_mode are held at 0 in func mode and
+holds at most 533 flops (run 83). scan_en and test_mode are held at 0 in func mode and
 at 1 in shift mode, where both clocks run at 100 MHz. The chains are listed
 in build/btb_top/reports/scan_chains.txt and build/btb_bank/reports/
 scan_chains.txt, and make scan-sim shifts a pattern through each.
@@ -121,12 +121,10 @@ check, and the shift-mode SDC and the timing views keep both checks.
 
 make handoff writes the views that chip integration takes, one folder for
 each level under build/handoff/: btb_bank (the frozen bank), btb_top, and
-btb_bank_eco (the bank after the late change). The changed bank is
-included when build/btb_bank_eco/6_final.odb exists, or when HANDOFF_ECO=1
-is given, in which case make bank-eco builds it first. Its views serve
-trials only until the change closes (section 7). Every view is made
-from the level's final database through the flow's own stages, and no
-view is committed.
+btb_bank_eco (the bank after the late change). The changed bank is the
+one that the top places, and make handoff builds it (make bank-eco) when it
+is missing. Every view is made from the level's final database through the
+flow's own stages, and no view is committed.
 
 The next table lists the files of one level. LEVEL stands for the folder
 name, CORNER for slow, typical or fast (SS, TT, FF), MODE for func or shift,
@@ -161,9 +159,10 @@ test_mode and scan_en are left free, so the scan ports keep their arcs and
 checks for the chip's chains. Extracted parasitics are written and read
 back before the model is written.
 
-The top's model times the eight banks through btb_bank_slow.lib,
-btb_bank_typical.lib and btb_bank_fast.lib in build/handoff/btb_bank/, so
-the top's views rest on the same bank files that integration receives.
+The top's model times the eight banks through btb_bank_eco_slow.lib,
+btb_bank_eco_typical.lib and btb_bank_eco_fast.lib in
+build/handoff/btb_bank_eco/ (the bank that TOP_BANK names), so the top's
+views rest on the same bank files that integration receives.
 The changed bank's views come from the same script as the frozen bank's
 (flow/btb_bank/views.tcl) and name the library btb_bank_eco_CORNER, with
 the cell still btb_bank, which it replaces.
@@ -236,7 +235,11 @@ handing off the placed abstract.
 =============
 
 The late change (specification Section 12) is made as an ECO on the routed
-bank by make bank-eco, into build/btb_bank_eco/. Its trial on bank run 63
-(run 71) added 10 cells, removed 1 and moved none, and passed equivalence,
-DRC and LVS, but missed setup by 601.8 ps at SS, so no changed bank is yet
-offered for integration.
+bank by make bank-eco, into build/btb_bank_eco/. On bank run 80 (run 82)
+it added 30 cells, resized 336 and moved 23, and its sign-off
+(signoff/btb_bank_eco.toml) ends OPEN with 27 items passed, equivalence,
+the frozen table, LVS, DRC and gate simulation among them. Setup at SS
+misses by 120.2 ps on the frozen bank's taken bits and by 109.9 ps on the
+change's own parity path, and 6 clock pins read 60.3 ps of slew at TT
+against 60 ps (README). This is the bank that the top of record (run 83)
+places and that make handoff offers as btb_bank_eco.

@@ -97,8 +97,9 @@ run  level    commit   stage     WNS (ps)  TNS (ps)    hold   overflow DRC   cel
 78   bank     af9cf72  final     -100.5    -9,035      9.4    --       0     not read     late_clock.rst
 79   bank     dfbeacb  eco       -125.5    -16,073     8.1    --       0     not read     bank_eco.rst
 80   bank     8be58a9  final     -119.4    -8,925      6.7    0        0     3,553 um2    reset_handshakes.rst
-81   top      72b3c79  route     -37.0     -445        0.0    0        0     not read     reset_handshakes.rst
+81   top      72b3c79  final     -15.6     -108        -5.6   0        0     2,983 um2    reset_handshakes.rst
 82   bank     c8afaf7  eco       -109.9    -11,455     2.7    --       0     not read     bank_eco.rst
+83   top      29b7b5e  final     -19.1     -132        9.3    0        0     2,985 um2    reset_handshakes.rst
 ==== ======== ======== ========= ========= =========== ====== ======== ===== ============ =============================
 
 Runs 7 to 12 are trial sessions on the run 5 database, in which global
@@ -114,7 +115,7 @@ use ideal clocks, under which a path from one bank to another reads about
 from a session with the slow corner alone; the flow's own report, with both
 corners loaded, read -165.3 ps. The pictures
 btb_bank_place.png and btb_top_place.png are of runs 24 and 44,
-btb_bank_route.png of run 63 and btb_top_route.png of run 76.
+btb_bank_route.png of run 80 and btb_top_route.png of run 83.
 
 Up to run 41 the top read bank views written without wire parasitics,
 which put the bank's outputs about 130 ps early and its internal clock
@@ -191,8 +192,11 @@ Run 80 is the bank from synthesis on the RTL at commit 8be58a9, with the
 pick registers' late clock of run 78. Run 82 is the late change on run 80's
 routed bank. Run 81 is the top from synthesis on that RTL, floorplanned with
 run 80's routed abstract, which equals run 82's, and taken on with run 82's
-views from detailed route, which took 4,587 s on 8 threads and left no
-violation. At global route on run 80's views it read -26.7 ps at SS with 0
-overflow; its row is the detailed route on run 82's views, before the repair
-stage, which was running when these records were written.
+views from detailed route (4,587 s on 8 threads, no violation) through the
+repair, change and final stages of commit 72b3c79. At global route on run
+80's views it read -26.7 ps at SS with 0 overflow; its row is the final
+stage's report. Run 83 is run 81's repaired database through the change
+stage of commit 29b7b5e, which also moves registers off branch clock nets,
+the new hold stage (22 hold buffers) and the final stage; it is the top of
+record. The cell areas of runs 81 and 83 are the sign-off's.
 
