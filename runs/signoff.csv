@@ -44,3 +44,18 @@ btb_top,setup_slack_ns,-0.020458
 btb_top,synth_cells,14011
 btb_top,timed_endpoints,14738
 btb_top,wire_length_um,397462
+btb_top_eco,bench_blocks_per_cycle,2
+btb_top_eco,bench_cycles,7140
+btb_top_eco,cell_area_um2,2984.76
+btb_top_eco,core_area_um2,168176
+btb_top_eco,die_area_um2,168804
+btb_top_eco,excepted_endpoints,156
+btb_top_eco,exceptions,8
+btb_top_eco,hold_slack_ns,0.009285
+btb_top_eco,max_delays_ns,9.9999
+btb_top_eco,period_ns,1.111
+btb_top_eco,power_mw,167.21
+btb_top_eco,setup_slack_ns,-0.023632
+btb_top_eco,synth_cells,13737
+btb_top_eco,timed_endpoints,14764
+btb_top_eco,wire_length_um,398672

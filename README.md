@@ -10,39 +10,39 @@ daisy-chained control ring on its own clock reaches every bank.
 
 <img src="runs/btb_top_route.png" width="540" alt="routed top: eight banks in two rows around the spine">
 
-The picture shows the top as routed in run 76, on the RTL before commit
-8be58a9. The design is not signed off. Commit 8be58a9 mended three reset
-faults (ports that took a transfer in the first cycle of a core reset,
-handshake data cleared while the other side could still capture it, and a
-four-state run with a core reset alone that failed; runs/reset_handshakes.rst),
-so both levels are being laid out again. The bank of record is now run 80,
-from synthesis on that RTL with the pick registers clocked from flat slack.
-Its sign-off ends SIGNOFF OPEN with 26 items passed: setup at SS on the taken
-bits (-119.0 ps, 106 endpoints), at TT (-12.8 ps), the prediction outputs
-(-44.0 ps) and the port-register skew (61.7 ps against 55.6 ps) that the late
-pick clock costs stay open; equivalence, LVS, DRC, crossings, the bench, gate
-simulation, mutants and IR drop pass, and the scan-out slew is closed. Its
-first sign-off failed gate simulation on RTL assertions of the reset rules
-that fired before any reset from random starts; they were taken out of the
-RTL (commit 7ec86c3) before the second. The late change made on it (run 82) adds 30 cells,
-resizes 336 and moves 23, and its sign-off ends SIGNOFF OPEN with 27 items
-passed, equivalence, the frozen table, LVS, DRC and gate simulation among
-them; its own parity path misses setup at SS by 109.9 ps behind the frozen
-parity tree (runs/bank_eco.rst). The top (run 81) is
-floorplanned with run 80's routed abstract, which equals run 82's, and is
-being routed on run 82's views; it has not been signed off. The taken bits
-into the far banks have had their three attempts (runs/bank_port_budgets.rst,
-runs/late_clock.rst), and flat timing and the bank budgets were last run
-on the RTL before 8be58a9 (runs/top_run76.rst).
+The picture shows the top as routed in run 83, on the RTL at commit 8be58a9
+with the late change in all eight banks. The design is not signed off.
+Commit 8be58a9 mended three reset faults (ports that took a transfer in the
+first cycle of a core reset, handshake data cleared while the other side
+could still capture it, and a four-state run with a core reset alone that
+failed; runs/reset_handshakes.rst), and both levels were laid out again on
+it. The bank of record is run 80, with the pick registers clocked from flat
+slack. Its sign-off ends SIGNOFF OPEN with 26 items passed: setup at SS on
+the taken bits (-119.0 ps, 106 endpoints), at TT (-12.8 ps), the prediction
+outputs (-44.0 ps) and the port-register skew (61.7 ps against 55.6 ps)
+that the late pick clock costs stay open; equivalence, LVS, DRC, crossings,
+the bench, gate simulation, mutants and IR drop pass. The late change made
+on it (run 82) adds 30 cells, resizes 336 and moves 23, and its sign-off ends
+SIGNOFF OPEN with 27 items passed, equivalence, the frozen table, LVS, DRC
+and gate simulation among them; its own parity path misses setup at SS by
+109.9 ps behind the frozen parity tree (runs/bank_eco.rst). The top of
+record (run 83) places run 82's bank and signs off OPEN with 27 items passed: setup at SS
+misses by 23.6 ps on the taken bits into u_bank3, and the levels check stays
+open while the bank's own run is OPEN; hold, clocks, LVS, DRC and the IR drop
+with every bank's current (1.31%, 1.74% with the bank's) pass. Flat timing
+with the changed bank in all eight places misses setup at SS by 109.9 ps on
+the change's parity path and by 58.8 ps on the taken bits across the bank
+pins, and meets hold; the bank budgets fail on the lookup and update ports
+of the far banks (runs/reset_handshakes.rst, section 7).
 
 ## Targets and results
 
 The next table holds the targets against what has been measured. Figures are
 at SS with 5% derates and 35 ps of setup uncertainty, with scan flops and clock
 gates in. Run numbers refer to runs/runs.rst. The SRAM has a typical view only,
-so every figure that includes it is an estimate. Bank figures from run 80 on
-are of the RTL at commit 8be58a9; the top's figures, flat timing, the budgets,
-utilization, SLVT share and idle power are of runs on the RTL before it.
+so every figure that includes it is an estimate. Figures of runs 80 to 83
+are of the RTL at commit 8be58a9; figures of earlier runs are of the RTL
+before it.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -50,29 +50,29 @@ utilization, SLVT share and idle power are of runs on the RTL before it.
 | taken prediction to next lookup | 3 cycles | 3 cycles (asserted in every bench run) | met |
 | record latency | 5 cycles, far 6 | 4 cycles (asserted in every bench run) | met |
 | bank cells after synthesis | 42,000 | 26,879 (WAYS 7, signoff of run 80; run 73: 26,434) | met |
-| top cells after synthesis | 27,000 | 14,011 (synthesis of run 74 at commit `6f17265`, signoff of run 76); run 63: 14,018 | met |
+| top cells after synthesis | 27,000 | 13,737 (synthesis of run 81 at commit `72b3c79`, signoff of run 83); run 76: 14,011 | met |
 | bank setup WNS, routed | 0 ps | -119.0 ps at SS, fetch_taken[4] into touch_way[0]_reg, 106 endpoints, TNS -7.92 ns, on the budgets of spec 11.5; -12.8 ps at TT; prediction outputs -44.0 ps at SS (signoff, run 80, commit `8be58a9`; run 73: -122.9 ps) | open |
 | bank hold WNS, routed | 0 ps | +7.2 ps at FF, worst of all corners and modes (signoff, run 80; run 73: +7.3 ps) | met |
 | bank DRC, LVS, antennas | clean | 0 router violations, signoff drc and lvs pass (run 80) | met |
 | bank data slew | 320 ps at SS | no pin over the limit (signoff, run 80, with the 5% slew margin in repair; run 73: 325.3 ps) | met |
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
-| top setup WNS | 0 ps (bar -56 ps placed) | -20.5 ps routed at SS, fetch_taken[7] into u_bank3, 4 endpoints, TNS -0.064 ns (signoff, run 76 on bank run 73's views; run 65: -18.1 ps) | open |
-| top hold WNS | 0 ps | -3.3 ps at FF on 5 scan hops into u_issue.pending_pc, whose capture clocks the change stage moved without a hold repair (signoff, run 76; run 65: +8.2 ps) | open |
-| top port-register skew | 5% of the period, 55.6 ps | 30.1 ps at SS (signoff, run 65) | met |
-| top data slew | 320 ps at SS | no pin over the limit (signoff, run 76, with the 5% slew margin in repair and the change stage's BUFx12f repeaters; run 65: 322.4 ps) | met |
-| top DRC, LVS | clean | 0 router violations, DRC passes (212,304 markers in the rules that stock blocks break too) and LVS passes (signoff, run 76) | met |
-| bank utilization | 54% | 54.9% routed (`make targets`, run 63); 3,440 um2 of cells and 5,618 um2 of SRAM in a 16,660 um2 core (signoff, run 63) | met |
-| top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 63, `make targets`) | met |
-| SLVT share | 28% | bank 26.00%, top 16.57%, routed (runs 63 and 65, `make targets`) | met |
-| idle over full-load standard-cell power | 15% | 12.48%, 4.69 mW over 37.6 mW (`make targets`, routed bank of run 63 and top of run 65, typical corner; an estimate) | met |
-| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.42% VDD, 0.44% VSS (signoff, run 63); top 1.26% (signoff, run 65, with 156.2 mW in the banks); the top's later runs counted the banks at 0 mW (run 76: 5.9 mW in all), and the top has not been measured on the current RTL. `make targets` now fails unless the top counts eight bank runs' power | open |
+| top setup WNS | 0 ps (bar -56 ps placed) | -23.6 ps routed at SS, fetch_taken[4] into u_bank3 through the taken-bit trunk and the bank's pick, 13 endpoints, TNS -0.191 ns (signoff, run 83 on bank run 82's views; run 81: -19.6 ps, run 76: -20.5 ps) | open |
+| top hold WNS | 0 ps | +9.3 ps, worst of every corner and mode (signoff, run 83, after the hold stage; run 81 without it: -5.6 ps at FF) | met |
+| top port-register skew | 5% of the period, 55.6 ps | 50.2 ps at SS (signoff, run 83) | met |
+| top data slew | 320 ps at SS | no pin over the limit (signoff, run 83) | met |
+| top DRC, LVS | clean | 0 router violations, DRC passes (212,078 markers in the rules that stock blocks break too) and LVS passes (signoff, run 83) | met |
+| bank utilization | 54% | 54.2% placed at freeze (run 27); 55.63% routed on the changed bank (`make targets`, run 82) | met |
+| top aspect, spine, channels | 2:1, 40 um, 12 um | 581.04 x 290.52 um (2.000), 43.20 um, 11.664 um (routed, run 83, `make targets`) | met |
+| SLVT share | 28% | bank 27.18%, top 14.62%, routed (runs 82 and 83, `make targets`) | met |
+| idle over full-load standard-cell power | 15% | 11.84%, 4.90 mW over 41.4 mW (`make targets`, routed bank of run 82 and top of run 83, typical corner; an estimate) | met |
+| static IR drop | bank 1.0%, top 2.0%, sum 3% | bank 0.436% (signoff, run 82); top 1.31%, 9.14 mV, with 161.2 mW of its 167.2 mW in the eight banks at their own run's 20.15 mW (signoff, run 83); 1.74% together (`make targets`); an estimate, on the typical-only SRAM view | met |
 | no unknown control output after reset | none | none in 3,000 cycles in each of the three runs of `make fourstate`: both resets at their minimum length, both falling at time zero, and a core reset alone at cycle 396 after the core ran unreset against the reset ring side (RTL at commit 8be58a9; that run had 61,220 unknown bits before, runs/reset_handshakes.rst) | met |
-| scan chains shift | every chain | bank: six chains of 42 to 463 flops, 990 shifts (run 63); top: five chains of 531 or 532 flops and one of 54, and the 48 bank chains in place (run 65, `make scan-sim LEVEL=btb_top`, 1,128 shifts) | met |
-| flat timing, eight contexts | no negative slack | setup -57.5 ps at SS (176 endpoints, TNS -5,857 ps, fetch_taken[7] into u_bank3), hold -3.3 ps at FF (5 endpoints), shift mode setup met (run 76 with bank run 73, `make flat-timing`); with bank run 78, its pick registers clocked from flat slack: -44.6 ps, TNS -3,671 ps (runs/top_run76.rst) | open |
-| bank port budgets, eight copies | every group met | fails on run 76 with bank run 73: lkp_pc -98.9 ps, lkp_set1 -40.4 ps, lkp_tag0 -37.6 ps, lkp_tag1 -35.5 ps, lkp_sel -15.6 ps, prd_* -9.4 ps; fetch_taken +27.3 ps (`make budgets`, doc/bank_budgets.rst); every group met on run 65 | open |
+| scan chains shift | every chain | bank: six chains of 42 to 464 flops, 992 shifts (run 80, `make scan-sim-bank`); top: five chains of 533 flops and one of 54, and the 48 bank chains of run 82's bank in place, 1,130 shifts (run 83, `make scan-sim-top`) | met |
+| flat timing, eight contexts | no negative slack | setup at SS -109.9 ps inside every bank on the late change's parity path, -58.8 ps across the bank pins on fetch_taken[4] into u_bank3, 1,325 endpoints, TNS -28,883 ps; hold met (+11.7 ps SS, +9.3 ps FF); FF and shift mode pass (run 83 with bank run 82 in all eight copies, `make flat-timing`) | open |
+| bank port budgets, eight copies | every group met | fails on run 83 with bank run 82: upd_* -75.4 ps, lkp_wake -72.9 ps, lkp_tag0 -61.2 ps, lkp_pc -51.5 ps, lkp_tag1 -49.7 ps, lkp_set1 -27.2 ps, prd_* -14.8 ps, upd_ready -11.4 ps, mostly into u_bank3 and u_bank4; fetch_taken +22.9 ps (`make budgets`, doc/bank_budgets.rst) | open |
 | late change as an ECO, cells moved | 2% of the bank's cells | 23 moved (limit 654), 30 added, 336 resized in the edited cones; sign-off OPEN, 27 passed (equivalence, frozen, LVS, DRC, gate simulation among them), setup -120.2 ps at SS on the frozen taken bits and -109.9 ps on the change's parity path, clock slew 60.3 ps at TT on 6 pins (run 82 on bank run 80, commit `c8afaf7`) | cells moved met, timing open |
 | line and branch coverage | 90% | 100% of lines and branches at both levels; in CI | met |
-| mutants caught | 85%, control 70% | bank 96.7% / 90%, top 93.3% / 90% (signoff of run 80 and CI on the RTL at 8be58a9; the bank's new survivor, status_asked stuck high, changes only the clock gate, doc/verification.rst section 7) | met |
+| mutants caught | 85%, control 70% | bank 96.7% / 90%, top 93.3% / 90% (signoff of runs 80 and 83, and CI on the RTL at 8be58a9; the bank's survivor status_asked stuck high changes only the clock gate, doc/verification.rst section 7) | met |
 
 ## Closed and open
 
@@ -81,12 +81,11 @@ levels, with the lookup PC and tags sent to the banks one cycle after the
 address, the loop's steering in a module of its own, and no loop path
 through upd_urgent, the tag increment or the sequential increment (review
 F18, F19); the self-checking bench with its reference model; synthesis,
-placement, clock tree, routing, a timing repair stage after routing and an
-engineering-change stage on the routed database at the top, and GDS of
-both levels; the full sign-off of the bank (run 73: the fenced taken-bit cone, the F7
-change and the flat-timing budgets; run 63 before it) and of the top (run 65: the
-trunks held on M6, and the repair and change stages finding pin access
-again and reading the SPEF before the SDC); the four-state run with both
+placement, clock tree, routing, a timing repair stage after routing, an
+engineering-change stage and a hold stage on the routed database at the
+top, and GDS of both levels; the full sign-off of the frozen bank (run 80),
+the changed bank (run 82) and the top on the changed bank (run 83), each
+run to the end with the items above open; the four-state run with both
 resets falling together (review F7); bank port budgets from flat timing;
 the late change's specification, its independent reading, the patch of RTL,
 model and bench (all bench runs pass on the patched copy at both levels),
@@ -102,14 +101,15 @@ top exactly and ran both sign-offs and every check to the end, with the
 misses of those two runs (runs/release.rst).
 
 Open: the taken bits into the far banks (review F20), after their three
-attempts: bank run 80 misses its 0.73 T budget by 119.0 ps in the pick, and
-its late pick clock costs the prediction outputs 44.0 ps and the
-port-register skew limit, which late_clock.py does not read yet
-(runs/late_clock.rst). Also open: the late change's parity timing and one clock
-slew at TT on the routed bank (run 82); the top on the changed bank (run 81)
-through routing, repair, change stage and sign-off, with its IR drop counted
-with every bank's current; flat timing and the bank budgets on the new
-layouts; and release 1.0.
+attempts: bank run 80 misses its 0.73 T budget by 119.0 ps in the pick, its
+late pick clock costs the prediction outputs 44.0 ps and the port-register
+skew limit, which late_clock.py does not read yet (runs/late_clock.rst), and
+the top of record (run 83) misses setup at SS by 23.6 ps on the same bits
+into u_bank3. Also open: the late change's parity timing (109.9 ps at SS,
+also in flat timing) and one clock slew at TT on the routed bank (run 82);
+the levels check of the top while the bank's own run is OPEN; flat timing
+and the bank budgets on the current layouts (runs/reset_handshakes.rst,
+section 7); and release 1.0.
 
 ## RTL freeze
 
@@ -168,7 +168,7 @@ levels, where the scan chains are not stitched yet and are not judged) and
 databases). The back
 end runs as `make bank-cts bank-grt bank-route bank-repair bank-final
 bank-gds bank-views` and `make top-cts top-groute top-route top-repair
-top-eco top-final`, and
+top-eco top-hold top-final`, and
 `make pictures` draws the routed levels and `make congestion` the global-route
 usage of each level's GCells (`build/LEVEL/LEVEL_congestion.png`). `make handoff` writes the views
 for chip integration of each routed level under `build/handoff/` and
