@@ -16,7 +16,9 @@ is synchronous to clk (900 MHz) except the ring ports, which are
 synchronous to ring_clk (200 MHz), and the resets, which are asynchronous at
 the pins. The ports and their transfer rules are specified in
 doc/interface.rst. The figures below come from run 83 (top) on the changed
-bank of run 82, which are not signed off (README).
+bank of run 82, which are not signed off (README). The top that make
+signoff builds from a clean clone is not run 83, and its sign-off misses the
+port-register skew at SS by one register (README).
 
 2 Ports and budgets
 ===================

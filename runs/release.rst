@@ -88,3 +88,65 @@ the committed flow at a290aa7 rebuilds the levels of record from a clean
 checkout. The open items are those of signoff/pending at that commit; the
 port skew was closed later by run 60's change stage (5003efb), and the
 bank's prediction clock (4236596) came after this run.
+
+4 Layout from a clean clone of cd9ff47
+======================================
+
+The layout stages of both levels were run again in a clean clone of
+commit cd9ff47 (the GDS and views of btb_bank, btb_bank_eco and btb_top,
+at the flow's thread counts), and the clocks group of the top's sign-off
+was run on the result. The next table gives the stage times.
+
+========================= ========== ====================================================
+stage                     time       result
+========================= ========== ====================================================
+bank placement            164 s
+bank clock tree           433 s
+bank global route         547 s
+bank detailed route       1,005 s
+bank repair               2,280 s
+bank final                101 s      setup at SS -119.4 ps in the stage report (run 80)
+late change               1,174 s
+top placement             308 s
+top clock tree            763 s
+top global route          379 s
+top detailed route        2,494 s
+top repair                2,820 s
+top change stage          2,343 s
+top hold stage            2,617 s
+top final                 229 s
+========================= ========== ====================================================
+
+This top is not run 83. Run 83 was placed, given its tree and globally
+routed on bank run 80's views (run 81), while the flow takes the changed
+bank's views from the first stage. Its clocks group ends OPEN with 15 of
+16 items passed. The one miss is listed in signoff/pending.
+
+=========================== ========================== ==========================================
+item                        run 83                     clean clone of cd9ff47
+=========================== ========================== ==========================================
+port skew, func, SS         50.2 ps, none over         74.2 ps, 1 of 1,067 over: u_region_table.
+                                                       region[0][16]_reg at 550.6 ps against the
+                                                       mean 476.4 ps
+=========================== ========================== ==========================================
+
+The register is the last flop of scan chain 4, so it drives scan_out[4].
+The chains are stitched by place before the tree is built, and chain 4
+ends among the region table's registers. Its last two flops were
+region[0][16]_reg and u_rst_sync.meta_n_reg, and a synchronizer's first
+stage is kept off the end, so region[0][16]_reg became the last. The clock
+gate of region row 0 is the latest branch of the tree. In an openroad
+session on the clock-tree database (placement parasitics), the register's
+clock arrived at 623.7 ps at SS, 64.6 ps after the mean of the 1,069
+registers found on port paths there. Every other late register on a port
+path was within 25 ps of that mean. The change stage's third step makes
+SLVT the clock gates of the late port registers of run 58, named in the
+script, and it does not look at this layout's own late registers.
+
+Not done: a change-stage step that ends such a chain on a flop near the
+mean, from the last 32 of the chain, was tried on the clock-tree database
+only. There chain 4 ended on u_region_table.valid[3]_reg, 2.6 ps from the
+mean, and the other chains were left. The routed top with that step was
+not finished, so the step is not part of the flow, and the skew stays
+open. Slack, DRC and the other groups of the sign-off were not run on this
+top.

@@ -29,7 +29,14 @@ and gate simulation among them; its own parity path misses setup at SS by
 record (run 83) places run 82's bank and signs off OPEN with 27 items passed: setup at SS
 misses by 23.6 ps on the taken bits into u_bank3, and the levels check stays
 open while the bank's own run is OPEN; hold, clocks, LVS, DRC and the IR drop
-with every bank's current (1.31%, 1.74% with the bank's) pass. Flat timing
+with every bank's current (1.31%, 1.74% with the bank's) pass. The top
+that `make signoff` builds from a clean clone of commit cd9ff47 is not run
+83, because run 83 was placed, clock-tree built and globally routed on bank
+run 80's views (as run 81) while the flow takes the changed bank's views from
+the start. Its sign-off misses the port-register skew at SS on one register,
+u_region_table.region[0][16]_reg, at 74.2 ps against 55.6 ps (run 83: 50.2
+ps); its other figures are not recorded here (runs/release.rst, section 4).
+Flat timing
 with the changed bank in all eight places misses setup at SS by 109.9 ps on
 the change's parity path and by 58.8 ps on the taken bits across the bank
 pins, and meets hold; the bank budgets fail on the lookup and update ports
@@ -58,7 +65,7 @@ before it.
 | bank setup WNS, placed | -56 ps | -23.2 ps (run 24) | met |
 | top setup WNS | 0 ps (bar -56 ps placed) | -23.6 ps routed at SS, fetch_taken[4] into u_bank3 through the taken-bit trunk and the bank's pick, 13 endpoints, TNS -0.191 ns (signoff, run 83 on bank run 82's views; run 81: -19.6 ps, run 76: -20.5 ps) | open |
 | top hold WNS | 0 ps | +9.3 ps, worst of every corner and mode (signoff, run 83, after the hold stage; run 81 without it: -5.6 ps at FF) | met |
-| top port-register skew | 5% of the period, 55.6 ps | 50.2 ps at SS (signoff, run 83) | met |
+| top port-register skew | 5% of the period, 55.6 ps | 74.2 ps at SS, u_region_table.region[0][16]_reg at 550.6 ps against the mean 476.4 ps, 1 of 1,067 port registers (signoff in `make signoff` on a clean clone of commit `cd9ff47`); run 83: 50.2 ps | open |
 | top data slew | 320 ps at SS | no pin over the limit (signoff, run 83) | met |
 | top DRC, LVS | clean | 0 router violations, DRC passes (212,078 markers in the rules that stock blocks break too) and LVS passes (signoff, run 83) | met |
 | bank utilization | 54% | 54.2% placed at freeze (run 27); 55.63% routed on the changed bank (`make targets`, run 82) | met |
@@ -105,7 +112,8 @@ attempts: bank run 80 misses its 0.73 T budget by 119.0 ps in the pick, its
 late pick clock costs the prediction outputs 44.0 ps and the port-register
 skew limit, which late_clock.py does not read yet (runs/late_clock.rst), and
 the top of record (run 83) misses setup at SS by 23.6 ps on the same bits
-into u_bank3. Also open: the late change's parity timing (109.9 ps at SS,
+into u_bank3. Also open: the port-register skew of the top that the flow
+builds from a clean clone (74.2 ps at SS); the late change's parity timing (109.9 ps at SS,
 also in flat timing) and one clock slew at TT on the routed bank (run 82);
 the levels check of the top while the bank's own run is OPEN; flat timing
 and the bank budgets on the current layouts (runs/reset_handshakes.rst,
